@@ -198,8 +198,8 @@ check-floorplan: $(BUILD_DIR)/global_place.odb
 
 # The same check on a database with a bank turned the wrong way must fail
 check-floorplan-case: $(BUILD_DIR)/global_place.odb
-	$(OPENROAD) tests/cases/floorplan_r270.tcl
-	sh tests/cases/expect_fail.sh check_floorplan $(CHECK_FLOORPLAN) $(BUILD_DIR)/cases/floorplan_r270.odb \
+	$(OPENROAD) tests/cases/floorplan_r90.tcl
+	sh tests/cases/expect_fail.sh check_floorplan $(CHECK_FLOORPLAN) $(BUILD_DIR)/cases/floorplan_r90.odb \
 		$(BUILD_DIR)/synth.scopes
 
 # Landing checks, about 20 minutes at THREADS=8

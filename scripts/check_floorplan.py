@@ -17,6 +17,7 @@ CHAINS = 8
 CFG_CHAIN = 7
 TOP_LAYER = "M7"
 REMOVED_LAYERS = ("V7", "M8", "V8", "M9")
+UPRIGHT = ("R0", "R180", "MX", "MY")
 SCAN_FLOPS = ("SDFHx1_ASAP7_75t_L", "SDFHx2_ASAP7_75t_L", "SDFHx3_ASAP7_75t_L")
 
 failures = []
@@ -58,6 +59,12 @@ def check_outline(block, dbu, macros):
     return die, core
 
 
+def on_track(value):
+    # M4 (y) and M5 (x) tracks both lie at 0.012 + 0.048n um
+    steps = (value - 0.012) / 0.048
+    return abs(steps - round(steps)) < 1e-3
+
+
 def check_macros(macros, core, dbu):
     boxes = {}
     for name, inst in macros.items():
@@ -74,23 +81,23 @@ def check_macros(macros, core, dbu):
             if a[0] < b[2] and b[0] < a[2] and a[1] < b[3] and b[1] < a[3]:
                 fail(f"{first} overlaps {second}")
 
-    # Orientation and the read-data side. A bank of an even stream faces north, of an odd one south,
-    # and every macro puts its first read-data bit on the east half of that edge.
+    # Every macro stands upright, as its fins and gates must, and faces its logic: bank 0 and the
+    # packet buffer put their pins on the east edge, bank 1 on the west edge, across the channel.
     for name, inst in macros.items():
-        stream = int(re.match(r"g_stream\[(\d+)\]", name).group(1))
         orient = inst.getOrient()
-        wanted = "MYR90" if stream % 2 == 0 else "R90"
-        if orient != wanted:
-            fail(f"{name} is {orient}, the floorplan wants {wanted}")
+        if orient not in UPRIGHT:
+            fail(f"{name} is {orient}, not upright (R0, R180, MX or MY)")
         pin = "rd_out[0]" if inst.getMaster().getName() == "fakeram_256x128" else "rdata_out[0]"
         pin_box = box_um(inst.findITerm(pin).getBBox(), dbu)
         box = boxes[name]
-        east = pin_box[0] > (box[0] + box[2]) / 2
-        edge = "north" if abs(pin_box[3] - box[3]) < 1e-6 else "south" if abs(pin_box[1] - box[1]) < 1e-6 else "side"
-        facing = "north" if stream % 2 == 0 else "south"
-        if not east or edge != facing:
-            fail(f"{name} has {pin} on the {'east' if east else 'west'} half of its {edge} edge, "
-                 f"not the east half of its {facing} edge")
+        edge = ("west" if abs(pin_box[0] - box[0]) < 1e-6 else "east" if abs(pin_box[2] - box[2]) < 1e-6
+                else "no side")
+        facing = "west" if ".u_bank1." in name else "east"
+        if edge != facing:
+            fail(f"{name} has {pin} on its {edge} edge, not its {facing} edge")
+        pin_x, pin_y = centre(pin_box)
+        if not (on_track(pin_x) and on_track(pin_y)):
+            fail(f"{name} has {pin} at {pin_x:.4f} {pin_y:.4f} um, off the M5 and M4 tracks")
     return boxes
 
 

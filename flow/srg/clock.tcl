@@ -1,4 +1,4 @@
-# SRG clock trees: core_clk and cfg_clk from the north centre on LVT buffers
+# SRG clock trees: core_clk and cfg_clk from the north centre on SLVT buffers
 
 # Macro clock gates
 # A macro's clock gate sits with the logic that enables it, up to 73 um from the macro's clock
@@ -36,13 +36,26 @@ foreach macro [$block getInsts] {
 puts "clock: $moved macro clock gates moved beside their clock pins"
 detailed_placement
 
+# SLVT clock gates
+# On LVT cells the core tree's latest register arrived at 429 ps against the specification's 350,
+# and on SLVT buffers alone at 409 ps. The 450 clock gates sit in every gated branch, so they take
+# the faster cells too. They are 450 of some 87,000 cells.
+set swapped 0
+foreach inst [$block getInsts] {
+    if {[regexp {^(ICGx\d+)_ASAP7_75t_L$} [[$inst getMaster] getName] -> base]} {
+        $inst swapMaster [[ord::get_db] findMaster ${base}_ASAP7_75t_SL]
+        incr swapped
+    }
+}
+puts "clock: $swapped clock gates swapped to SLVT"
+
 # Trees
 # The wire model names M5 for clock nets (set_parasitic_model), where the kit assumes 51 ohm/um.
 # The builder puts the clock gates on a tree of their own, grouped by its macro clustering, and
 # balances the register tree against the gated branches with delay buffers. Its default groups of
 # four gates up to 168 um across gave long gate nets, and every register waited for them.
-set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
-clock_tree_synthesis -root_buf BUFx16f_ASAP7_75t_L -buf_list $clock_buffers -sink_clustering_enable \
+set clock_buffers {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
+clock_tree_synthesis -root_buf BUFx16f_ASAP7_75t_SL -buf_list $clock_buffers -sink_clustering_enable \
     -macro_clustering_size 40 -macro_clustering_max_diameter 20
 estimate_parasitics -placement
 set_propagated_clock [all_clocks]
@@ -147,7 +160,7 @@ set inserted 0
 while {$core_mean - $cfg_mean > 12.0 && $inserted < 16} {
     set count [expr {max(1, int(ceil(($core_mean - $cfg_mean - 12.0) / 24.0)))}]
     for {set step 0} {$step < $count} {incr step} {
-        insert_buffer -net [get_nets $root_net] -buffer_cell BUFx4_ASAP7_75t_L \
+        insert_buffer -net [get_nets $root_net] -buffer_cell BUFx4_ASAP7_75t_SL \
             -buffer_name cfg_clk_delay_$inserted -net_name cfg_clk_delay_$inserted
         incr inserted
     }

@@ -1,4 +1,4 @@
-# SRG floorplan: outline, stream stripes, macro rows, pins and placement guides
+# SRG floorplan: outline, stream stripes, macro groups, pins and placement guides
 
 # Outline and margins in um
 set core_utilization 0.50
@@ -10,10 +10,11 @@ set core_margin 1.08
 set row_height 0.27
 set stream_count 4
 
-# Macro rows
+# Macro groups
 set west_column_width 30.0
-set column_halo 2.0
-set macro_gap 4.0
+set unpacker_width 68.0
+set channel_width 24.0
+set macro_gap 1.0
 set macro_halo_x 2.0
 set macro_halo_y 1.35
 
@@ -65,11 +66,10 @@ foreach inst [$block getInsts] {
     }
 }
 
-lassign [master_size fakeram_256x128] bank_height bank_length
-lassign [master_size fakeregfile_128x64] buffer_height buffer_length
-set row_length [expr {$west_column_width + $column_halo + 2 * $bank_length + 2 * $macro_gap \
-    + $buffer_length + $macro_halo_x}]
-set width_floor [expr {$row_length + 2 * $core_margin}]
+lassign [master_size fakeram_256x128] bank_width bank_height
+lassign [master_size fakeregfile_128x64] buffer_width buffer_height
+set group_width [expr {4 * $bank_width + 2 * $channel_width + 2 * $macro_gap + $buffer_width}]
+set width_floor [expr {$west_column_width + $unpacker_width + $group_width + 2 * $core_margin}]
 
 if {[llength $die_size]} {
     lassign $die_size die_width die_height
@@ -104,48 +104,68 @@ initialize_floorplan -site $site \
     -core_area [list $core_x0 $core_y0 $core_x1 $core_y1]
 make_block_tracks
 
-# Stripes and bands
-# Stream 0 is the northern stripe. Stripes 0 and 1 put their macro rows back to back on their
-# common edge, as do stripes 2 and 3, so the macros form two double bands.
+# Stripes
+# Stream 0 is the northern stripe. Its unpacker lies at the west end of the stripe and its reframer
+# at the east end, with the macro group between them.
 proc on_row {y} {
     global core_y0 row_height
     return [expr {$core_y0 + round(($y - $core_y0) / $row_height) * $row_height}]
 }
 
 set stripe_height [expr {($core_y1 - $core_y0) / $stream_count}]
-set band_edge(0) [on_row [expr {$core_y1 - $stripe_height}]]
-set band_edge(1) $band_edge(0)
-set band_edge(2) [on_row [expr {$core_y1 - 3 * $stripe_height}]]
-set band_edge(3) $band_edge(2)
-set middle [on_row [expr {$core_y1 - 2 * $stripe_height}]]
-
-# Logic band of each stream, in front of its macros' pins
-set logic_band(0) [list [expr {$band_edge(0) + $bank_height + $macro_halo_y}] $core_y1]
-set logic_band(1) [list $middle [expr {$band_edge(1) - $bank_height - $macro_halo_y}]]
-set logic_band(2) [list [expr {$band_edge(2) + $bank_height + $macro_halo_y}] $middle]
-set logic_band(3) [list $core_y0 [expr {$band_edge(3) - $bank_height - $macro_halo_y}]]
-set stripe(0) [list $band_edge(0) $core_y1]
-set stripe(1) [list $middle $band_edge(1)]
-set stripe(2) [list $band_edge(2) $middle]
-set stripe(3) [list $core_y0 $band_edge(3)]
 for {set s 0} {$s < $stream_count} {incr s} {
-    puts [format "floorplan: stream %d stripe y %.2f to %.2f, logic band %.2f to %.2f" $s \
-        {*}$stripe($s) {*}$logic_band($s)]
+    set top [expr {$s == 0 ? $core_y1 : [on_row [expr {$core_y1 - $s * $stripe_height}]]}]
+    set bottom [expr {$s == $stream_count - 1 ? $core_y0 : [on_row [expr {$core_y1 - ($s + 1) * $stripe_height}]]}]
+    set stripe($s) [list $bottom $top]
+    puts [format "floorplan: stream %d stripe y %.2f to %.2f" $s $bottom $top]
 }
 
 # Macros
-# Each macro origin lies on the M5 track grid (0.012 + 0.048n um), so its rotated M4 rails lie on
-# M5 tracks and take the macro grid's straps.
-proc on_m5_track {x} {
-    return [expr {0.012 + ceil(($x - 0.012) / 0.048) * 0.048}]
+# Every macro stands upright (R0 or MY), as the kit draws it, so its fins and gates keep the die's
+# direction and its M4 rails run east to west across the M5 straps. Streams 0 and 1 hang their
+# macros from the north edge of the core, streams 2 and 3 stand them on the south edge. In each
+# group a stream's two banks face each other across a channel that holds the line-buffer logic, and
+# the packet buffers stand at the east end of the group with their pins toward the reframers:
+#
+#   bank0 MY | channel | bank1 R0 | bank0 MY | channel | bank1 R0 | packet buffers MY
+#   (stream 0, 2)                   (stream 1, 3)
+set group_x0 [expr {$core_x0 + $west_column_width + $unpacker_width}]
+set group_x1 [expr {$group_x0 + $group_width}]
+set macro_x(0,bank0) $group_x0
+set macro_x(0,bank1) [expr {$macro_x(0,bank0) + $bank_width + $channel_width}]
+set macro_x(1,bank0) [expr {$macro_x(0,bank1) + $bank_width + $macro_gap}]
+set macro_x(1,bank1) [expr {$macro_x(1,bank0) + $bank_width + $channel_width}]
+set packet_x [expr {$macro_x(1,bank1) + $bank_width + $macro_gap}]
+for {set pair 0} {$pair < 2} {incr pair} {
+    set channel($pair) [list [expr {$macro_x($pair,bank0) + $bank_width}] $macro_x($pair,bank1)]
+}
+set group_y(north) [list [expr {$core_y1 - $bank_height}] $core_y1]
+set group_y(south) [list $core_y0 [expr {$core_y0 + $bank_height}]]
+
+# Each pin of a macro lies on a whole number of 0.048 um steps from its first one, so moving the
+# macro until its first read-data pin sits on an M4 track (y) and an M5 track (x) puts every pin
+# on both. The move is at most 24 nm, toward the middle of the core.
+proc on_track {value toward} {
+    set steps [expr {($value - 0.012) / 0.048}]
+    set steps [expr {$toward > 0 ? ceil($steps - 1e-6) : floor($steps + 1e-6)}]
+    return [expr {0.012 + $steps * 0.048}]
 }
 
-set macro_x(bank0) [on_m5_track [expr {$core_x0 + $west_column_width + $column_halo}]]
-set macro_x(bank1) [on_m5_track [expr {$macro_x(bank0) + $bank_length + $macro_gap}]]
-set macro_x(packet) [on_m5_track [expr {$macro_x(bank1) + $bank_length + $macro_gap}]]
+proc place_on_tracks {inst orient x y toward_y} {
+    global dbu
+    set pin [expr {[[$inst getMaster] getName] eq "fakeram_256x128" ? "rd_out\[0\]" : "rdata_out\[0\]"}]
+    $inst setOrient $orient
+    $inst setLocation [dbu $x] [dbu $y]
+    set box [[$inst findITerm $pin] getBBox]
+    set pin_x [microns [expr {([$box xMin] + [$box xMax]) / 2}]]
+    set pin_y [microns [expr {([$box yMin] + [$box yMax]) / 2}]]
+    set x [expr {$x + [on_track $pin_x 1] - $pin_x}]
+    set y [expr {$y + [on_track $pin_y $toward_y] - $pin_y}]
+    $inst setLocation [dbu $x] [dbu $y]
+    $inst setPlacementStatus FIRM
+    return [list $x $y]
+}
 
-# R90 puts the pins on the south edge with rd_out[0] at the east end. Mirrored top to bottom
-# (MYR90 in OpenDB) it puts them on the north edge and keeps that order. R270 would reverse it.
 set macros {}
 foreach inst [$block getInsts] {
     set name [plain_name $inst]
@@ -156,77 +176,54 @@ foreach inst [$block getInsts] {
     if {[regexp {^g_stream\[(\d+)\]\..*\.u_bank(\d)\.u_macro$} $name -> s bank] && $master eq "fakeram_256x128"} {
         set kind bank$bank
         set height $bank_height
+        set x $macro_x([expr {$s % 2}],$kind)
+        set orient [expr {$bank == 0 ? "MY" : "R0"}]
     } elseif {[regexp {^g_stream\[(\d+)\]\..*\.u_packet_buffer\.u_macro$} $name -> s] && $master eq "fakeregfile_128x64"} {
         set kind packet
         set height $buffer_height
+        set x $packet_x
+        set orient MY
     } else {
         fail "macro $name ($master) has no place in the floorplan"
     }
-    if {$s % 2 == 0} {
-        set orient MYR90
-        set y [expr {$band_edge($s) + $bank_height - $height}]
+
+    # North group hangs from the core's top edge, south group stands on its bottom edge. The packet
+    # buffer of the outer stream lies at the core edge, the inner one at the group's inner edge.
+    set half [expr {$s < 2 ? "north" : "south"}]
+    lassign $group_y($half) y0 y1
+    set outer [expr {$s == 0 || $s == 3}]
+    if {$half eq "north"} {
+        set y [expr {$outer || $kind ne "packet" ? $y1 - $height : $y0}]
+        set toward -1
     } else {
-        set orient R90
-        set y [expr {$band_edge($s) - $bank_height}]
+        set y [expr {$outer || $kind ne "packet" ? $y0 : $y1 - $height}]
+        set toward 1
     }
-    $inst setOrient $orient
-    $inst setLocation [dbu $macro_x($kind)] [dbu $y]
-    $inst setPlacementStatus FIRM
+    lassign [place_on_tracks $inst $orient $x $y $toward] x y
     lappend macros $inst
-    puts [format "floorplan: %-44s %-6s %s at %.3f %.3f" $name $kind $orient $macro_x($kind) $y]
+    set placed($s,$kind) $inst
+    puts [format "floorplan: %-44s %-6s %-2s at %.3f %.3f" $name $kind $orient $x $y]
 }
 if {[llength $macros] != 3 * $stream_count} {
     fail "found [llength $macros] macros, expected [expr {3 * $stream_count}]"
 }
 
-# Read data must leave on the east half of the pin edge that faces the logic band
+# Banks face their channel, packet buffers face east
 foreach inst $macros {
-    regexp {^g_stream\[(\d+)\]} [plain_name $inst] -> s
+    set name [plain_name $inst]
+    regexp {^g_stream\[(\d+)\]} $name -> s
     set pin [expr {[[$inst getMaster] getName] eq "fakeram_256x128" ? "rd_out\[0\]" : "rdata_out\[0\]"}]
     set pin_box [[$inst findITerm $pin] getBBox]
     set box [$inst getBBox]
-    set east [expr {[$pin_box xMin] > ([$box xMin] + [$box xMax]) / 2}]
-    set facing [expr {[$pin_box yMax] == [$box yMax] ? "north" : ([$pin_box yMin] == [$box yMin] ? "south" : "none")}]
-    set wanted [expr {$s % 2 == 0 ? "north" : "south"}]
-    if {!$east || $facing ne $wanted} {
-        fail "[plain_name $inst] has $pin on the [expr {$east ? {east} : {west}}] half of its $facing edge"
+    set edge [expr {[$pin_box xMin] == [$box xMin] ? "west" : ([$pin_box xMax] == [$box xMax] ? "east" : "none")}]
+    if {[string match *u_bank0* $name] || [string match *u_packet_buffer* $name]} {
+        set wanted east
+    } else {
+        set wanted west
     }
-}
-
-# The pocket behind the two packet buffers of a double band would hold cells far from their logic.
-# Its rows are cut away, which keeps cells and taps out and leaves the pocket to routing.
-proc cut_rows_across {x0 y0 x1 y1} {
-    global block
-    foreach row [$block getRows] {
-        set box [$row getBBox]
-        if {[$box yMax] <= [dbu $y0] || [$box yMin] >= [dbu $y1]} {
-            continue
-        }
-        set site [$row getSite]
-        set site_width [$site getWidth]
-        set name [$row getName]
-        set orient [$row getOrient]
-        set row_x0 [$box xMin]
-        set row_x1 [$box xMax]
-        set y [$box yMin]
-        odb::dbRow_destroy $row
-        set west_sites [expr {([dbu $x0] - $row_x0) / $site_width}]
-        if {$west_sites > 0} {
-            odb::dbRow_create $block ${name}_west $site $row_x0 $y $orient HORIZONTAL $west_sites $site_width
-        }
-        set east_x [expr {$row_x0 + int(ceil(double([dbu $x1] - $row_x0) / $site_width)) * $site_width}]
-        set east_sites [expr {($row_x1 - $east_x) / $site_width}]
-        if {$east_sites > 0} {
-            odb::dbRow_create $block ${name}_east $site $east_x $y $orient HORIZONTAL $east_sites $site_width
-        }
+    if {[$inst getOrient] ni {R0 R180 MX MY} || $edge ne $wanted} {
+        fail "$name is [$inst getOrient] with its pins on the $edge edge, expected upright facing $wanted"
     }
-}
-
-foreach s {0 2} {
-    cut_rows_across [expr {$macro_x(packet) - $macro_gap / 2}] \
-        [expr {$band_edge($s) - $bank_height + $buffer_height}] \
-        [expr {$macro_x(packet) + $buffer_length + $macro_halo_x}] \
-        [expr {$band_edge($s) + $bank_height - $buffer_height}]
 }
 
 # Pins
@@ -301,7 +298,7 @@ for {set i 0} {$i < 16} {incr i} {
 set step [expr {($core_y1 - $core_y0) / [llength $upstream]}]
 place_side west $upstream [expr {$core_y1 - $step / 2}] -$step
 
-# Downstream port N centred on stream N's logic band, lane 0 northmost
+# Downstream port N centred on stream N's stripe, lane 0 northmost
 for {set s 0} {$s < $stream_count} {incr s} {
     set names {}
     for {set lane 0} {$lane < 4} {incr lane} {
@@ -311,21 +308,22 @@ for {set s 0} {$s < $stream_count} {incr s} {
         lappend names "dn${s}_k\[$lane\]"
     }
     lappend names dn${s}_valid dn${s}_ready
-    lassign $logic_band($s) y0 y1
+    lassign $stripe($s) y0 y1
     set step [expr {min(1.152, ($y1 - $y0) / [llength $names])}]
     set centre [expr {($y0 + $y1) / 2}]
     place_side east $names [expr {$centre + $step * ([llength $names] - 1) / 2}] -$step
 }
 
-# North: AXI over the registers block by channel, clocks and resets at the centre, scan east of it
+# North: AXI over the registers block by channel, west of the macro group, clocks and resets at the
+# centre, scan east of them
 set axi [concat [bits s_axi_awaddr 12] s_axi_awvalid s_axi_awready \
     [bits s_axi_wdata 32] [bits s_axi_wstrb 4] s_axi_wvalid s_axi_wready \
     [bits s_axi_bresp 2] s_axi_bvalid s_axi_bready \
     [bits s_axi_araddr 12] s_axi_arvalid s_axi_arready \
     [bits s_axi_rdata 32] [bits s_axi_rresp 2] s_axi_rvalid s_axi_rready]
 set centre [expr {$die_width / 2}]
-set axi_start [expr {$core_x0 + $west_column_width + $column_halo}]
-set step [expr {0.9 * ($centre - 4.0 - $axi_start) / [llength $axi]}]
+set axi_start [expr {$core_x0 + $west_column_width + 2.0}]
+set step [expr {0.9 * ($group_x0 - 2.0 - $axi_start) / [llength $axi]}]
 set position [place_side north $axi $axi_start $step]
 set position [place_side north {core_rst_n core_clk cfg_clk cfg_rst_n} [expr {max($position + 1.0, $centre - 3.0)}] 2.0]
 
@@ -398,20 +396,26 @@ proc scopes_of {module} {
     return $found
 }
 
+# Each unit of a stream keeps to its part of the stripe: the unpacker west of the macro group, the
+# loop and the reframer east of it beside the port, and the line buffer in the channel between its
+# banks, which spans the two stripes of its group. The banks' read data (2 x 128 bits) then stay in
+# the channel, and only the line buffer's head word crosses the group.
 set stream_east [expr {$core_x0 + $west_column_width}]
 for {set s 0} {$s < $stream_count} {incr s} {
-    set prefixes {}
-    foreach scope [concat [scopes_of srg_stream_unpacker] [scopes_of srg_line_buffer] \
-        [scopes_of srg_rate_loop] [scopes_of srg_sst_reframer]] {
-        if {[regexp "^g_stream\\\[$s\\\]\\." $scope]} {
-            lappend prefixes $scope
-        }
+    lassign $stripe($s) y0 y1
+    set members {}
+    foreach {module box} [list srg_stream_unpacker [list $stream_east $y0 $group_x0 $y1] \
+        srg_rate_loop [list $group_x1 $y0 $core_x1 $y1] srg_sst_reframer [list $group_x1 $y0 $core_x1 $y1]] {
+        set prefixes [lsearch -all -inline -regexp [scopes_of $module] "^g_stream\\\[$s\\\]\\."]
+        create_guide [string map {srg_ {} stream_ {}} $module]_$s $box [scope_members $prefixes]
     }
-    create_guide stream_$s [list $stream_east [lindex $stripe($s) 0] $core_x1 [lindex $stripe($s) 1]] \
-        [scope_members $prefixes]
+    set prefixes [lsearch -all -inline -regexp [scopes_of srg_line_buffer] "^g_stream\\\[$s\\\]\\."]
+    lassign $channel([expr {$s % 2}]) x0 x1
+    lassign $group_y([expr {$s < 2 ? "north" : "south"}]) y0 y1
+    create_guide line_buffer_$s [list $x0 $y0 $x1 $y1] [scope_members $prefixes]
 }
 
-create_guide registers [list $stream_east [expr {[lindex $logic_band(0) 0]}] $centre $core_y1] \
+create_guide registers [list $stream_east [lindex $stripe(0) 0] $group_x0 $core_y1] \
     [scope_members [scopes_of srg_regs]]
 
 # The demultiplexer's per-stream output registers are the ones whose fan-out reaches registers of
@@ -474,6 +478,6 @@ for {set s 0} {$s < $stream_count} {incr s} {
     if {![info exists demux_output($s)]} {
         fail "no demultiplexer output register found for stream $s"
     }
-    lassign $logic_band($s) y0 y1
+    lassign $stripe($s) y0 y1
     create_guide demux_out_$s [list $core_x0 $y0 [expr {$stream_east + 10.0}] $y1] $demux_output($s)
 }

@@ -22,31 +22,16 @@ add_pdn_connect -grid core -layers {M5 M6}
 add_pdn_connect -grid core -layers {M6 M7} -cut_pitch 0.078
 
 # Macro grids
-# Turned by 90 degrees, a macro's M4 rails run north to south beside the M5 tracks, so an ordinary
-# M5 strap meets them only in slivers. Each macro gets an M5 strap on every rail instead, found from
-# the rail positions in its LEF, and denser M6 straps across them. Straps start with VSS.
-set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+# The macros stand upright, so their M4 rails run east to west and M5 straps cross them all. Each
+# macro gets its own pairs of M5 straps every 2.7 um, kept 1 um clear of both long edges so that
+# none lands on the pin edge. M6 over the macros is the only layer on which signals cross a macro
+# group east to west, so its straps keep the core grid's pitch of 5.4 um.
 foreach master_name $macro_masters {
-    set master [[ord::get_db] findMaster $master_name]
-    set rails {}
-    foreach mpin [[$master findMTerm VSS] getMPins] {
-        foreach box [$mpin getGeometry] {
-            lappend rails [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
-        }
-    }
-    set rail [tcl::mathfunc::min {*}$rails]
-    set offset [expr {fmod([$master getHeight] / double($dbu) - $rail, 0.768)}]
-
-    # The strap pattern runs toward the pin edge, where the first VSS rail lies level with the
-    # rd_out[0] pin. A strap there covers the pin and leaves it no access point, so the pattern
-    # stops one pair short and that rail is fed through the macro's other rails.
-    set strap_pairs [expr {int(([llength $rails] - 1))}]
-    define_pdn_grid -name macro_$master_name -macro -cells $master_name -orient {R90 MYR90} \
+    define_pdn_grid -name macro_$master_name -macro -cells $master_name -orient {R0 R180 MX MY} \
         -voltage_domains CORE -halo [list $macro_halo_x $macro_halo_y $macro_halo_x $macro_halo_y] \
         -grid_over_boundary
-    add_pdn_stripe -grid macro_$master_name -layer M5 -width 0.12 -spacing 0.264 -pitch 0.768 \
-        -offset $offset -number_of_straps $strap_pairs
-    add_pdn_stripe -grid macro_$master_name -layer M6 -width 0.288 -spacing 0.096 -pitch 2.7 -offset 0.5
+    add_pdn_stripe -grid macro_$master_name -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 1.0
+    add_pdn_stripe -grid macro_$master_name -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.5
     add_pdn_connect -grid macro_$master_name -layers {M4 M5}
     add_pdn_connect -grid macro_$master_name -layers {M5 M6}
     add_pdn_connect -grid macro_$master_name -layers {M6 M7} -cut_pitch 0.078

@@ -11,10 +11,11 @@ set_dont_use $dont_use_cells
 set_propagated_clock [all_clocks]
 
 # Routing resources
-# The grid takes part of M5 to M7, so the lower layers keep the stock quarter in reserve and the
-# strap layers a little more.
+# The lower layers keep the stock quarter in reserve. M6 is the only layer on which signals cross
+# the macro groups east to west, and over a macro it has no pins or cells below it, so M5 to M7
+# keep a fifth. With 0.35 there, global route still left 80 overflows on M6 and M4 after 50 rounds.
 set_global_routing_layer_adjustment M2-M4 0.25
-set_global_routing_layer_adjustment M5-M7 0.35
+set_global_routing_layer_adjustment M5-M7 0.2
 set_routing_layers -signal M2-$top_routing_layer -clock M4-$top_routing_layer
 
 pin_access
@@ -30,6 +31,11 @@ global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $build_dir/global_route_repair.congestion
 global_connect
+
+# Antennas
+# The kit's technology LEF carries no antenna rules and its library no diode cell, so there is
+# nothing for repair_antennas to act on. The detail_route stage still runs check_antennas.
+
 fail_unless_legal
 fail_unless_supplied
 
