@@ -267,6 +267,17 @@ module srg_packet_stager #(
   assign pkt_groups = queue_groups[0];
   assign pkt_data = queue_data[0];
 
+  // Checks start once the reset has been seen, because registers from a random
+  // start need not agree with each other. The flop feeds only the assertions, so
+  // synthesis removes it, and its initial value is for simulation.
+  logic check_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      check_armed <= 1'b1;
+    end
+  end
+
   // Overrun, only possible on the wider paths
   if (GROUPS > 2) begin : g_overrun
     always_ff @(posedge clk) begin
@@ -280,14 +291,14 @@ module srg_packet_stager #(
     assign overrun = 1'b0;
 
     always_ff @(posedge clk) begin
-      if (!rst) begin
+      if (!rst && check_armed) begin
         assert (!queue_full);
       end
     end
   end
 
   always_ff @(posedge clk) begin
-    if (!rst) begin
+    if (!rst && check_armed) begin
       assert (emit_at[EMITS] == 1'b0 || emit_at == (EMITS + 1)'(1 << EMITS));
     end
   end

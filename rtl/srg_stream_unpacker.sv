@@ -200,6 +200,10 @@ module srg_stream_unpacker
   logic [1:0]              check_words [2];
   logic [1:0]              check_quiet;
 
+  // Checks start once the reset has been seen, because registers from a random
+  // start need not agree with each other. The initial value is for simulation.
+  logic                    check_armed = 1'b0;
+
   always_comb begin
     logic [15:0] pixel_units;
     logic [15:0] arriving;
@@ -225,6 +229,7 @@ module srg_stream_unpacker
       check_words[0] <= '0;
       check_words[1] <= '0;
       check_quiet <= 2'd3;
+      check_armed <= 1'b1;
     end else begin
       check_valid[0] <= read_valid;
       check_valid[1] <= check_valid[0];
@@ -238,12 +243,12 @@ module srg_stream_unpacker
       check_quiet <= flush_event ? 2'd2 : check_quiet - 2'(check_quiet != 2'd0);
 
       for (int j = 0; j < GROUPS; j++) begin
-        if (pixel[j]) begin
+        if (pixel[j] && check_armed) begin
           assert (check_valid[1][j] && !check_group[1][j][32] && check_group[1][j][31:0] == group_data[j]);
         end
       end
 
-      if (check_quiet == 2'd0) begin
+      if (check_quiet == 2'd0 && check_armed) begin
         assert ({1'b0, wr_valid[0]} + {1'b0, wr_valid[1]} == check_words[1]);
       end
     end
