@@ -1,8 +1,8 @@
 // Rate recovery loop of one stream. A 32-bit NCO adds its increment in every cycle
-// that the reframer can take a pace, and the registered carry is the pace. Once per
-// output line the line-buffer fill minus the setpoint is filtered by a PI filter with
-// shift gains, worked through one shifter and one adder over six cycles. Mvid is twice
-// the paces counted over windows of 32,768 accepted downstream beats.
+// that the reframer can take a pace, and the registered carry is the pace. At each
+// line sample the line-buffer fill minus the setpoint goes through a PI filter with
+// shift gains, worked through one shifter and one split adder over eight cycles. Mvid
+// is twice the paces counted over windows of 32,768 accepted downstream beats.
 //
 // The unit has no scan_en port, so its enabled registers hold through muxes instead
 // of clock gates.
@@ -31,33 +31,38 @@ module srg_rate_loop
 );
 
   // The error is at most 1,023 words either way, and a gain shift of 31 scales it
-  // below 2^41. With an integrator below 2^32 every sum fits 43 signed bits, and
-  // each result saturates to the NCO range, so nothing wraps.
+  // below 2^41. Only the low 32 bits of the shifted error go to the adder, with a
+  // flag that says whether the upper bits are mere sign, because any larger term
+  // saturates the sum anyway.
   localparam int ERROR_WIDTH = 11;
   localparam int TERM_WIDTH = 43;
-
-  typedef enum logic [2:0] {
-    FILTER_IDLE,
-    FILTER_INTEGRAL_TERM,
-    FILTER_INTEGRAL_SUM,
-    FILTER_INTEGRAL_STORE,
-    FILTER_OUTPUT_SUM,
-    FILTER_OUTPUT_STORE
-  } filter_step_t;
+  localparam int STEPS = 7;
 
   logic [31:0]                   accumulator;
   logic [32:0]                   accumulator_sum;
 
-  filter_step_t                  filter_step;
+  logic [STEPS:1]                step;
+  logic                          sample;
   logic signed [ERROR_WIDTH-1:0] error;
   logic                          integrator_hold;
   logic                          stall_seen;
   logic [31:0]                   integrator;
+
   logic [4:0]                    shift_amount;
-  logic signed [TERM_WIDTH-1:0]  term;
-  logic signed [TERM_WIDTH-1:0]  sum;
+  logic signed [TERM_WIDTH-1:0]  shifted;
+  logic [31:0]                   term;
+  logic                          term_fits;
+  logic                          term_negative;
+
+  logic [16:0]                   low_half_sum;
+  logic [16:0]                   high_half_sum;
+  logic [15:0]                   sum_low;
+  logic                          sum_carry;
+  logic [15:0]                   sum_high;
+  logic                          sum_negative;
+  logic                          sum_over;
   logic [31:0]                   sum_saturated;
-  logic                          sample;
+
 
   logic [14:0]                   window_count;
   logic                          window_end;
@@ -81,25 +86,17 @@ module srg_rate_loop
     end
   end
 
-  // Filter sequence, one pass per line sample
-  assign sample = line_tick & (filter_step == FILTER_IDLE);
+  // Filter sequence
+  // A pass runs step 1 to 7 after its sample. The next sample may come while the
+  // last two steps of a pass are still running, because by then the shifter and
+  // the low half of the adder are free and the integrator is already stored.
+  assign sample = line_tick & ~(|step[5:1]);
 
   always_ff @(posedge clk) begin
     if (rst || flush || !running) begin
-      filter_step <= FILTER_IDLE;
+      step <= '0;
     end else begin
-      unique case (filter_step)
-        FILTER_IDLE: begin
-          if (sample) begin
-            filter_step <= FILTER_INTEGRAL_TERM;
-          end
-        end
-        FILTER_INTEGRAL_TERM: filter_step <= FILTER_INTEGRAL_SUM;
-        FILTER_INTEGRAL_SUM: filter_step <= FILTER_INTEGRAL_STORE;
-        FILTER_INTEGRAL_STORE: filter_step <= FILTER_OUTPUT_SUM;
-        FILTER_OUTPUT_SUM: filter_step <= FILTER_OUTPUT_STORE;
-        default: filter_step <= FILTER_IDLE;
-      endcase
+      step <= {step[STEPS-1:1], sample};
     end
   end
 
@@ -112,7 +109,7 @@ module srg_rate_loop
     end
   end
 
-  // A stall anywhere in the line keeps that line's sample out of the integrator
+  // A stall anywhere since the last sample keeps this sample out of the integrator
   always_ff @(posedge clk) begin
     if (rst || flush || !running) begin
       stall_seen <= 1'b0;
@@ -125,28 +122,52 @@ module srg_rate_loop
     end
   end
 
-  // Gain shifter and shared adder. Both run every cycle, and each step of the
-  // sequence uses what the step before it left in them.
-  assign shift_amount = (filter_step == FILTER_INTEGRAL_TERM) ? cfg.ki_shift : cfg.kp_shift;
+  // Gain shifter
+  assign shift_amount = (step[1] || step[2]) ? cfg.ki_shift : cfg.kp_shift;
+  assign shifted = TERM_WIDTH'(error) <<< shift_amount;
+  assign term_negative = error[ERROR_WIDTH-1];
 
   always_ff @(posedge clk) begin
     if (rst) begin
       term <= '0;
-      sum <= '0;
+      term_fits <= 1'b1;
     end else begin
-      term <= TERM_WIDTH'(error) <<< shift_amount;
-      sum <= $signed({(TERM_WIDTH - 32)'(0), integrator}) + term;
+      term <= shifted[31:0];
+      term_fits <= shifted[TERM_WIDTH-1:32] == {(TERM_WIDTH - 32){shifted[TERM_WIDTH-1]}};
+    end
+  end
+
+  // Split adder
+  // The low half is added in one cycle and the high half, with the registered
+  // carry, in the next. Integrator and term hold for both, so the low half still
+  // shows the same sum when the high half is ready.
+  assign low_half_sum = {1'b0, integrator[15:0]} + {1'b0, term[15:0]};
+  assign high_half_sum = {1'b0, integrator[31:16]} + {1'b0, term[31:16]} + 17'(sum_carry);
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      sum_low <= '0;
+      sum_carry <= 1'b0;
+      sum_high <= '0;
+      sum_negative <= 1'b0;
+      sum_over <= 1'b0;
+    end else begin
+      sum_low <= low_half_sum[15:0];
+      sum_carry <= low_half_sum[16];
+      sum_high <= high_half_sum[15:0];
+      sum_negative <= term_negative & ~(term_fits & high_half_sum[16]);
+      sum_over <= ~term_negative & (~term_fits | high_half_sum[16]);
     end
   end
 
   // Saturation to the NCO range
   always_comb begin
-    if (sum[TERM_WIDTH-1]) begin
+    if (sum_negative) begin
       sum_saturated = '0;
-    end else if (sum[TERM_WIDTH-2:32] != '0) begin
+    end else if (sum_over) begin
       sum_saturated = '1;
     end else begin
-      sum_saturated = sum[31:0];
+      sum_saturated = {sum_high, sum_low};
     end
   end
 
@@ -159,10 +180,10 @@ module srg_rate_loop
       integrator <= cfg.nco_nominal;
       increment <= cfg.nco_nominal;
     end else begin
-      if (filter_step == FILTER_INTEGRAL_STORE && !integrator_hold) begin
+      if (step[4] && !integrator_hold) begin
         integrator <= sum_saturated;
       end
-      if (filter_step == FILTER_OUTPUT_STORE) begin
+      if (step[7]) begin
         increment <= sum_saturated;
       end
     end
