@@ -266,6 +266,8 @@ package srg_model_pkg;
     int line;
     int packet_count;
     int credit;
+    int no_video_request;
+    int no_video_left;
     source_group_t pending[$];
 
     function new(int stream_index, video_t source_video, int first_frame);
@@ -275,6 +277,8 @@ package srg_model_pkg;
       line = 0;
       packet_count = 0;
       credit = 0;
+      no_video_request = 0;
+      no_video_left = 0;
     endfunction
 
     // One core cycle of source time
@@ -339,10 +343,36 @@ package srg_model_pkg;
       push(control_group(K_SE), 1'b0, good);
     endfunction
 
+    // A frame without video: every line is BS, VB-ID with the vertical blanking and no-video bits, and
+    // blanking data, with no MSA and no packet
+    function void build_empty_line();
+      push(control_group(K_BS));
+      push(data_group(32'h0909_0909));
+      push(bytes_group(video.source_mvid[7:0], video.source_mvid[7:0], video.source_mvid[7:0], video.source_mvid[7:0]));
+      push(data_group(32'h0));
+      for (int g = 4; g < video.line_groups; g++)
+        push(data_group(blank_data(g)));
+    endfunction
+
     function void build_line();
       int start;
       int used;
       start = pending.size();
+
+      if (line == 0 && no_video_request > 0) begin
+        no_video_left = no_video_request;
+        no_video_request = 0;
+      end
+      if (no_video_left > 0) begin
+        build_empty_line();
+        line++;
+        if (line == video.v_total) begin
+          line = 0;
+          frame++;
+          no_video_left--;
+        end
+        return;
+      end
 
       // active pixels
       if (line < video.v_active) begin
