@@ -63,6 +63,7 @@ package srg_bench_pkg;
     logic [7:0] misc1;
     bit content_check;
     bit break_allowed;
+    bit unit_rule;
 
     sink_state_t state;
     longint beats;
@@ -70,6 +71,7 @@ package srg_bench_pkg;
     int position;
     int fill_start;
     int fill_ends[$];
+    int unit_data;
     group_t line_groups[$];
     group_t packet_groups[$];
     bit in_sync;
@@ -108,10 +110,34 @@ package srg_bench_pkg;
     int idle_entries;
     int required_sequence;
 
+    // transfer units: data groups k of every unit closed by fill
+    int units_filled;
+    int units_full;
+    int units_cut;
+    int unit_k_min;
+    int unit_k_max;
+    longint unit_k_sum;
+
+    // vertical blanking at the port: from the BS of the last active line to the BS of the last line
+    bit vblank_open;
+    int vblank_window;
+    longint vblank_from;
+
     function new(int port_index);
       port = port_index;
       content_check = 1'b1;
       break_allowed = 1'b0;
+      unit_rule = 1'b0;
+      unit_data = 0;
+      units_filled = 0;
+      units_full = 0;
+      units_cut = 0;
+      unit_k_min = 1000;
+      unit_k_max = -1;
+      unit_k_sum = 0;
+      vblank_open = 1'b0;
+      vblank_window = 0;
+      vblank_from = 0;
       state = UNSYNC;
       beats = 0;
       in_sync = 1'b0;
@@ -190,10 +216,12 @@ package srg_bench_pkg;
       mvid_bytes.delete();
       line_groups.delete();
       video_armed = 1'b0;
+      vblank_open = 1'b0;
     endfunction
 
     function void start_line(bit searching);
       position = 0;
+      unit_data = 0;
       fill_ends.delete();
       line_groups.delete();
       line_active = 1'b1;
@@ -435,6 +463,13 @@ package srg_bench_pkg;
         fail($sformatf("VB-ID %02h on line %0d", lane_byte(g, 0), line_number));
         return;
       end
+      if (in_sync && line_number == setting.v_active - 1) begin
+        vblank_open = 1'b1;
+        vblank_window++;
+        vblank_from = now;
+      end
+      if (line_number == setting.v_total - 1)
+        vblank_open = 1'b0;
       blank_line = line_number;
       packets_in_line = 0;
       line_active = 1'b0;
@@ -445,6 +480,64 @@ package srg_bench_pkg;
         frame_ending = 1'b1;
       end
       state = MVID;
+    endfunction
+
+    // Strict transfer units. Group i of a unit is group 64u+1+i after BE. A unit holds k pixel groups at
+    // groups 0 to k-1, then either BS at group k (the line's last pixel group sent) or one fill run from FS
+    // at group k to FE at group 63. k is never 63, and no other code appears.
+    function void take_unit_data(group_t g);
+      int index;
+      index = (position - 1) % TRANSFER_UNIT;
+      if (index == 0)
+        unit_data = 0;
+      if (g.k == 4'h0) begin
+        line_groups.push_back(g);
+        unit_data++;
+        if (index == TRANSFER_UNIT - 1)
+          units_full++;
+        return;
+      end
+      if (position == 1) begin
+        fail($sformatf("%s right after BE, expected a pixel group", group_text(g)));
+      end else if (is_control(g, K_FS)) begin
+        if (index == TRANSFER_UNIT - 1) begin
+          fail($sformatf("FS at group 63 of transfer unit %0d, after %0d pixel groups", (position - 1) / TRANSFER_UNIT,
+                         unit_data));
+          return;
+        end
+        fill_start = position;
+        state = FILL;
+      end else if (is_control(g, K_BS)) begin
+        units_cut++;
+        state = VBID;
+      end else begin
+        fail($sformatf("%s at group %0d of transfer unit %0d in active pixels", group_text(g), index,
+                       (position - 1) / TRANSFER_UNIT));
+      end
+    endfunction
+
+    function void take_unit_fill(group_t g);
+      int index;
+      index = (position - 1) % TRANSFER_UNIT;
+      if (index == TRANSFER_UNIT - 1) begin
+        if (!is_control(g, K_FE)) begin
+          fail($sformatf("%s at group 63 of transfer unit %0d, expected FE", group_text(g),
+                         (position - 1) / TRANSFER_UNIT));
+          return;
+        end
+        fill_ends.push_back(position);
+        fill_runs++;
+        units_filled++;
+        unit_k_sum += unit_data;
+        if (unit_data < unit_k_min)
+          unit_k_min = unit_data;
+        if (unit_data > unit_k_max)
+          unit_k_max = unit_data;
+        state = ACTIVE;
+      end else if (!is_zero(g)) begin
+        fail($sformatf("%s at group %0d of a fill run in transfer unit %0d, after FS at group %0d", group_text(g),
+                       index, (position - 1) / TRANSFER_UNIT, (fill_start - 1) % TRANSFER_UNIT));
+      end
     endfunction
 
     function void take(group_t g, longint cycle);
@@ -526,7 +619,9 @@ package srg_bench_pkg;
 
         ACTIVE: begin
           position = position + 1;
-          if (position == 1 && control) begin
+          if (unit_rule)
+            take_unit_data(g);
+          else if (position == 1 && control) begin
             fail($sformatf("%s right after BE, expected a pixel group", group_text(g)));
           end else if (!control) begin
             line_groups.push_back(g);
@@ -542,7 +637,9 @@ package srg_bench_pkg;
 
         FILL: begin
           position = position + 1;
-          if (control && code == K_FE) begin
+          if (unit_rule)
+            take_unit_fill(g);
+          else if (control && code == K_FE) begin
             if ((fill_start - 1) / TRANSFER_UNIT != (position - 1) / TRANSFER_UNIT) begin
               fail($sformatf("fill run from group %0d to %0d crosses a transfer unit", fill_start, position));
             end else begin
@@ -674,6 +771,10 @@ package srg_bench_pkg;
       $display("port %0d: %0d lines, %0d frames, %0d packets, %0d MSA, %0d fill runs, %0d idle periods, %0d starts, %0d breaks, last frame %0d, last packet %0d, %0d errors",
                port, lines_checked, frames_checked, packets_checked, msa_checked, fill_runs, idle_periods, starts,
                breaks, last_frame_sequence, last_packet_sequence, errors);
+      if (unit_rule && units_filled > 0)
+        $display("port %0d: transfer units: %0d closed by fill with %0d to %0d pixel groups (mean %0.2f), %0d all pixels, %0d cut by BS",
+                 port, units_filled, unit_k_min, unit_k_max, real'(unit_k_sum) / real'(units_filled), units_full,
+                 units_cut);
     endfunction
   endclass
 
