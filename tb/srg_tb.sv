@@ -165,7 +165,30 @@ module srg_tb;
   int          ready_credit [STREAMS] = '{default: 0};
   bit          ready_hold [STREAMS] = '{default: 1'b0};
   bit          ready_burst [STREAMS] = '{default: 1'b0};
+  bit          ready_random [STREAMS] = '{default: 1'b0};
+  int unsigned ready_state [STREAMS] = '{32'h0000_1111, 32'h0000_2222, 32'h0000_3333, 32'h0000_4444};
   longint      dn_beats [STREAMS] = '{default: 0};
+
+  // Port monitor: a group offered and not taken stays on the port unchanged
+  bit          port_waiting [STREAMS] = '{default: 1'b0};
+  logic [31:0] port_data [STREAMS];
+  logic [3:0]  port_k [STREAMS];
+  longint      port_waits [STREAMS] = '{default: 0};
+  longint      port_cycles [STREAMS] = '{default: 0};
+
+  // AXI monitor: handshakes counted since the last cfg reset
+  longint      axi_addresses = 0;
+  longint      axi_data = 0;
+  longint      axi_responses = 0;
+  longint      axi_reads = 0;
+  longint      axi_read_data = 0;
+  longint      axi_held_responses = 0;
+  longint      axi_held_read_data = 0;
+  bit          axi_b_waiting = 1'b0;
+  bit          axi_r_waiting = 1'b0;
+  logic [31:0] axi_r_value;
+  bit          axi_ready_held = 1'b0;
+  semaphore    axi_port = new(1);
 
   // Reset monitors
   int          core_low_edges = 0;
@@ -183,6 +206,7 @@ module srg_tb;
   longint      first_beat_after_reset = 0;
 
   string test_name;
+  bit strict_units = 1'b0;
   int trace_port = -1;
   longint trace_from = 0;
   longint trace_cycles = 0;
@@ -417,6 +441,10 @@ module srg_tb;
   function automatic bit next_ready(int n);
     if (ready_hold[n])
       return 1'b0;
+    if (ready_random[n]) begin
+      ready_state[n] = ready_state[n] * 32'd1103515245 + 32'd12345;
+      return (ready_state[n] >> 8) % ready_den[n] < ready_num[n];
+    end
     if (ready_num[n] >= ready_den[n])
       return 1'b1;
     if (ready_burst[n]) begin
@@ -491,6 +519,23 @@ module srg_tb;
     if (!beat_pending && driver_on)
       build_beat();
 
+    // a group offered and not taken stays until it is taken, outside the core reset
+    for (int n = 0; n < STREAMS; n++) begin
+      bit open;
+      open = core_rst_n === 1'b1 && (!core_reset_seen || core_high_edges >= 5);
+      if (open && port_waiting[n] && (dn_valid[n] !== 1'b1 || dn_data[n] !== port_data[n] || dn_k[n] !== port_k[n]))
+        bench_error($sformatf("port %0d: group %1h:%08h offered and not taken became %b %1h:%08h", n, port_k[n],
+                              port_data[n], dn_valid[n], dn_k[n], dn_data[n]));
+      port_waiting[n] = open && dn_valid[n] === 1'b1 && dn_ready[n] !== 1'b1;
+      port_data[n] = dn_data[n];
+      port_k[n] = dn_k[n];
+      if (open) begin
+        port_cycles[n]++;
+        if (port_waiting[n])
+          port_waits[n]++;
+      end
+    end
+
     // downstream
     for (int n = 0; n < STREAMS; n++) begin
       if (core_acted && dn_valid[n] === 1'b1 && dn_ready[n] === 1'b1) begin
@@ -549,7 +594,58 @@ module srg_tb;
                    s_axi_bvalid !== 1'b0 || s_axi_rvalid !== 1'b0))
       bench_error($sformatf("AXI handshake outputs %b%b%b%b%b while the cfg domain is in reset", s_axi_awready,
                             s_axi_wready, s_axi_arready, s_axi_bvalid, s_axi_rvalid));
+    axi_monitor(cfg_rst_n !== 1'b1);
   end
+
+  // Exactly one response per accepted request, and a response waits unchanged until it is taken.
+  // A cfg reset drops whatever is in flight, so the counts start again.
+  function automatic void axi_monitor(bit in_reset);
+    if (in_reset) begin
+      axi_addresses = 0;
+      axi_data = 0;
+      axi_responses = 0;
+      axi_reads = 0;
+      axi_read_data = 0;
+      axi_b_waiting = 1'b0;
+      axi_r_waiting = 1'b0;
+      return;
+    end
+    if (axi_b_waiting && s_axi_bvalid !== 1'b1)
+      bench_error("axi: BVALID fell before the response was taken");
+    if (axi_r_waiting && (s_axi_rvalid !== 1'b1 || s_axi_rdata !== axi_r_value))
+      bench_error($sformatf("axi: read data %08h not taken became %b %08h", axi_r_value, s_axi_rvalid, s_axi_rdata));
+    if (s_axi_bvalid === 1'b1 && axi_responses >= axi_addresses)
+      bench_error($sformatf("axi: BVALID with no write waiting for its response (%0d writes, %0d responses)",
+                            axi_addresses, axi_responses));
+    if (s_axi_rvalid === 1'b1 && axi_read_data >= axi_reads)
+      bench_error($sformatf("axi: RVALID with no read waiting for its data (%0d reads, %0d responses)", axi_reads,
+                            axi_read_data));
+    if (s_axi_awvalid && s_axi_awready === 1'b1)
+      axi_addresses++;
+    if (s_axi_wvalid && s_axi_wready === 1'b1)
+      axi_data++;
+    if (s_axi_arvalid && s_axi_arready === 1'b1)
+      axi_reads++;
+    if (s_axi_bready && s_axi_bvalid === 1'b1) begin
+      axi_responses++;
+      if (axi_ready_held)
+        axi_held_responses++;
+    end
+    if (s_axi_rready && s_axi_rvalid === 1'b1) begin
+      axi_read_data++;
+      if (axi_ready_held)
+        axi_held_read_data++;
+    end
+    if (axi_addresses != axi_data)
+      bench_error($sformatf("axi: %0d write addresses and %0d write data taken", axi_addresses, axi_data));
+    if (axi_responses > axi_addresses)
+      bench_error($sformatf("axi: %0d write responses for %0d writes", axi_responses, axi_addresses));
+    if (axi_read_data > axi_reads)
+      bench_error($sformatf("axi: %0d read responses for %0d reads", axi_read_data, axi_reads));
+    axi_b_waiting = s_axi_bvalid === 1'b1 && !s_axi_bready;
+    axi_r_waiting = s_axi_rvalid === 1'b1 && !s_axi_rready;
+    axi_r_value = s_axi_rdata;
+  endfunction
 
   // AXI4-Lite master. Inputs change a quarter core period after the cfg_clk edge, because Verilator
   // lets a nonblocking drive from a suspended task reach logic clocked on the same edge.
@@ -563,6 +659,7 @@ module srg_tb;
   task automatic axi_write(input logic [11:0] address, input logic [31:0] value, input logic [3:0] strobe = 4'hF);
     bit address_taken;
     bit data_taken;
+    axi_port.get(1);
     @(posedge cfg_clk);
     settle();
     s_axi_awaddr = address;
@@ -589,10 +686,12 @@ module srg_tb;
     if (s_axi_bresp !== 2'b00)
       bench_error($sformatf("write to %03h answered %b", address, s_axi_bresp));
     settle();
-    s_axi_bready = 1'b0;
+    s_axi_bready = axi_ready_held;
+    axi_port.put(1);
   endtask
 
   task automatic axi_read(input logic [11:0] address, output logic [31:0] value);
+    axi_port.get(1);
     @(posedge cfg_clk);
     settle();
     s_axi_araddr = address;
@@ -611,7 +710,8 @@ module srg_tb;
     if (s_axi_rresp !== 2'b00)
       bench_error($sformatf("read of %03h answered %b", address, s_axi_rresp));
     settle();
-    s_axi_rready = 1'b0;
+    s_axi_rready = axi_ready_held;
+    axi_port.put(1);
   endtask
 
   task automatic expect_read(input logic [11:0] address, input logic [31:0] expected, input string what,
@@ -770,8 +870,10 @@ module srg_tb;
   endtask
 
   task automatic start_bench();
-    for (int n = 0; n < STREAMS; n++)
+    for (int n = 0; n < STREAMS; n++) begin
       sink[n] = new(n);
+      sink[n].unit_rule = strict_units;
+    end
     for (int s = 0; s < 64; s++) begin
       table_stream[s] = -1;
       table_data[s] = 1'b0;
@@ -885,6 +987,13 @@ module srg_tb;
     for (int n = 0; n < STREAMS; n++)
       if (sink[n] != null)
         sink[n].summary();
+    for (int n = 0; n < STREAMS; n++)
+      if (port_waits[n] > 0)
+        $display("port %0d: not ready with a group offered in %0d of %0d cycles", n, port_waits[n], port_cycles[n]);
+    $display("axi: %0d writes with %0d responses, %0d reads with %0d responses, %0d and %0d of them with the ready held",
+             axi_addresses, axi_responses, axi_reads, axi_read_data, axi_held_responses, axi_held_read_data);
+    if (axi_port.try_get(1) && (axi_responses != axi_addresses || axi_read_data != axi_reads))
+      bench_error("axi: a request has no response at the end of the run");
     $display("%s: %0d upstream beats in %0d cycles", test_name, beats_accepted, core_edge);
     if (error_count == 0)
       $display("BENCH PASS");
@@ -1046,6 +1155,8 @@ module srg_tb;
     plan_slots(1, 11, 20);
     plan_slots(2, 21, 30);
     plan_slots(3, 32, 63);
+    // every port refuses about one group in five, at random
+    random_ready(4'hF, 81);
     start_streams(4'hF, 1);
 
     // three ACT headers load nothing
@@ -1380,6 +1491,15 @@ module srg_tb;
     default_plan();
     start_streams(4'hF, 2);
 
+    // the pending table swaps streams 0 and 1 and is neither loaded nor activated, so a reset that took it
+    // would send each stream's pixels to the other port
+    clear_plan();
+    plan_slots(1, 1, 16);
+    plan_slots(0, 17, 32);
+    plan_slots(2, 33, 47);
+    plan_slots(3, 48, 63);
+    write_pending_table();
+
     // stream 0 waits at its last blanking line, so its frame start follows the beat held over the reset
     pause_request[0] = 1'b1;
     while (!source_paused[0])
@@ -1434,6 +1554,8 @@ module srg_tb;
       expect_status(n, 1'b1, 1'b0, 1'b0, 1'b1, "core_reset: after");
     end
     check_active_table("core_reset: active table kept");
+    for (int j = 0; j < 8; j++)
+      expect_read(ADDR_TABLE_PENDING + 12'(4 * j), plan_word(j), "core_reset: pending table kept");
     expect_read(ADDR_STATUS, 32'h1, "core_reset: MTP lock after");
     check_ports(4'hF, 4, "core_reset");
   endtask
@@ -1448,6 +1570,19 @@ module srg_tb;
     default_videos();
     default_plan();
     start_streams(4'hF, 2);
+
+    // the pending table differs from the active one, and a second TABLE_LOAD, ignored while the streams
+    // run, leaves the load command as it was before the first, so that only the reset can clear the
+    // active table
+    clear_plan();
+    plan_slots(1, 1, 16);
+    plan_slots(0, 17, 32);
+    plan_slots(2, 33, 47);
+    plan_slots(3, 48, 63);
+    write_pending_table();
+    axi_write(ADDR_CTRL, 32'h1);
+    wait_core(16);
+    check_active_table("cfg_reset: TABLE_LOAD with the streams enabled");
     for (int n = 0; n < STREAMS; n++) begin
       sink[n].allow_break(1'b1);
       starts[n] = sink[n].starts;
@@ -1515,6 +1650,17 @@ module srg_tb;
         bench_error($sformatf("cfg_reset: stream %0d still locked", n));
       sink[n].allow_break(1'b0);
     end
+
+    // with the active table cleared, stream 0 enabled without a load takes no slot of the traffic that
+    // still comes in the old allocation: no MSA, no video
+    axi_write(stream_address(0, SN_STATUS), 32'h1 << STATUS_MSA_SEEN);
+    write_stream(0, setting[0]);
+    wait_core(2 * video[0].v_total * video[0].line_cycles);
+    expect_status(0, 1'b0, 1'b0, 1'b0, 1'b0, "cfg_reset: stream 0 enabled on the cleared table");
+    if (!sink[0].idle())
+      bench_error("cfg_reset: port 0 left the idle pattern on the cleared table");
+    axi_write(stream_address(0, SN_CTRL), 32'h0);
+    default_plan();
 
     // traffic again after programming
     enable_streams(4'hF);
@@ -1658,6 +1804,70 @@ module srg_tb;
         bench_error($sformatf("axi: address and data offered %0d cycles apart were taken apart", delay));
       expect_read(stream_address(1, SN_NCO), written, "axi: write with address and data offered apart");
     end
+
+    // BREADY and RREADY held high: each request gets exactly one response, also with requests offered
+    // back to back on both channels
+    note("axi: response readies held high");
+    axi_ready_held = 1'b1;
+    s_axi_bready = 1'b1;
+    s_axi_rready = 1'b1;
+    for (int r = 0; r < 4; r++) begin
+      axi_write(stream_address(2, SN_NCO), 32'hC0DE_0000 + 32'(r));
+      expect_read(stream_address(2, SN_NCO), 32'hC0DE_0000 + 32'(r), "axi: readies held, write then read");
+    end
+    begin
+      transfer_state_t state;
+      int writes;
+      int reads;
+      longint responses;
+      longint read_responses;
+      logic [31:0] last_written;
+      writes = 0;
+      reads = 0;
+      responses = axi_responses;
+      read_responses = axi_read_data;
+      last_written = 32'h0;
+      @(posedge cfg_clk);
+      settle();
+      s_axi_awaddr = stream_address(2, SN_NCO);
+      s_axi_wdata = 32'h5EED_0000;
+      s_axi_wstrb = 4'hF;
+      s_axi_awvalid = 1'b1;
+      s_axi_wvalid = 1'b1;
+      s_axi_araddr = ADDR_ID;
+      s_axi_arvalid = 1'b1;
+      for (int cycle = 0; cycle < 64; cycle++) begin
+        @(posedge cfg_clk);
+        if (s_axi_awvalid && s_axi_awready === 1'b1) begin
+          writes++;
+          last_written = s_axi_wdata;
+        end
+        if (s_axi_arvalid && s_axi_arready === 1'b1)
+          reads++;
+        if (s_axi_rvalid === 1'b1 && s_axi_rdata !== ID_VALUE)
+          bench_error($sformatf("axi: readies held, ID read returned %08h", s_axi_rdata));
+        settle();
+        if (!s_axi_awvalid || s_axi_awready === 1'b1)
+          s_axi_wdata = s_axi_wdata + 32'h1;
+        if (cycle == 60) begin
+          s_axi_awvalid = 1'b0;
+          s_axi_wvalid = 1'b0;
+          s_axi_arvalid = 1'b0;
+        end
+      end
+      // the valids dropped after the last edge was sampled, so a request taken there is counted too
+      $display("axi: readies held: %0d writes, %0d reads offered back to back, %0d and %0d responses", writes, reads,
+               axi_responses - responses, axi_read_data - read_responses);
+      if (axi_responses - responses != writes || axi_read_data - read_responses != reads)
+        bench_error($sformatf("axi: readies held: %0d writes got %0d responses, %0d reads got %0d", writes,
+                              axi_responses - responses, reads, axi_read_data - read_responses));
+      if (writes < 8 || reads < 8)
+        bench_error("axi: readies held: too few requests taken");
+      expect_read(stream_address(2, SN_NCO), last_written, "axi: readies held, last write");
+    end
+    axi_ready_held = 1'b0;
+    s_axi_bready = 1'b0;
+    s_axi_rready = 1'b0;
 
     // a pending write right behind TABLE_LOAD reaches the active copy at this load or the next
     note("axi: pending write behind TABLE_LOAD");
@@ -1830,10 +2040,22 @@ module srg_tb;
     check_ports(4'hF, 5, "packets");
   endtask
 
+  function automatic void random_ready(bit [3:0] mask, int percent);
+    for (int n = 0; n < STREAMS; n++) begin
+      if (!mask[n])
+        continue;
+      ready_random[n] = 1'b1;
+      ready_num[n] = percent;
+      ready_den[n] = 100;
+    end
+  endfunction
+
   initial begin
     longint limit;
     if (!$value$plusargs("test=%s", test_name))
       test_name = "workload";
+    // transfer units held to the strict rule in every run
+    strict_units = $test$plusargs("strict_units");
     if ($value$plusargs("trace_port=%d", trace_port)) begin
       void'($value$plusargs("trace_from=%d", trace_from));
       if (!$value$plusargs("trace_cycles=%d", trace_cycles))
