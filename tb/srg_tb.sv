@@ -983,6 +983,167 @@ module srg_tb;
     end
   endtask
 
+  // Increment watch. SN_INCREMENT of each watched stream is read in turn, and every value is held against
+  // the window around NCO_NOMINAL, against the value before it while the port is in vertical blanking,
+  // and, once the rate check is on, against the line rate.
+  bit          watch_on = 1'b0;
+  bit [3:0]    watch_mask = 4'h0;
+  bit [3:0]    watch_vblank = 4'h0;
+  bit [3:0]    watch_rate = 4'h0;
+  real         rate_bound = 0.02;
+  longint      watch_ideal [STREAMS];
+  longint      watch_last_edge [STREAMS];
+  logic [31:0] watch_last_value [STREAMS];
+  int          watch_last_window [STREAMS];
+  longint      watch_gap_max [STREAMS];
+  longint      watch_reads [STREAMS];
+  int          watch_blank_reads [STREAMS];
+  int          watch_blank_changes [STREAMS];
+  int          watch_window_misses [STREAMS];
+  longint      watch_rate_low [STREAMS];
+  longint      watch_rate_high [STREAMS];
+  longint      watch_low [STREAMS];
+  longint      watch_high [STREAMS];
+  bit          watch_running = 1'b0;
+
+  // Vertical blanking starts at the BS of the last active line, and the reads begin 16 cycles later to
+  // keep clear of the sample at that line's BE
+  function automatic int blank_window(int n, longint taken);
+    if (!sink[n].vblank_open || taken < sink[n].vblank_from + 16)
+      return -1;
+    return sink[n].vblank_window;
+  endfunction
+
+  function automatic void check_increment(int n, logic [31:0] value, longint taken);
+    longint nominal;
+    longint low;
+    longint high;
+    int window;
+    nominal = longint'(setting[n].nco_nominal);
+    low = nominal - nominal / 8;
+    high = nominal + nominal / 8;
+    if (value < low || value > high) begin
+      watch_window_misses[n]++;
+      if (watch_window_misses[n] <= 4)
+        bench_error($sformatf("stream %0d increment %0d at edge %0d is outside [%0d, %0d] around NCO_NOMINAL %0d", n,
+                              value, taken, low, high, nominal));
+    end
+
+    window = blank_window(n, taken);
+    if (watch_reads[n] > 0) begin
+      if (taken - watch_last_edge[n] > watch_gap_max[n])
+        watch_gap_max[n] = taken - watch_last_edge[n];
+      if (watch_vblank[n] && window >= 0 && window == watch_last_window[n]) begin
+        watch_blank_reads[n]++;
+        if (value !== watch_last_value[n]) begin
+          watch_blank_changes[n]++;
+          if (watch_blank_changes[n] <= 4)
+            bench_error($sformatf("stream %0d increment moved from %0d to %0d in vertical blanking, edge %0d, line %0d",
+                                  n, watch_last_value[n], value, taken, sink[n].line_number));
+        end
+      end
+    end
+
+    if (value < watch_low[n])
+      watch_low[n] = value;
+    if (value > watch_high[n])
+      watch_high[n] = value;
+    if (watch_rate[n]) begin
+      if (value < watch_rate_low[n])
+        watch_rate_low[n] = value;
+      if (value > watch_rate_high[n])
+        watch_rate_high[n] = value;
+    end
+    watch_last_edge[n] = taken;
+    watch_last_value[n] = value;
+    watch_last_window[n] = window;
+    watch_reads[n]++;
+  endfunction
+
+  task automatic watch_increments();
+    watch_running = 1'b1;
+    for (int n = 0; n < STREAMS; n++) begin
+      watch_reads[n] = 0;
+      watch_gap_max[n] = 0;
+      watch_blank_reads[n] = 0;
+      watch_blank_changes[n] = 0;
+      watch_window_misses[n] = 0;
+      watch_rate_low[n] = 64'h7FFF_FFFF_FFFF;
+      watch_rate_high[n] = 0;
+      watch_low[n] = 64'h7FFF_FFFF_FFFF;
+      watch_high[n] = 0;
+      watch_ideal[n] = ideal_increment(setting[n].h_total, video[n].line_cycles);
+    end
+    while (watch_on) begin
+      if (watch_mask == 4'h0)
+        @(posedge cfg_clk);
+      for (int n = 0; n < STREAMS; n++) begin
+        logic [31:0] value;
+        if (!watch_mask[n])
+          continue;
+        axi_read(stream_address(n, SN_INCREMENT), value);
+        check_increment(n, value, edge_of_time(read_accept_time));
+        // a cycle off the port lets a waiting access of the run take it
+        @(posedge cfg_clk);
+      end
+    end
+    watch_running = 1'b0;
+  endtask
+
+  task automatic start_watch(bit [3:0] mask, bit [3:0] vblank);
+    watch_mask = mask;
+    watch_vblank = vblank;
+    watch_rate = 4'h0;
+    watch_on = 1'b1;
+    fork
+      watch_increments();
+    join_none
+    wait (watch_running);
+  endtask
+
+  task automatic stop_watch();
+    watch_on = 1'b0;
+    wait (!watch_running);
+  endtask
+
+  // Every value read while the rate check was on lies within rate_bound of the line rate
+  task automatic start_rate_check(bit [3:0] mask);
+    for (int n = 0; n < STREAMS; n++) begin
+      watch_rate_low[n] = 64'h7FFF_FFFF_FFFF;
+      watch_rate_high[n] = 0;
+    end
+    watch_rate = mask;
+  endtask
+
+  // The watch saw every value only if it read each stream well within a line
+  function automatic void watch_report(string what);
+    for (int n = 0; n < STREAMS; n++) begin
+      if (!watch_mask[n])
+        continue;
+      $display("%s: stream %0d increment read %0d times, at most %0d cycles apart, %0d reads compared in vertical blanking, %0d moves there, %0d outside the window, from %0.2f %% to %0.2f %% of NCO_NOMINAL",
+               what, n, watch_reads[n], watch_gap_max[n], watch_blank_reads[n], watch_blank_changes[n],
+               watch_window_misses[n], 100.0 * (real'(watch_low[n]) / real'(setting[n].nco_nominal) - 1.0),
+               100.0 * (real'(watch_high[n]) / real'(setting[n].nco_nominal) - 1.0));
+      if (watch_reads[n] < 100 || watch_gap_max[n] > video[n].line_cycles / 4)
+        bench_error($sformatf("%s: stream %0d increment read %0d times, up to %0d cycles apart, lines of %0d cycles",
+                              what, n, watch_reads[n], watch_gap_max[n], video[n].line_cycles));
+      if (watch_vblank[n] && watch_blank_reads[n] < 20)
+        bench_error($sformatf("%s: stream %0d increment compared only %0d times in vertical blanking", what, n,
+                              watch_blank_reads[n]));
+      if (watch_rate[n]) begin
+        real low;
+        real high;
+        low = (real'(watch_rate_low[n]) - real'(watch_ideal[n])) / real'(watch_ideal[n]);
+        high = (real'(watch_rate_high[n]) - real'(watch_ideal[n])) / real'(watch_ideal[n]);
+        $display("%s: stream %0d increment from %0.3f %% to %0.3f %% of the line rate %0d", what, n, 100.0 * low,
+                 100.0 * high, watch_ideal[n]);
+        if (low < -rate_bound || high > rate_bound)
+          bench_error($sformatf("%s: stream %0d increment left the line rate by more than %0.1f %%", what, n,
+                                100.0 * rate_bound));
+      end
+    end
+  endfunction
+
   task automatic finish_run();
     for (int n = 0; n < STREAMS; n++)
       if (sink[n] != null)
@@ -2040,6 +2201,17 @@ module srg_tb;
     check_ports(4'hF, 5, "packets");
   endtask
 
+  // Pixel paces as in 1080p60 at 24 bpp on four HBR3 lanes, one every 13 to 14 cycles, with line lengths
+  // in paces times that spacing
+  function automatic void paced_videos();
+    video[0] = make_video(0, 1'b0, 1'b0, 256, 3, 4, 288, 1944);
+    video[1] = make_video(1, 1'b1, 1'b0, 192, 3, 4, 224, 1456);
+    video[2] = make_video(2, 1'b0, 1'b1, 160, 2, 3, 192, 1344);
+    video[3] = make_video(3, 1'b1, 1'b1, 128, 3, 4, 160, 1080);
+    for (int n = 0; n < STREAMS; n++)
+      setting[n] = setting_from_video(video[n], video[n].h_active / 16, KP_SHIFT, KI_SHIFT);
+  endfunction
+
   function automatic void random_ready(bit [3:0] mask, int percent);
     for (int n = 0; n < STREAMS; n++) begin
       if (!mask[n])
@@ -2049,6 +2221,116 @@ module srg_tb;
       ready_den[n] = 100;
     end
   endfunction
+
+  // Transfer units at a sparse pixel rate: every unit must carry its pixel groups at its start, then BS
+  // or one fill run closed at group 63, so units of about 8 to 11 pixel groups are checked group by group
+  task automatic run_units();
+    paced_videos();
+    default_plan();
+    random_ready(4'hF, 81);
+    start_bench();
+    for (int n = 0; n < STREAMS; n++)
+      sink[n].unit_rule = 1'b1;
+    start_traffic();
+    enable_streams(4'hF);
+    start_watch(4'hF, 4'h0);
+    wait_started(4'hF, 1);
+    for (int n = 0; n < STREAMS; n++)
+      wait_frames(n, 2);
+    stop_watch();
+    watch_report("units");
+    for (int n = 0; n < STREAMS; n++) begin
+      expect_status(n, 1'b1, 1'b0, 1'b0, 1'b1, "units");
+      if (sink[n].units_filled < 100)
+        bench_error($sformatf("units: port %0d closed only %0d transfer units by fill", n, sink[n].units_filled));
+    end
+    check_ports(4'hF, 3, "units");
+  endtask
+
+  // Long vertical blanking: the loop samples only active lines, so the increment holds from the BS of the
+  // last active line to the last line of the frame, and stays near the line rate over frames
+  task automatic run_vblank();
+    video[0] = make_video(0, 1'b0, 1'b0, 64, 4, 24, 80, 540);
+    video[1] = make_video(1, 1'b1, 1'b0, 48, 3, 20, 64, 416);
+    video[2] = make_video(2, 1'b0, 1'b1, 64, 4, 16, 80, 560);
+    video[3] = make_video(3, 1'b1, 1'b1, 32, 2, 12, 48, 324);
+    for (int n = 0; n < STREAMS; n++) begin
+      video[n].packet_period = 3;
+      setting[n] = setting_from_video(video[n], video[n].h_active / 8, KP_SHIFT, KI_SHIFT);
+    end
+    default_plan();
+    random_ready(4'hF, 81);
+    start_bench();
+    start_traffic();
+    enable_streams(4'hF);
+    start_watch(4'hF, 4'hF);
+    wait_started(4'hF, 1);
+    for (int n = 0; n < STREAMS; n++)
+      wait_frames(n, 1);
+    start_rate_check(4'hF);
+    for (int n = 0; n < STREAMS; n++)
+      wait_frames(n, 2);
+    stop_watch();
+    watch_report("vblank");
+    for (int n = 0; n < STREAMS; n++)
+      expect_status(n, 1'b1, 1'b0, 1'b0, 1'b1, "vblank");
+    check_ports(4'hF, 4, "vblank");
+  endtask
+
+  // The source of stream 0 sends frames without video (VB-ID no-video, no BE) and that of stream 1 sends
+  // nothing for a while. Both must lock again and carry the right pixels, and no increment may leave the
+  // window around NCO_NOMINAL meanwhile.
+  task automatic run_no_video();
+    int starts [STREAMS];
+    longint frame_cycles;
+    video[0] = make_video(0, 1'b0, 1'b0, 64, 5, 8, 80, 540);
+    video[1] = make_video(1, 1'b1, 1'b0, 48, 4, 6, 64, 416);
+    video[2] = make_video(2, 1'b0, 1'b1, 64, 5, 8, 80, 560);
+    video[3] = make_video(3, 1'b1, 1'b1, 32, 3, 5, 48, 324);
+    for (int n = 0; n < STREAMS; n++)
+      setting[n] = setting_from_video(video[n], video[n].h_active / 8, KP_SHIFT, KI_SHIFT);
+    // the two streams that stop have the stronger gains of the lock run, so a loop that follows an empty
+    // buffer moves their increments far
+    for (int n = 0; n < 2; n++) begin
+      setting[n].kp_shift = 22;
+      setting[n].ki_shift = 16;
+    end
+    default_plan();
+    random_ready(4'hF, 81);
+    start_bench();
+    start_traffic();
+    enable_streams(4'hF);
+    start_watch(4'hF, 4'h0);
+    wait_started(4'hF, 2);
+    for (int n = 0; n < 2; n++) begin
+      sink[n].allow_break(1'b1);
+      starts[n] = sink[n].starts;
+    end
+
+    note("no_video: stream 0 without video for three frames, stream 1 silent");
+    source[0].no_video_request = 3;
+    pause_request[1] = 1'b1;
+    while (!source_paused[1])
+      @(posedge core_clk);
+    frame_cycles = video[1].v_total * video[1].line_cycles;
+    wait_core(int'(3 * frame_cycles));
+    expect_status(1, 1'b0, 1'b0, 1'b0, 1'b1, "no_video: stream 1 silent");
+    source_paused[1] = 1'b0;
+    note("no_video: stream 1 sends again");
+
+    for (int n = 0; n < 2; n++)
+      while (sink[n].starts == starts[n])
+        @(posedge core_clk);
+    for (int n = 0; n < 2; n++)
+      sink[n].allow_break(1'b0);
+    for (int n = 0; n < STREAMS; n++)
+      wait_frames(n, 2);
+    stop_watch();
+    watch_report("no_video");
+    for (int n = 0; n < STREAMS; n++)
+      expect_status(n, 1'b1, 1'b0, 1'b0, 1'b1, "no_video: after");
+    check_ports(4'hF, 4, "no_video");
+  endtask
 
   initial begin
     longint limit;
@@ -2067,6 +2349,8 @@ module srg_tb;
       "mvid": limit = 200000;
       "axi", "packets", "stall": limit = 80000;
       "cfg_reset": limit = 60000;
+      "units": limit = 80000;
+      "vblank", "no_video": limit = 200000;
       default: limit = 40000;
     endcase
     fork
@@ -2086,6 +2370,9 @@ module srg_tb;
       "cfg_reset": run_cfg_reset();
       "axi": run_axi();
       "packets": run_packets();
+      "units": run_units();
+      "vblank": run_vblank();
+      "no_video": run_no_video();
       default: bench_error($sformatf("no run named %s", test_name));
     endcase
     finish_run();
