@@ -207,6 +207,7 @@ module srg_tb;
 
   string test_name;
   bit strict_units = 1'b0;
+  bit window_rule = 1'b0;
   int trace_port = -1;
   longint trace_from = 0;
   longint trace_cycles = 0;
@@ -1458,11 +1459,13 @@ module srg_tb;
     for (int sample = 0; sample < 64; sample++) begin
       for (int n = 0; n < 2; n++) begin
         axi_read(stream_address(n, SN_INCREMENT), value);
+        check_window(n, value, "lock");
         sum[n] += value;
         axi_read(stream_address(n, SN_STATUS), value);
         fill_sum[n] += value[25:16];
       end
       axi_read(stream_address(3, SN_INCREMENT), value);
+      check_window(3, value, "lock");
       if (value > setting[3].nco_nominal && value - setting[3].nco_nominal > integrator_swing)
         integrator_swing = value - setting[3].nco_nominal;
       if (value < setting[3].nco_nominal && setting[3].nco_nominal - value > integrator_swing)
@@ -1509,9 +1512,25 @@ module srg_tb;
     reads = 0;
     do begin
       axi_read(stream_address(n, SN_INCREMENT), value);
+      check_window(n, value, test_name);
       reads++;
     end while (value === last && reads < 200);
   endtask
+
+  // The increment is clamped to NCO_NOMINAL +- NCO_NOMINAL/8, and one held at a limit has lost its low bits
+  function automatic bit window_edge(int n, logic [31:0] value);
+    longint nominal;
+    nominal = longint'(setting[n].nco_nominal);
+    return value == nominal - nominal / 8 || value == nominal + nominal / 8;
+  endfunction
+
+  function automatic void check_window(int n, logic [31:0] value, string what);
+    longint nominal;
+    nominal = longint'(setting[n].nco_nominal);
+    if (window_rule && (value < nominal - nominal / 8 || value > nominal + nominal / 8))
+      bench_error($sformatf("%s: stream %0d increment %0d is outside [%0d, %0d] around NCO_NOMINAL %0d", what, n, value,
+                            nominal - nominal / 8, nominal + nominal / 8, nominal));
+  endfunction
 
   // Port n held not ready long enough to stop the NCO in mid-line, once per hold. The line cut by the
   // stall keeps its integrator, so its sample moves the increment by a multiple of 2^KP_SHIFT. The
@@ -1539,7 +1558,7 @@ module srg_tb;
       next_increment(n, value, value);
       if (value === stopped)
         bench_error($sformatf("stall: stream %0d increment stayed at %08h after the hold", n, value));
-      else if (((value - stopped) & low_bits) != 0)
+      else if (((value - stopped) & low_bits) != 0 && !window_edge(n, value) && !window_edge(n, stopped))
         bench_error($sformatf("stall: the line cut by hold %0d moved the integrator of stream %0d, increment %08h then %08h",
                               hold, n, stopped, value));
 
@@ -2177,6 +2196,7 @@ module srg_tb;
     for (int sample = 0; sample < 16; sample++) begin
       logic [31:0] value;
       axi_read(stream_address(1, SN_INCREMENT), value);
+      check_window(1, value, "packets");
       if (value > setting[1].nco_nominal && value - setting[1].nco_nominal > integrator_swing)
         integrator_swing = value - setting[1].nco_nominal;
       if (value < setting[1].nco_nominal && setting[1].nco_nominal - value > integrator_swing)
@@ -2338,6 +2358,8 @@ module srg_tb;
       test_name = "workload";
     // transfer units held to the strict rule in every run
     strict_units = $test$plusargs("strict_units");
+    // the increment window checked on the reads of the lock, stall and packets runs as well
+    window_rule = $test$plusargs("nco_window");
     if ($value$plusargs("trace_port=%d", trace_port)) begin
       void'($value$plusargs("trace_from=%d", trace_from));
       if (!$value$plusargs("trace_cycles=%d", trace_cycles))
