@@ -67,7 +67,8 @@
    "+test=core_reset",
    "+test=cfg_reset",
    "+test=axi",
-   "+test=packets"
+   "+test=packets",
+   "+test=no_video"
   ]
  },
  "spec": "doc/plan.rst",
