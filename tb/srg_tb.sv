@@ -991,7 +991,7 @@ module srg_tb;
   bit [3:0]    watch_mask = 4'h0;
   bit [3:0]    watch_vblank = 4'h0;
   bit [3:0]    watch_rate = 4'h0;
-  real         rate_bound = 0.02;
+  real         rate_bound = 0.01;
   longint      watch_ideal [STREAMS];
   longint      watch_last_edge [STREAMS];
   logic [31:0] watch_last_value [STREAMS];
@@ -1556,17 +1556,17 @@ module srg_tb;
       ready_hold[n] = 1'b0;
 
       next_increment(n, value, value);
-      if (value === stopped)
+      if (value === stopped && !window_edge(n, value))
         bench_error($sformatf("stall: stream %0d increment stayed at %08h after the hold", n, value));
       else if (((value - stopped) & low_bits) != 0 && !window_edge(n, value) && !window_edge(n, stopped))
         bench_error($sformatf("stall: the line cut by hold %0d moved the integrator of stream %0d, increment %08h then %08h",
                               hold, n, stopped, value));
 
       moved = 1'b0;
-      for (int line = 0; line < 8 && !moved; line++) begin
+      for (int line = 0; line < 16 && !moved; line++) begin
         previous = value;
         next_increment(n, previous, value);
-        moved = ((value - previous) & low_bits) != 0;
+        moved = ((value - previous) & low_bits) != 0 && !window_edge(n, value) && !window_edge(n, previous);
       end
       if (!moved)
         bench_error($sformatf("stall: no line after hold %0d moved the integrator of stream %0d", hold, n));
@@ -2274,10 +2274,17 @@ module srg_tb;
     video[1] = make_video(1, 1'b1, 1'b0, 48, 3, 20, 64, 416);
     video[2] = make_video(2, 1'b0, 1'b1, 64, 4, 16, 80, 560);
     video[3] = make_video(3, 1'b1, 1'b1, 32, 2, 12, 48, 324);
+    // each source sends its pixels at about the pixel rate, as an MST allocation sized to the stream does,
+    // with room for the BS sequence and one packet or the MSA
     for (int n = 0; n < STREAMS; n++) begin
       video[n].packet_period = 3;
+      video[n].line_groups = pixel_groups(video[n].h_active, video[n].bpc10) + 16;
       setting[n] = setting_from_video(video[n], video[n].h_active / 8, KP_SHIFT, KI_SHIFT);
     end
+
+    // NCO_NOMINAL 1 % off the line rate, so the loop has to work
+    for (int n = 0; n < STREAMS; n++)
+      setting[n].nco_nominal = setting[n].nco_nominal + (n % 2 == 0 ? 1 : -1) * setting[n].nco_nominal / 100;
     default_plan();
     random_ready(4'hF, 81);
     start_bench();
