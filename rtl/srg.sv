@@ -174,6 +174,9 @@ module srg #(
     logic         rd_line_start;
     logic         rd_frame_start;
     logic         rd_pop;
+    logic         rd_release;
+    logic         rd_rewind;
+    logic         rd_next_valid;
     logic [9:0]   fill;
     logic         pkt_ready;
     logic [3:0]   pkt_ready_groups;
@@ -238,6 +241,9 @@ module srg #(
       .rd_line_start    (rd_line_start),
       .rd_frame_start   (rd_frame_start),
       .rd_pop           (rd_pop),
+      .rd_release       (rd_release),
+      .rd_rewind        (rd_rewind),
+      .rd_next_valid    (rd_next_valid),
       .fill             (fill),
       .pkt_ready        (pkt_ready),
       .pkt_ready_groups (pkt_ready_groups),
@@ -280,6 +286,9 @@ module srg #(
       .rd_line_start    (rd_line_start),
       .rd_frame_start   (rd_frame_start),
       .rd_pop           (rd_pop),
+      .rd_release       (rd_release),
+      .rd_rewind        (rd_rewind),
+      .rd_next_valid    (rd_next_valid),
       .fill             (fill),
       .pkt_ready        (pkt_ready),
       .pkt_ready_groups (pkt_ready_groups),

@@ -1,9 +1,9 @@
-// Group serializer of the SST reframer. It turns output queue entries into one
-// downstream group a cycle: pixel words through a bit buffer per lane, the blanking
-// sequence after BS with the MSA or a stored packet, fill runs in active lines and
-// the idle pattern while the stream is stopped. Each lane buffer takes the next
-// word already shifted into place, so the byte it sends always comes straight from
-// flip-flops. Nothing advances in a cycle where the skid buffer has no room.
+// Group serializer of the SST reframer. It sends one downstream group a cycle: pixel
+// words from the line buffer through a bit buffer per lane, the blanking sequence after
+// BS with the MSA or a stored packet, and the idle pattern while the stream is stopped.
+// In an active line the groups after BE form transfer units of 64. At group 0 of a unit
+// the serializer fixes how many released data groups it holds, sends exactly those back
+// to back, and ends the unit with BS or with one fill run up to group 63.
 module srg_group_serializer
   import srg_pkg::*;
 (
@@ -20,17 +20,24 @@ module srg_group_serializer
   input  logic [15:0]    msa_misc,
   input  logic [23:0]    mvid,
 
-  input  logic           head_valid,
-  input  logic           head_word,
-  input  logic           head_bs,
-  input  logic           head_vblank,
-  input  logic           head_msa,
-  input  logic           head_packet,
+  input  logic           rd_valid,
   // The two bits above a 10 bpc pixel are zero in every lane.
   /* verilator lint_off UNUSEDSIGNAL */
-  input  logic [127:0]   head_data,
+  input  logic [127:0]   rd_data,
   /* verilator lint_on UNUSEDSIGNAL */
-  output logic           pop,
+  input  logic           rd_line_start,
+  input  logic           rd_frame_start,
+  output logic           load,
+
+  input  logic [9:0]     line_bits,
+  input  logic           line_complete,
+  input  logic           bs_valid,
+  input  logic           bs_frame_end,
+  input  logic           bs_vblank,
+  input  logic           bs_msa,
+  input  logic           bs_packet,
+  output logic           bs_take,
+  output logic           line_bad,
 
   input  logic           packet_fetch,
   input  logic [3:0]     packet_fetch_groups,
@@ -47,7 +54,6 @@ module srg_group_serializer
   typedef enum logic [2:0] {
     SER_IDLE,
     SER_BLANK,
-    SER_LINE_START,
     SER_ACTIVE,
     SER_FILL,
     SER_BS_SEQUENCE,
@@ -78,24 +84,43 @@ module srg_group_serializer
   logic [3:0]    step_next;
   logic [12:0]   idle_count;
   logic [5:0]    unit_position;
+  logic [6:0]    run_left;
+  logic          in_run;
   logic          sequence_vblank;
   logic          sequence_msa;
   logic          sequence_packet;
+  logic          frame_first;
+  logic          head_good;
+  logic          head_bad;
 
   source_t       source;
   logic [7:0]    code;
   logic [7:0]    byte_value;
   logic          take;
+  logic          line_begin;
+  logic          data;
   logic          shift;
   logic          pad;
   logic          load_allowed;
-  logic          load;
   logic          unit_count;
-  logic          unit_clear;
+  logic          unit_end;
   logic          idle_step;
-  logic          sequence_latch;
   logic          packet_release;
   logic          idle_in_sequence;
+
+  logic          credit;
+  logic          line_loaded;
+  logic          pad_ready;
+  logic          line_sent;
+  // The count keeps whole groups only.
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [9:0]    bits_held;
+  /* verilator lint_on UNUSEDSIGNAL */
+  logic [6:0]    available;
+  logic          sent;
+  logic [6:0]    groups_ready;
+  logic [6:0]    groups_left;
+  logic [6:0]    unit_data;
 
   logic [35:0]   lane_bits [4];
   logic [35:0]   lane_aligned [4];
@@ -121,6 +146,42 @@ module srg_group_serializer
   assign bits_16 = bit_count[5:4] != 2'd0;
   assign idle_in_sequence = (idle_count[12:2] == '0) & (idle_count[1:0] != 2'd0);
 
+  // Line progress. Released words wait in the line buffer until they are loaded.
+  assign credit = line_bits != '0;
+  assign line_loaded = line_complete & ~credit;
+  assign pad_ready = line_loaded & ~bits_8 & (bit_count != '0);
+  assign line_sent = line_loaded & (bit_count == '0);
+
+  // Data groups held, counting the padded last byte of a line once every word of the
+  // line is released. The count is a cycle old, so a word released just before a
+  // unit starts waits for the next unit.
+  assign bits_held = 10'(bit_count) + line_bits + (line_complete ? 10'd7 : 10'd0);
+
+  always_ff @(posedge clk) begin
+    if (rst || halt) begin
+      available <= '0;
+      sent <= 1'b0;
+    end else begin
+      available <= bits_held[9:3];
+      sent <= room & data;
+    end
+  end
+
+  // Data groups of the next unit, taken in the cycle before its group 0. A unit never
+  // holds 63 data groups, because its fill run needs two groups.
+  assign groups_ready = available - 7'(sent);
+  assign groups_left = groups_ready - 7'(state == SER_ACTIVE);
+
+  always_comb begin
+    if (groups_left[6]) begin
+      unit_data = 7'd64;
+    end else if (groups_left == 7'd63) begin
+      unit_data = 7'd62;
+    end else begin
+      unit_data = groups_left;
+    end
+  end
+
   // Group choice and state steps
   always_comb begin
     state_next = state;
@@ -129,19 +190,19 @@ module srg_group_serializer
     code = K_BS;
     byte_value = 8'h00;
     take = 1'b0;
+    line_begin = 1'b0;
+    data = 1'b0;
     shift = 1'b0;
     pad = 1'b0;
     load_allowed = 1'b0;
     unit_count = 1'b0;
-    unit_clear = 1'b0;
     idle_step = 1'b0;
-    sequence_latch = 1'b0;
     packet_release = 1'b0;
 
     unique case (state)
       SER_IDLE: begin
         // BS, VB-ID and its two zero groups are never cut short
-        if (head_valid && !idle_in_sequence) begin
+        if ((credit || bs_valid) && !idle_in_sequence) begin
           state_next = SER_BLANK;
         end else begin
           idle_step = 1'b1;
@@ -155,52 +216,35 @@ module srg_group_serializer
         end
       end
 
-      SER_BLANK: begin
-        if (head_valid && head_bs) begin
-          source = SOURCE_CODE;
-          code = K_BS;
-          take = 1'b1;
-          sequence_latch = 1'b1;
-          state_next = SER_BS_SEQUENCE;
-          step_next = 4'd1;
-        end else if (head_valid && !head_word) begin
-          take = 1'b1;
-          state_next = SER_LINE_START;
-        end
-      end
-
       // BE goes out while the first word of the line loads, so pixels follow at once
-      SER_LINE_START: begin
-        if (head_valid) begin
+      SER_BLANK: begin
+        if (available != '0 && head_good) begin
           source = SOURCE_CODE;
           code = K_BE;
-          unit_clear = 1'b1;
+          line_begin = 1'b1;
           load_allowed = 1'b1;
           state_next = SER_ACTIVE;
-        end
-      end
-
-      // In group 62 of a transfer unit a pixel group goes out only when the next
-      // group is sure too, so that a fill run never has to start in group 63.
-      SER_ACTIVE: begin
-        if (bits_8 && (unit_position != 6'd62 || bits_16 || head_valid)) begin
-          source = SOURCE_PIXEL;
-          shift = 1'b1;
-          unit_count = 1'b1;
-        end else if (bits_8) begin
-          source = SOURCE_CODE;
-          code = K_FS;
-          unit_count = 1'b1;
-          state_next = SER_FILL;
-        end else if (head_valid && head_bs && bit_count != '0) begin
-          source = SOURCE_PIXEL;
-          pad = 1'b1;
-          unit_count = 1'b1;
-        end else if (head_valid && head_bs) begin
+        end else if (bs_valid && !credit) begin
           source = SOURCE_CODE;
           code = K_BS;
           take = 1'b1;
-          sequence_latch = 1'b1;
+          state_next = SER_BS_SEQUENCE;
+          step_next = 4'd1;
+        end
+      end
+
+      // The data groups of the unit, then BS once the line is sent, or a fill run
+      SER_ACTIVE: begin
+        if (in_run) begin
+          source = SOURCE_PIXEL;
+          data = 1'b1;
+          shift = bits_8;
+          pad = !bits_8;
+          unit_count = 1'b1;
+        end else if (bs_valid && line_sent) begin
+          source = SOURCE_CODE;
+          code = K_BS;
+          take = 1'b1;
           state_next = SER_BS_SEQUENCE;
           step_next = 4'd1;
         end else begin
@@ -212,9 +256,9 @@ module srg_group_serializer
         load_allowed = shift ? !bits_16 : !bits_8;
       end
 
-      // The run ends before pixels resume, or at the last group of the unit
+      // The fill run ends at the last group of the unit
       SER_FILL: begin
-        if (bits_8 || (head_valid && head_bs) || unit_position == 6'd63) begin
+        if (unit_position == 6'd63) begin
           source = SOURCE_CODE;
           code = K_FE;
           state_next = SER_ACTIVE;
@@ -279,8 +323,13 @@ module srg_group_serializer
     endcase
   end
 
-  assign load = room & load_allowed & head_valid & head_word;
-  assign pop = room & (take | load);
+  assign unit_end = unit_count & (unit_position == 6'd63);
+  assign load = room & load_allowed & credit & rd_valid;
+  assign bs_take = room & take;
+
+  // A line whose first word lacks line-start, or has frame-start on the wrong line,
+  // stops the stream before its BE is sent
+  assign line_bad = (state == SER_BLANK) & (available != '0) & head_bad;
 
   // Serializer state
   always_ff @(posedge clk) begin
@@ -289,25 +338,52 @@ module srg_group_serializer
       step <= '0;
       idle_count <= '0;
       unit_position <= '0;
+      run_left <= '0;
+      in_run <= 1'b0;
       sequence_vblank <= 1'b0;
       sequence_msa <= 1'b0;
       sequence_packet <= 1'b0;
+      frame_first <= 1'b1;
     end else if (room) begin
       state <= state_next;
       step <= step_next;
       if (idle_step) begin
         idle_count <= idle_count + 13'd1;
       end
-      if (unit_clear) begin
+      if (line_begin) begin
         unit_position <= '0;
       end else if (unit_count) begin
         unit_position <= unit_position + 6'd1;
       end
-      if (sequence_latch) begin
-        sequence_vblank <= head_vblank;
-        sequence_msa <= head_msa;
-        sequence_packet <= head_packet;
+      if (line_begin || unit_end) begin
+        run_left <= unit_data;
+        in_run <= groups_left != '0;
+      end else if (data) begin
+        run_left <= run_left - 7'd1;
+        in_run <= run_left != 7'd1;
       end
+      if (take) begin
+        sequence_vblank <= bs_vblank;
+        sequence_msa <= bs_msa;
+        sequence_packet <= bs_packet;
+      end
+      if (take && bs_frame_end) begin
+        frame_first <= 1'b1;
+      end else if (line_begin) begin
+        frame_first <= 1'b0;
+      end
+    end
+  end
+
+  // Head word check, a cycle ahead of BE. No word is popped between lines, so the
+  // head can only change from empty to a word while the check waits.
+  always_ff @(posedge clk) begin
+    if (rst || halt) begin
+      head_good <= 1'b0;
+      head_bad <= 1'b0;
+    end else begin
+      head_good <= rd_valid & rd_line_start & (rd_frame_start == frame_first);
+      head_bad <= rd_valid & ~(rd_line_start & (rd_frame_start == frame_first));
     end
   end
 
@@ -317,9 +393,9 @@ module srg_group_serializer
   for (genvar i = 0; i < 4; i++) begin : g_align
     always_comb begin
       if (bpc10) begin
-        lane_aligned[i] = {head_data[32*i +: 30], 6'd0} >> {bit_count[2:1], 1'b0};
+        lane_aligned[i] = {rd_data[32*i +: 30], 6'd0} >> {bit_count[2:1], 1'b0};
       end else begin
-        lane_aligned[i] = {head_data[32*i +: 24], 12'd0};
+        lane_aligned[i] = {rd_data[32*i +: 24], 12'd0};
       end
     end
   end
@@ -346,7 +422,7 @@ module srg_group_serializer
   end
 
   // MSA and packet groups are staged a cycle ahead of their step. The step that
-  // follows is worked out here from the current state alone, so the queue head
+  // follows is worked out here from the current state alone, so the line buffer head
   // stays off this path.
   assign msa_step = step + 4'(room);
   assign packet_advance = room & ((step != '0) | (packet_state == PACKET_FULL));
@@ -469,12 +545,15 @@ module srg_group_serializer
     assign packet_words[w] = 64'(word);
   end
 
-  // Entry order rules of the reframer
+  // Transfer unit rules. Every data group counted at group 0 must be ready in its
+  // cycle, which the line buffer's read queue and the release check make sure of.
   always_ff @(posedge clk) begin
-    if (!rst) begin
-      assert (!(state == SER_BLANK && head_valid && head_word));
-      assert (!((state == SER_ACTIVE || state == SER_FILL) && head_valid && !head_word && !head_bs));
-      assert (!(state == SER_LINE_START && head_valid && !head_word));
+    if (!rst && !halt) begin
+      assert (!(room && state == SER_ACTIVE && in_run && !bits_8 && !pad_ready));
+      assert (!(state == SER_ACTIVE && !in_run && unit_position == 6'd63));
+      assert (in_run == (run_left != '0));
+      assert (run_left <= 7'd64);
+      assert (!(state == SER_BLANK && bit_count != '0));
       assert (!(packet_fetch && packet_state != PACKET_EMPTY));
     end
   end

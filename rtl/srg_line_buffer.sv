@@ -2,6 +2,8 @@
 // banks, even addresses in bank 0, where a write always takes its bank and a read that
 // meets it tries again a cycle later. Reads run ahead of the reframer into a four-word
 // queue, and packets go to a 128-word register file with a queue of packet lengths.
+// The reframer releases each word at its pace, which counts it out of the fill, and
+// pops it later when it is sent, which frees its place in the store.
 module srg_line_buffer (
   input  logic         clk,
   input  logic         rst,
@@ -26,6 +28,9 @@ module srg_line_buffer (
   output logic         rd_line_start,
   output logic         rd_frame_start,
   input  logic         rd_pop,
+  input  logic         rd_release,
+  input  logic         rd_rewind,
+  output logic         rd_next_valid,
   output logic [9:0]   fill,
 
   output logic         pkt_ready,
@@ -39,6 +44,10 @@ module srg_line_buffer (
   logic [9:0]   write_ptr;
   logic [9:0]   read_ptr;
   logic [2:0]   outstanding;
+  logic [9:0]   stored;
+  logic [9:0]   stored_in;
+  logic [6:0]   released;
+  logic [9:0]   fill_less;
 
   logic         store_full;
   logic         store_nearly_full;
@@ -80,9 +89,9 @@ module srg_line_buffer (
 
   logic         packet_overflow;
 
-  // Write admission
-  assign store_full = fill[9];
-  assign store_nearly_full = fill[9] | (&fill[8:0]);
+  // Write admission, on the words held in the store
+  assign store_full = stored[9];
+  assign store_nearly_full = stored[9] | (&stored[8:0]);
   assign write_accept[0] = wr_valid[0] & ~store_full & ~flush;
   assign write_accept[1] = wr_valid[1] & ~store_nearly_full & ~flush;
   assign write_drop = wr_valid & ~write_accept & {2{~flush}};
@@ -107,11 +116,44 @@ module srg_line_buffer (
     if (rst || flush) begin
       write_ptr <= '0;
       read_ptr <= '0;
-      fill <= '0;
+      stored <= '0;
     end else begin
       write_ptr <= write_ptr + 10'(write_count);
       read_ptr <= read_ptr + 10'(read_issue);
-      fill <= fill + 10'(write_count) - 10'(queue_pop);
+      stored <= queue_pop ? (stored_in - 10'd1) : stored_in;
+    end
+  end
+
+  // The pop comes late from the serializer, so it only picks between two sums
+  assign stored_in = stored + 10'(write_count);
+
+  // The release depends on the read queue, so it only picks between two sums
+  assign fill_less = fill - 10'd1;
+
+  // Fill and released words. A word leaves the fill when it is released and the
+  // store when it is popped, so the store holds the fill and the released words. The
+  // reframer releases a word it discards as it pops it. A rewind, a cycle after the
+  // reframer has stopped, returns the released words to the fill, and no word is
+  // popped in that cycle.
+  always_ff @(posedge clk) begin
+    if (rst || flush) begin
+      fill <= '0;
+      released <= '0;
+    end else begin
+      if (rd_rewind) begin
+        fill <= stored_in;
+      end else if (rd_release) begin
+        fill <= fill_less + 10'(write_count);
+      end else begin
+        fill <= fill + 10'(write_count);
+      end
+      if (rd_rewind) begin
+        released <= '0;
+      end else if (rd_release && !queue_pop) begin
+        released <= released + 7'd1;
+      end else if (queue_pop && !rd_release) begin
+        released <= released - 7'd1;
+      end
     end
   end
 
@@ -248,6 +290,20 @@ module srg_line_buffer (
   assign rd_data = {head_word[127:32], 2'b00, head_word[29:0]};
   assign rd_line_start = head_word[30];
   assign rd_frame_start = head_word[31];
+
+  // The next word to release must reach the head before the serializer can need it.
+  // With no released word ahead it must be at the head already, behind one it must
+  // have been read, and behind two or more, which take at least five cycles to send,
+  // it only has to be in the store.
+  always_comb begin
+    if (released == '0) begin
+      rd_next_valid = queue_count != 3'd0;
+    end else if (released == 7'd1) begin
+      rd_next_valid = outstanding[2:1] != 2'd0;
+    end else begin
+      rd_next_valid = fill != '0;
+    end
+  end
 
   // Overflow report
   always_ff @(posedge clk) begin
@@ -417,6 +473,11 @@ module srg_line_buffer (
   always_ff @(posedge clk) begin
     if (!rst) begin
       assert (wr_valid[0] || !wr_valid[1]);
+      assert (!(rd_release && !flush && fill == '0));
+      assert (!(rd_release && rd_rewind));
+      assert (!(rd_pop && rd_rewind));
+      assert (!(queue_pop && !rd_release && released == '0));
+      assert (stored == fill + 10'(released));
     end
   end
 

@@ -1,10 +1,10 @@
 // SST reframer of one stream. It starts on a frame-start word once the line buffer
 // holds the setpoint, then runs its line and frame counters on the paces of the rate
-// loop. Each pace that starts, fills or ends a line puts one tagged entry (BE, a pixel
-// word, or BS with its VB-ID, MSA and packet flags) into the output queue, so the
-// serializer sends them in pace order. A line that does not begin with a line-start
-// word, or a pixel word missing when its pace comes, stops the stream, which then
-// sends the idle pattern and starts again at the next frame-start word.
+// loop. A word pace releases a pixel word, which stays in the line buffer until the
+// serializer sends it, and the pace after the last pixel releases BS with its VB-ID,
+// MSA and packet flags. A line that does not begin with a line-start word, or a word
+// missing when its pace comes, stops the stream, which then sends the idle pattern
+// and starts again at the next frame-start word.
 module srg_sst_reframer
   import srg_pkg::*;
 (
@@ -25,6 +25,9 @@ module srg_sst_reframer
   input  logic           rd_line_start,
   input  logic           rd_frame_start,
   output logic           rd_pop,
+  output logic           rd_release,
+  output logic           rd_rewind,
+  input  logic           rd_next_valid,
   input  logic [9:0]     fill,
 
   input  logic           pkt_ready,
@@ -48,14 +51,11 @@ module srg_sst_reframer
   input  logic           dn_ready
 );
 
-  // Entry {bs, word, vblank, msa, packet, data}, BE when neither bs nor word is set
-  localparam int ENTRY_WIDTH = 133;
-  localparam int QUEUE_DEPTH = 3;
-
   logic                   enable_q;
   logic                   fill_ready;
   logic                   discarded;
   logic                   stop_request;
+  logic                   waiting;
   logic                   start;
   logic                   discard;
   logic                   halt;
@@ -63,6 +63,7 @@ module srg_sst_reframer
 
   logic                   timing_clk;
   logic [14:0]            active_pairs;
+  logic [14:0]            last_word_pair;
   logic [14:0]            last_pair;
   logic                   bpc10;
 
@@ -74,7 +75,6 @@ module srg_sst_reframer
   logic [15:0]            active_lines_left;
   logic [15:0]            lines_left;
   logic                   msa_line;
-  logic                   first_line;
 
   logic                   pace_taken;
   logic                   active_line;
@@ -84,19 +84,20 @@ module srg_sst_reframer
   logic                   bs_pace;
   logic                   wrap_pace;
   logic                   frame_end;
+  logic                   last_word;
   logic                   line_bad;
   logic                   underflow;
   logic                   packet_fetch;
   logic                   packet_free;
 
-  logic                   event_pace;
-  logic                   push;
-  logic [ENTRY_WIDTH-1:0] push_entry;
-  logic                   head_valid;
-  logic [ENTRY_WIDTH-1:0] head_entry;
-  logic [2:0]             queue_count;
-  logic                   queue_pop;
-  logic                   room_ok;
+  logic                   word_load;
+  logic                   bs_take;
+  logic [9:0]             line_bits;
+  logic                   line_complete;
+  logic                   bs_valid;
+  logic [3:0]             bs_flags;
+  logic [3:0]             bs_head_flags;
+  logic                   queue_full;
 
   logic [31:0]            group_data;
   logic [3:0]             group_k;
@@ -114,10 +115,12 @@ module srg_sst_reframer
   end
 
   // Start and stop. The fill compare is a cycle old, so a start waits for a cycle
-  // without a discard, in which the fill cannot have dropped.
+  // without a discard, in which the fill cannot have dropped. Nothing starts or is
+  // discarded while the line buffer takes back the released words.
   assign stop_request = flush | ~enable_q;
-  assign start = ~running & ~stop_request & rd_valid & rd_frame_start & fill_ready & ~discarded;
-  assign discard = ~running & ~stop_request & rd_valid & ~rd_frame_start;
+  assign waiting = ~running & ~stop_request & ~rd_rewind;
+  assign start = waiting & rd_valid & rd_frame_start & fill_ready & ~discarded;
+  assign discard = waiting & rd_valid & ~rd_frame_start;
   assign halt = running & (stop_request | line_bad | underflow);
   assign running_next = start | (running & ~halt);
 
@@ -141,10 +144,13 @@ module srg_sst_reframer
   assign wrap_pace = pace_taken & (pair_count == last_pair);
   assign frame_end = wrap_pace & last_line;
 
-  assign line_bad = be_pace & ~(rd_valid & rd_line_start & (rd_frame_start == first_line));
-  assign underflow = word_pace & ~rd_valid;
+  assign last_word = pair_count == last_word_pair;
+
+  // A word pace needs a word in the line buffer behind those already released
+  assign underflow = word_pace & ~rd_next_valid;
   assign packet_fetch = bs_pace & ~msa_line & pkt_ready & packet_free & ~halt;
-  assign rd_pop = (word_pace & rd_valid) | discard;
+  assign rd_release = (word_pace & rd_next_valid) | discard;
+  assign rd_pop = word_load | discard;
 
   // Timing copy, taken at the start of each frame
   srg_clock_gate #(.DRIVE(1)) u_timing_gate (
@@ -157,10 +163,12 @@ module srg_sst_reframer
   always_ff @(posedge timing_clk) begin
     if (rst) begin
       active_pairs <= '0;
+      last_word_pair <= '0;
       last_pair <= '0;
       bpc10 <= 1'b0;
     end else begin
       active_pairs <= cfg.h_active[15:1];
+      last_word_pair <= cfg.h_active[15:1] - 15'd1;
       last_pair <= cfg.h_total[15:1] - 15'd1;
       bpc10 <= cfg.bpc10;
     end
@@ -205,54 +213,54 @@ module srg_sst_reframer
       active_lines_left <= '0;
       lines_left <= '0;
       msa_line <= 1'b0;
-      first_line <= 1'b0;
     end else if (start || last_line) begin
       active_lines_left <= cfg.v_active;
       lines_left <= cfg.v_total;
       msa_line <= 1'b0;
-      first_line <= 1'b1;
     end else begin
       active_lines_left <= active_lines_left - 16'(active_line);
       lines_left <= lines_left - 16'd1;
       msa_line <= active_lines_left == 16'd1;
-      first_line <= 1'b0;
     end
   end
 
-  // Output queue
-  assign event_pace = be_pace | word_pace | bs_pace;
-  assign push = event_pace & ~halt;
-  assign push_entry = {bs_pace, word_pace, active_lines_left[15:1] == '0, msa_line, packet_fetch, rd_data};
+  // Release queue. BS carries {frame end, VB-ID vertical blanking, MSA, packet}.
+  assign bs_flags = {last_line, active_lines_left[15:1] == '0, msa_line, packet_fetch};
 
-  srg_output_queue #(
-    .WIDTH (ENTRY_WIDTH),
-    .DEPTH (QUEUE_DEPTH)
-  ) u_queue (
-    .clk        (clk),
-    .rst        (rst),
-    .scan_en    (scan_en),
-    .clear      (halt),
-    .push       (push),
-    .push_entry (push_entry),
-    .pop        (queue_pop),
-    .head_valid (head_valid),
-    .head_entry (head_entry),
-    .count      (queue_count)
+  srg_output_queue u_queue (
+    .clk           (clk),
+    .rst           (rst),
+    .scan_en       (scan_en),
+    .clear         (halt),
+    .bpc10         (bpc10),
+    .word_release  (word_pace),
+    .word_last     (last_word),
+    .bs_release    (bs_pace),
+    .bs_flags      (bs_flags),
+    .word_load     (word_load),
+    .bs_take       (bs_take),
+    .line_bits     (line_bits),
+    .line_complete (line_complete),
+    .bs_valid      (bs_valid),
+    .bs_head_flags (bs_head_flags),
+    .full          (queue_full)
   );
 
-  // A pace enabled now lands two cycles later, behind the entry of the pace seen now
-  // and the one already enabled, which is counted as if it had an entry too.
-  assign room_ok = (3'(queue_count) + 3'(event_pace) + 3'(pace_enable)) <= 3'(QUEUE_DEPTH - 1);
-
+  // Paces stop only when the serializer falls behind by more than the queue holds, so
+  // every cycle without a pace enable while running is a stall for the loop. A pace
+  // enabled now lands two cycles later, and the queue keeps room for the two paces
+  // that can still come before it.
   always_ff @(posedge clk) begin
     if (rst) begin
       pace_enable <= 1'b0;
       stalled <= 1'b0;
       line_tick <= 1'b0;
+      rd_rewind <= 1'b0;
     end else begin
-      pace_enable <= running_next & room_ok;
-      stalled <= running_next & ~room_ok & ~room;
-      line_tick <= wrap_pace & ~halt;
+      pace_enable <= running_next & ~queue_full;
+      stalled <= running_next & queue_full;
+      line_tick <= be_pace & ~halt;
+      rd_rewind <= halt;
     end
   end
 
@@ -266,14 +274,20 @@ module srg_sst_reframer
     .cfg                 (cfg),
     .msa_misc            (msa_misc),
     .mvid                (mvid),
-    .head_valid          (head_valid),
-    .head_word           (head_entry[131]),
-    .head_bs             (head_entry[132]),
-    .head_vblank         (head_entry[130]),
-    .head_msa            (head_entry[129]),
-    .head_packet         (head_entry[128]),
-    .head_data           (head_entry[127:0]),
-    .pop                 (queue_pop),
+    .rd_valid            (rd_valid),
+    .rd_data             (rd_data),
+    .rd_line_start       (rd_line_start),
+    .rd_frame_start      (rd_frame_start),
+    .load                (word_load),
+    .line_bits           (line_bits),
+    .line_complete       (line_complete),
+    .bs_valid            (bs_valid),
+    .bs_frame_end        (bs_head_flags[3]),
+    .bs_vblank           (bs_head_flags[2]),
+    .bs_msa              (bs_head_flags[1]),
+    .bs_packet           (bs_head_flags[0]),
+    .bs_take             (bs_take),
+    .line_bad            (line_bad),
     .packet_fetch        (packet_fetch),
     .packet_fetch_groups (pkt_ready_groups),
     .packet_free         (packet_free),
