@@ -2155,8 +2155,10 @@ module srg_tb;
   task automatic run_packets();
     longint integrator_swing;
     default_videos();
-    // stream 2 carries 72 lines a frame, beyond six-bit line counters
-    video[2] = make_video(2, 1'b0, 1'b1, 16, 70, 72, 32, 64);
+    // stream 2 carries 72 lines a frame, beyond six-bit line counters. Its lines are 128 cycles long,
+    // because a line whose pixels are not all released at the first group after BE costs its port a whole
+    // transfer unit of 64 groups before the rest and the blanking.
+    video[2] = make_video(2, 1'b0, 1'b1, 16, 70, 72, 48, 128);
     setting[2] = setting_from_video(video[2], 10, KP_SHIFT, KI_SHIFT);
     for (int n = 0; n < STREAMS; n++) begin
       video[n].bad_packets = 1'b1;
