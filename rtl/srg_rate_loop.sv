@@ -1,8 +1,9 @@
 // Rate recovery loop of one stream. A 32-bit NCO adds its increment in every cycle
 // that the reframer can take a pace, and the registered carry is the pace. At each
 // line sample the line-buffer fill minus the setpoint goes through a PI filter with
-// shift gains, worked through one shifter and one split adder over eight cycles. Mvid
-// is twice the paces counted over windows of 32,768 accepted downstream beats.
+// shift gains, worked through one shifter and one split adder over eight cycles, and
+// the integrator and increment are clamped to NCO_NOMINAL +- NCO_NOMINAL/8. Mvid is
+// twice the paces counted over windows of 32,768 accepted downstream beats.
 //
 // The unit has no scan_en port, so its enabled registers hold through muxes instead
 // of clock gates.
@@ -33,7 +34,7 @@ module srg_rate_loop
   // The error is at most 1,023 words either way, and a gain shift of 31 scales it
   // below 2^41. Only the low 32 bits of the shifted error go to the adder, with a
   // flag that says whether the upper bits are mere sign, because any larger term
-  // saturates the sum anyway.
+  // puts the sum outside the limits anyway.
   localparam int ERROR_WIDTH = 11;
   localparam int TERM_WIDTH = 43;
   localparam int STEPS = 7;
@@ -61,8 +62,23 @@ module srg_rate_loop
   logic [15:0]                   sum_high;
   logic                          sum_negative;
   logic                          sum_over;
-  logic [31:0]                   sum_saturated;
+  logic                          low_half_below;
+  logic                          low_half_above;
+  logic                          below;
+  logic                          above;
+  logic [31:0]                   clamped;
 
+  logic                          limits_held;
+  logic [31:0]                   nominal_eighth;
+  logic [16:0]                   lower_low_half;
+  logic [16:0]                   upper_low_half;
+  logic [15:0]                   lower_high_half;
+  logic [16:0]                   upper_high_half;
+  logic                          lower_borrow;
+  logic                          upper_carry;
+  logic                          upper_saturated;
+  logic [31:0]                   lower_limit;
+  logic [31:0]                   upper_limit;
 
   logic [14:0]                   window_count;
   logic                          window_end;
@@ -151,23 +167,31 @@ module srg_rate_loop
       sum_high <= '0;
       sum_negative <= 1'b0;
       sum_over <= 1'b0;
+      low_half_below <= 1'b0;
+      low_half_above <= 1'b0;
     end else begin
       sum_low <= low_half_sum[15:0];
       sum_carry <= low_half_sum[16];
       sum_high <= high_half_sum[15:0];
       sum_negative <= term_negative & ~(term_fits & high_half_sum[16]);
       sum_over <= ~term_negative & (~term_fits | high_half_sum[16]);
+      low_half_below <= sum_low < lower_limit[15:0];
+      low_half_above <= sum_low > upper_limit[15:0];
     end
   end
 
-  // Saturation to the NCO range
+  // Clamp to the limits
   always_comb begin
-    if (sum_negative) begin
-      sum_saturated = '0;
-    end else if (sum_over) begin
-      sum_saturated = '1;
+    below = sum_negative
+      | (~sum_over & ((sum_high < lower_limit[31:16]) | ((sum_high == lower_limit[31:16]) & low_half_below)));
+    above = sum_over
+      | (~sum_negative & ((sum_high > upper_limit[31:16]) | ((sum_high == upper_limit[31:16]) & low_half_above)));
+    if (below) begin
+      clamped = lower_limit;
+    end else if (above) begin
+      clamped = upper_limit;
     end else begin
-      sum_saturated = {sum_high, sum_low};
+      clamped = {sum_high, sum_low};
     end
   end
 
@@ -181,11 +205,49 @@ module srg_rate_loop
       increment <= cfg.nco_nominal;
     end else begin
       if (step[4] && !integrator_hold) begin
-        integrator <= sum_saturated;
+        integrator <= clamped;
       end
       if (step[7]) begin
-        increment <= sum_saturated;
+        increment <= clamped;
       end
+    end
+  end
+
+  // Limits
+  // They are worked out from the integrator while it still holds the nominal
+  // increment, in two halves over two cycles, and the upper limit saturates to the
+  // 32-bit range in a third. The integrator keeps the nominal for at least four
+  // cycles after a start, so the limits have settled by the first store, which
+  // freezes them until the stream stops.
+  assign nominal_eighth = {3'b000, integrator[31:3]};
+  assign lower_low_half = {1'b0, integrator[15:0]} - {1'b0, nominal_eighth[15:0]};
+  assign upper_low_half = {1'b0, integrator[15:0]} + {1'b0, nominal_eighth[15:0]};
+  assign lower_high_half = integrator[31:16] - nominal_eighth[31:16] - 16'(lower_borrow);
+  assign upper_high_half = {1'b0, integrator[31:16]} + {1'b0, nominal_eighth[31:16]} + 17'(upper_carry);
+
+  always_ff @(posedge clk) begin
+    if (rst || flush || !running) begin
+      limits_held <= 1'b0;
+    end else if (step[4]) begin
+      limits_held <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      lower_limit <= '0;
+      upper_limit <= '0;
+      lower_borrow <= 1'b0;
+      upper_carry <= 1'b0;
+      upper_saturated <= 1'b0;
+    end else if (!limits_held) begin
+      lower_limit[15:0] <= lower_low_half[15:0];
+      lower_borrow <= lower_low_half[16];
+      lower_limit[31:16] <= lower_high_half;
+      upper_limit[15:0] <= upper_low_half[15:0] | {16{upper_saturated}};
+      upper_carry <= upper_low_half[16];
+      upper_limit[31:16] <= upper_high_half[15:0] | {16{upper_high_half[16]}};
+      upper_saturated <= upper_high_half[16];
     end
   end
 
