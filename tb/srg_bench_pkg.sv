@@ -63,7 +63,6 @@ package srg_bench_pkg;
     logic [7:0] misc1;
     bit content_check;
     bit break_allowed;
-    bit unit_rule;
 
     sink_state_t state;
     longint beats;
@@ -127,7 +126,6 @@ package srg_bench_pkg;
       port = port_index;
       content_check = 1'b1;
       break_allowed = 1'b0;
-      unit_rule = 1'b0;
       unit_data = 0;
       units_filled = 0;
       units_full = 0;
@@ -482,7 +480,7 @@ package srg_bench_pkg;
       state = MVID;
     endfunction
 
-    // Strict transfer units. Group i of a unit is group 64u+1+i after BE. A unit holds k pixel groups at
+    // Transfer units. Group i of a unit is group 64u+1+i after BE. A unit holds k pixel groups at
     // groups 0 to k-1, then either BS at group k (the line's last pixel group sent) or one fill run from FS
     // at group k to FE at group 63. k is never 63, and no other code appears.
     function void take_unit_data(group_t g);
@@ -619,39 +617,12 @@ package srg_bench_pkg;
 
         ACTIVE: begin
           position = position + 1;
-          if (unit_rule)
-            take_unit_data(g);
-          else if (position == 1 && control) begin
-            fail($sformatf("%s right after BE, expected a pixel group", group_text(g)));
-          end else if (!control) begin
-            line_groups.push_back(g);
-          end else if (code == K_FS) begin
-            fill_start = position;
-            state = FILL;
-          end else if (code == K_BS) begin
-            state = VBID;
-          end else begin
-            fail($sformatf("%s in active pixels", group_text(g)));
-          end
+          take_unit_data(g);
         end
 
         FILL: begin
           position = position + 1;
-          if (unit_rule)
-            take_unit_fill(g);
-          else if (control && code == K_FE) begin
-            if ((fill_start - 1) / TRANSFER_UNIT != (position - 1) / TRANSFER_UNIT) begin
-              fail($sformatf("fill run from group %0d to %0d crosses a transfer unit", fill_start, position));
-            end else begin
-              fill_ends.push_back(position);
-              fill_runs++;
-              state = ACTIVE;
-            end
-          end else if (control && code == K_BS) begin
-            state = VBID;
-          end else if (!is_zero(g)) begin
-            fail($sformatf("fill carries %s", group_text(g)));
-          end
+          take_unit_fill(g);
         end
 
         VBID: take_vbid(g);
@@ -771,7 +742,7 @@ package srg_bench_pkg;
       $display("port %0d: %0d lines, %0d frames, %0d packets, %0d MSA, %0d fill runs, %0d idle periods, %0d starts, %0d breaks, last frame %0d, last packet %0d, %0d errors",
                port, lines_checked, frames_checked, packets_checked, msa_checked, fill_runs, idle_periods, starts,
                breaks, last_frame_sequence, last_packet_sequence, errors);
-      if (unit_rule && units_filled > 0)
+      if (units_filled > 0)
         $display("port %0d: transfer units: %0d closed by fill with %0d to %0d pixel groups (mean %0.2f), %0d all pixels, %0d cut by BS",
                  port, units_filled, unit_k_min, unit_k_max, real'(unit_k_sum) / real'(units_filled), units_full,
                  units_cut);

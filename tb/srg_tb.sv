@@ -206,7 +206,6 @@ module srg_tb;
   longint      first_beat_after_reset = 0;
 
   string test_name;
-  bit strict_units = 1'b0;
   bit window_rule = 1'b0;
   int trace_port = -1;
   longint trace_from = 0;
@@ -873,7 +872,6 @@ module srg_tb;
   task automatic start_bench();
     for (int n = 0; n < STREAMS; n++) begin
       sink[n] = new(n);
-      sink[n].unit_rule = strict_units;
     end
     for (int s = 0; s < 64; s++) begin
       table_stream[s] = -1;
@@ -2244,15 +2242,12 @@ module srg_tb;
     end
   endfunction
 
-  // Transfer units at a sparse pixel rate: every unit must carry its pixel groups at its start, then BS
-  // or one fill run closed at group 63, so units of about 8 to 11 pixel groups are checked group by group
+  // Transfer units at a sparse pixel rate, so units of about 8 to 11 pixel groups are checked group by group
   task automatic run_units();
     paced_videos();
     default_plan();
     random_ready(4'hF, 81);
     start_bench();
-    for (int n = 0; n < STREAMS; n++)
-      sink[n].unit_rule = 1'b1;
     start_traffic();
     enable_streams(4'hF);
     start_watch(4'hF, 4'h0);
@@ -2365,8 +2360,6 @@ module srg_tb;
     longint limit;
     if (!$value$plusargs("test=%s", test_name))
       test_name = "workload";
-    // transfer units held to the strict rule in every run
-    strict_units = $test$plusargs("strict_units");
     // the increment window checked on the reads of the lock, stall and packets runs as well
     window_rule = $test$plusargs("nco_window");
     if ($value$plusargs("trace_port=%d", trace_port)) begin
