@@ -68,7 +68,9 @@
    "+test=cfg_reset",
    "+test=axi",
    "+test=packets",
-   "+test=no_video"
+   "+test=no_video",
+   "+test=units",
+   "+test=vblank"
   ]
  },
  "spec": "doc/plan.rst",
