@@ -206,7 +206,6 @@ module srg_tb;
   longint      first_beat_after_reset = 0;
 
   string test_name;
-  bit window_rule = 1'b0;
   int trace_port = -1;
   longint trace_from = 0;
   longint trace_cycles = 0;
@@ -1525,7 +1524,7 @@ module srg_tb;
   function automatic void check_window(int n, logic [31:0] value, string what);
     longint nominal;
     nominal = longint'(setting[n].nco_nominal);
-    if (window_rule && (value < nominal - nominal / 8 || value > nominal + nominal / 8))
+    if (value < nominal - nominal / 8 || value > nominal + nominal / 8)
       bench_error($sformatf("%s: stream %0d increment %0d is outside [%0d, %0d] around NCO_NOMINAL %0d", what, n, value,
                             nominal - nominal / 8, nominal + nominal / 8, nominal));
   endfunction
@@ -2360,8 +2359,6 @@ module srg_tb;
     longint limit;
     if (!$value$plusargs("test=%s", test_name))
       test_name = "workload";
-    // the increment window checked on the reads of the lock, stall and packets runs as well
-    window_rule = $test$plusargs("nco_window");
     if ($value$plusargs("trace_port=%d", trace_port)) begin
       void'($value$plusargs("trace_from=%d", trace_from));
       if (!$value$plusargs("trace_cycles=%d", trace_cycles))
