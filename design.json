@@ -67,7 +67,10 @@
    "+test=core_reset",
    "+test=cfg_reset",
    "+test=axi",
-   "+test=packets"
+   "+test=packets",
+   "+test=no_video",
+   "+test=units",
+   "+test=vblank"
   ]
  },
  "spec": "doc/plan.rst",

@@ -165,7 +165,30 @@ module srg_tb;
   int          ready_credit [STREAMS] = '{default: 0};
   bit          ready_hold [STREAMS] = '{default: 1'b0};
   bit          ready_burst [STREAMS] = '{default: 1'b0};
+  bit          ready_random [STREAMS] = '{default: 1'b0};
+  int unsigned ready_state [STREAMS] = '{32'h0000_1111, 32'h0000_2222, 32'h0000_3333, 32'h0000_4444};
   longint      dn_beats [STREAMS] = '{default: 0};
+
+  // Port monitor: a group offered and not taken stays on the port unchanged
+  bit          port_waiting [STREAMS] = '{default: 1'b0};
+  logic [31:0] port_data [STREAMS];
+  logic [3:0]  port_k [STREAMS];
+  longint      port_waits [STREAMS] = '{default: 0};
+  longint      port_cycles [STREAMS] = '{default: 0};
+
+  // AXI monitor: handshakes counted since the last cfg reset
+  longint      axi_addresses = 0;
+  longint      axi_data = 0;
+  longint      axi_responses = 0;
+  longint      axi_reads = 0;
+  longint      axi_read_data = 0;
+  longint      axi_held_responses = 0;
+  longint      axi_held_read_data = 0;
+  bit          axi_b_waiting = 1'b0;
+  bit          axi_r_waiting = 1'b0;
+  logic [31:0] axi_r_value;
+  bit          axi_ready_held = 1'b0;
+  semaphore    axi_port = new(1);
 
   // Reset monitors
   int          core_low_edges = 0;
@@ -417,6 +440,10 @@ module srg_tb;
   function automatic bit next_ready(int n);
     if (ready_hold[n])
       return 1'b0;
+    if (ready_random[n]) begin
+      ready_state[n] = ready_state[n] * 32'd1103515245 + 32'd12345;
+      return (ready_state[n] >> 8) % ready_den[n] < ready_num[n];
+    end
     if (ready_num[n] >= ready_den[n])
       return 1'b1;
     if (ready_burst[n]) begin
@@ -491,6 +518,23 @@ module srg_tb;
     if (!beat_pending && driver_on)
       build_beat();
 
+    // a group offered and not taken stays until it is taken, outside the core reset
+    for (int n = 0; n < STREAMS; n++) begin
+      bit open;
+      open = core_rst_n === 1'b1 && (!core_reset_seen || core_high_edges >= 5);
+      if (open && port_waiting[n] && (dn_valid[n] !== 1'b1 || dn_data[n] !== port_data[n] || dn_k[n] !== port_k[n]))
+        bench_error($sformatf("port %0d: group %1h:%08h offered and not taken became %b %1h:%08h", n, port_k[n],
+                              port_data[n], dn_valid[n], dn_k[n], dn_data[n]));
+      port_waiting[n] = open && dn_valid[n] === 1'b1 && dn_ready[n] !== 1'b1;
+      port_data[n] = dn_data[n];
+      port_k[n] = dn_k[n];
+      if (open) begin
+        port_cycles[n]++;
+        if (port_waiting[n])
+          port_waits[n]++;
+      end
+    end
+
     // downstream
     for (int n = 0; n < STREAMS; n++) begin
       if (core_acted && dn_valid[n] === 1'b1 && dn_ready[n] === 1'b1) begin
@@ -549,7 +593,58 @@ module srg_tb;
                    s_axi_bvalid !== 1'b0 || s_axi_rvalid !== 1'b0))
       bench_error($sformatf("AXI handshake outputs %b%b%b%b%b while the cfg domain is in reset", s_axi_awready,
                             s_axi_wready, s_axi_arready, s_axi_bvalid, s_axi_rvalid));
+    axi_monitor(cfg_rst_n !== 1'b1);
   end
+
+  // Exactly one response per accepted request, and a response waits unchanged until it is taken.
+  // A cfg reset drops whatever is in flight, so the counts start again.
+  function automatic void axi_monitor(bit in_reset);
+    if (in_reset) begin
+      axi_addresses = 0;
+      axi_data = 0;
+      axi_responses = 0;
+      axi_reads = 0;
+      axi_read_data = 0;
+      axi_b_waiting = 1'b0;
+      axi_r_waiting = 1'b0;
+      return;
+    end
+    if (axi_b_waiting && s_axi_bvalid !== 1'b1)
+      bench_error("axi: BVALID fell before the response was taken");
+    if (axi_r_waiting && (s_axi_rvalid !== 1'b1 || s_axi_rdata !== axi_r_value))
+      bench_error($sformatf("axi: read data %08h not taken became %b %08h", axi_r_value, s_axi_rvalid, s_axi_rdata));
+    if (s_axi_bvalid === 1'b1 && axi_responses >= axi_addresses)
+      bench_error($sformatf("axi: BVALID with no write waiting for its response (%0d writes, %0d responses)",
+                            axi_addresses, axi_responses));
+    if (s_axi_rvalid === 1'b1 && axi_read_data >= axi_reads)
+      bench_error($sformatf("axi: RVALID with no read waiting for its data (%0d reads, %0d responses)", axi_reads,
+                            axi_read_data));
+    if (s_axi_awvalid && s_axi_awready === 1'b1)
+      axi_addresses++;
+    if (s_axi_wvalid && s_axi_wready === 1'b1)
+      axi_data++;
+    if (s_axi_arvalid && s_axi_arready === 1'b1)
+      axi_reads++;
+    if (s_axi_bready && s_axi_bvalid === 1'b1) begin
+      axi_responses++;
+      if (axi_ready_held)
+        axi_held_responses++;
+    end
+    if (s_axi_rready && s_axi_rvalid === 1'b1) begin
+      axi_read_data++;
+      if (axi_ready_held)
+        axi_held_read_data++;
+    end
+    if (axi_addresses != axi_data)
+      bench_error($sformatf("axi: %0d write addresses and %0d write data taken", axi_addresses, axi_data));
+    if (axi_responses > axi_addresses)
+      bench_error($sformatf("axi: %0d write responses for %0d writes", axi_responses, axi_addresses));
+    if (axi_read_data > axi_reads)
+      bench_error($sformatf("axi: %0d read responses for %0d reads", axi_read_data, axi_reads));
+    axi_b_waiting = s_axi_bvalid === 1'b1 && !s_axi_bready;
+    axi_r_waiting = s_axi_rvalid === 1'b1 && !s_axi_rready;
+    axi_r_value = s_axi_rdata;
+  endfunction
 
   // AXI4-Lite master. Inputs change a quarter core period after the cfg_clk edge, because Verilator
   // lets a nonblocking drive from a suspended task reach logic clocked on the same edge.
@@ -563,6 +658,7 @@ module srg_tb;
   task automatic axi_write(input logic [11:0] address, input logic [31:0] value, input logic [3:0] strobe = 4'hF);
     bit address_taken;
     bit data_taken;
+    axi_port.get(1);
     @(posedge cfg_clk);
     settle();
     s_axi_awaddr = address;
@@ -589,10 +685,12 @@ module srg_tb;
     if (s_axi_bresp !== 2'b00)
       bench_error($sformatf("write to %03h answered %b", address, s_axi_bresp));
     settle();
-    s_axi_bready = 1'b0;
+    s_axi_bready = axi_ready_held;
+    axi_port.put(1);
   endtask
 
   task automatic axi_read(input logic [11:0] address, output logic [31:0] value);
+    axi_port.get(1);
     @(posedge cfg_clk);
     settle();
     s_axi_araddr = address;
@@ -611,7 +709,8 @@ module srg_tb;
     if (s_axi_rresp !== 2'b00)
       bench_error($sformatf("read of %03h answered %b", address, s_axi_rresp));
     settle();
-    s_axi_rready = 1'b0;
+    s_axi_rready = axi_ready_held;
+    axi_port.put(1);
   endtask
 
   task automatic expect_read(input logic [11:0] address, input logic [31:0] expected, input string what,
@@ -770,8 +869,9 @@ module srg_tb;
   endtask
 
   task automatic start_bench();
-    for (int n = 0; n < STREAMS; n++)
+    for (int n = 0; n < STREAMS; n++) begin
       sink[n] = new(n);
+    end
     for (int s = 0; s < 64; s++) begin
       table_stream[s] = -1;
       table_data[s] = 1'b0;
@@ -881,10 +981,178 @@ module srg_tb;
     end
   endtask
 
+  // Increment watch. SN_INCREMENT of each watched stream is read in turn, and every value is held against
+  // the window around NCO_NOMINAL, against the value before it while the port is in vertical blanking,
+  // and, once the rate check is on, against the line rate.
+  bit          watch_on = 1'b0;
+  bit [3:0]    watch_mask = 4'h0;
+  bit [3:0]    watch_vblank = 4'h0;
+  bit [3:0]    watch_rate = 4'h0;
+  real         rate_bound = 0.01;
+  longint      watch_ideal [STREAMS];
+  longint      watch_last_edge [STREAMS];
+  logic [31:0] watch_last_value [STREAMS];
+  int          watch_last_window [STREAMS];
+  longint      watch_gap_max [STREAMS];
+  longint      watch_reads [STREAMS];
+  int          watch_blank_reads [STREAMS];
+  int          watch_blank_changes [STREAMS];
+  int          watch_window_misses [STREAMS];
+  longint      watch_rate_low [STREAMS];
+  longint      watch_rate_high [STREAMS];
+  longint      watch_low [STREAMS];
+  longint      watch_high [STREAMS];
+  bit          watch_running = 1'b0;
+
+  // Vertical blanking starts at the BS of the last active line, and the reads begin 16 cycles later to
+  // keep clear of the sample at that line's BE
+  function automatic int blank_window(int n, longint taken);
+    if (!sink[n].vblank_open || taken < sink[n].vblank_from + 16)
+      return -1;
+    return sink[n].vblank_window;
+  endfunction
+
+  function automatic void check_increment(int n, logic [31:0] value, longint taken);
+    longint nominal;
+    longint low;
+    longint high;
+    int window;
+    nominal = longint'(setting[n].nco_nominal);
+    low = nominal - nominal / 8;
+    high = nominal + nominal / 8;
+    if (value < low || value > high) begin
+      watch_window_misses[n]++;
+      if (watch_window_misses[n] <= 4)
+        bench_error($sformatf("stream %0d increment %0d at edge %0d is outside [%0d, %0d] around NCO_NOMINAL %0d", n,
+                              value, taken, low, high, nominal));
+    end
+
+    window = blank_window(n, taken);
+    if (watch_reads[n] > 0) begin
+      if (taken - watch_last_edge[n] > watch_gap_max[n])
+        watch_gap_max[n] = taken - watch_last_edge[n];
+      if (watch_vblank[n] && window >= 0 && window == watch_last_window[n]) begin
+        watch_blank_reads[n]++;
+        if (value !== watch_last_value[n]) begin
+          watch_blank_changes[n]++;
+          if (watch_blank_changes[n] <= 4)
+            bench_error($sformatf("stream %0d increment moved from %0d to %0d in vertical blanking, edge %0d, line %0d",
+                                  n, watch_last_value[n], value, taken, sink[n].line_number));
+        end
+      end
+    end
+
+    if (value < watch_low[n])
+      watch_low[n] = value;
+    if (value > watch_high[n])
+      watch_high[n] = value;
+    if (watch_rate[n]) begin
+      if (value < watch_rate_low[n])
+        watch_rate_low[n] = value;
+      if (value > watch_rate_high[n])
+        watch_rate_high[n] = value;
+    end
+    watch_last_edge[n] = taken;
+    watch_last_value[n] = value;
+    watch_last_window[n] = window;
+    watch_reads[n]++;
+  endfunction
+
+  task automatic watch_increments();
+    watch_running = 1'b1;
+    for (int n = 0; n < STREAMS; n++) begin
+      watch_reads[n] = 0;
+      watch_gap_max[n] = 0;
+      watch_blank_reads[n] = 0;
+      watch_blank_changes[n] = 0;
+      watch_window_misses[n] = 0;
+      watch_rate_low[n] = 64'h7FFF_FFFF_FFFF;
+      watch_rate_high[n] = 0;
+      watch_low[n] = 64'h7FFF_FFFF_FFFF;
+      watch_high[n] = 0;
+      watch_ideal[n] = ideal_increment(setting[n].h_total, video[n].line_cycles);
+    end
+    while (watch_on) begin
+      if (watch_mask == 4'h0)
+        @(posedge cfg_clk);
+      for (int n = 0; n < STREAMS; n++) begin
+        logic [31:0] value;
+        if (!watch_mask[n])
+          continue;
+        axi_read(stream_address(n, SN_INCREMENT), value);
+        check_increment(n, value, edge_of_time(read_accept_time));
+        // a cycle off the port lets a waiting access of the run take it
+        @(posedge cfg_clk);
+      end
+    end
+    watch_running = 1'b0;
+  endtask
+
+  task automatic start_watch(bit [3:0] mask, bit [3:0] vblank);
+    watch_mask = mask;
+    watch_vblank = vblank;
+    watch_rate = 4'h0;
+    watch_on = 1'b1;
+    fork
+      watch_increments();
+    join_none
+    wait (watch_running);
+  endtask
+
+  task automatic stop_watch();
+    watch_on = 1'b0;
+    wait (!watch_running);
+  endtask
+
+  // Every value read while the rate check was on lies within rate_bound of the line rate
+  task automatic start_rate_check(bit [3:0] mask);
+    for (int n = 0; n < STREAMS; n++) begin
+      watch_rate_low[n] = 64'h7FFF_FFFF_FFFF;
+      watch_rate_high[n] = 0;
+    end
+    watch_rate = mask;
+  endtask
+
+  // The watch saw every value only if it read each stream well within a line
+  function automatic void watch_report(string what);
+    for (int n = 0; n < STREAMS; n++) begin
+      if (!watch_mask[n])
+        continue;
+      $display("%s: stream %0d increment read %0d times, at most %0d cycles apart, %0d reads compared in vertical blanking, %0d moves there, %0d outside the window, from %0.2f %% to %0.2f %% of NCO_NOMINAL",
+               what, n, watch_reads[n], watch_gap_max[n], watch_blank_reads[n], watch_blank_changes[n],
+               watch_window_misses[n], 100.0 * (real'(watch_low[n]) / real'(setting[n].nco_nominal) - 1.0),
+               100.0 * (real'(watch_high[n]) / real'(setting[n].nco_nominal) - 1.0));
+      if (watch_reads[n] < 100 || watch_gap_max[n] > video[n].line_cycles / 4)
+        bench_error($sformatf("%s: stream %0d increment read %0d times, up to %0d cycles apart, lines of %0d cycles",
+                              what, n, watch_reads[n], watch_gap_max[n], video[n].line_cycles));
+      if (watch_vblank[n] && watch_blank_reads[n] < 20)
+        bench_error($sformatf("%s: stream %0d increment compared only %0d times in vertical blanking", what, n,
+                              watch_blank_reads[n]));
+      if (watch_rate[n]) begin
+        real low;
+        real high;
+        low = (real'(watch_rate_low[n]) - real'(watch_ideal[n])) / real'(watch_ideal[n]);
+        high = (real'(watch_rate_high[n]) - real'(watch_ideal[n])) / real'(watch_ideal[n]);
+        $display("%s: stream %0d increment from %0.3f %% to %0.3f %% of the line rate %0d", what, n, 100.0 * low,
+                 100.0 * high, watch_ideal[n]);
+        if (low < -rate_bound || high > rate_bound)
+          bench_error($sformatf("%s: stream %0d increment left the line rate by more than %0.1f %%", what, n,
+                                100.0 * rate_bound));
+      end
+    end
+  endfunction
+
   task automatic finish_run();
     for (int n = 0; n < STREAMS; n++)
       if (sink[n] != null)
         sink[n].summary();
+    for (int n = 0; n < STREAMS; n++)
+      if (port_waits[n] > 0)
+        $display("port %0d: not ready with a group offered in %0d of %0d cycles", n, port_waits[n], port_cycles[n]);
+    $display("axi: %0d writes with %0d responses, %0d reads with %0d responses, %0d and %0d of them with the ready held",
+             axi_addresses, axi_responses, axi_reads, axi_read_data, axi_held_responses, axi_held_read_data);
+    if (axi_port.try_get(1) && (axi_responses != axi_addresses || axi_read_data != axi_reads))
+      bench_error("axi: a request has no response at the end of the run");
     $display("%s: %0d upstream beats in %0d cycles", test_name, beats_accepted, core_edge);
     if (error_count == 0)
       $display("BENCH PASS");
@@ -1046,6 +1314,8 @@ module srg_tb;
     plan_slots(1, 11, 20);
     plan_slots(2, 21, 30);
     plan_slots(3, 32, 63);
+    // every port refuses about one group in five, at random
+    random_ready(4'hF, 81);
     start_streams(4'hF, 1);
 
     // three ACT headers load nothing
@@ -1186,11 +1456,13 @@ module srg_tb;
     for (int sample = 0; sample < 64; sample++) begin
       for (int n = 0; n < 2; n++) begin
         axi_read(stream_address(n, SN_INCREMENT), value);
+        check_window(n, value, "lock");
         sum[n] += value;
         axi_read(stream_address(n, SN_STATUS), value);
         fill_sum[n] += value[25:16];
       end
       axi_read(stream_address(3, SN_INCREMENT), value);
+      check_window(3, value, "lock");
       if (value > setting[3].nco_nominal && value - setting[3].nco_nominal > integrator_swing)
         integrator_swing = value - setting[3].nco_nominal;
       if (value < setting[3].nco_nominal && setting[3].nco_nominal - value > integrator_swing)
@@ -1237,9 +1509,25 @@ module srg_tb;
     reads = 0;
     do begin
       axi_read(stream_address(n, SN_INCREMENT), value);
+      check_window(n, value, test_name);
       reads++;
     end while (value === last && reads < 200);
   endtask
+
+  // The increment is clamped to NCO_NOMINAL +- NCO_NOMINAL/8, and one held at a limit has lost its low bits
+  function automatic bit window_edge(int n, logic [31:0] value);
+    longint nominal;
+    nominal = longint'(setting[n].nco_nominal);
+    return value == nominal - nominal / 8 || value == nominal + nominal / 8;
+  endfunction
+
+  function automatic void check_window(int n, logic [31:0] value, string what);
+    longint nominal;
+    nominal = longint'(setting[n].nco_nominal);
+    if (value < nominal - nominal / 8 || value > nominal + nominal / 8)
+      bench_error($sformatf("%s: stream %0d increment %0d is outside [%0d, %0d] around NCO_NOMINAL %0d", what, n, value,
+                            nominal - nominal / 8, nominal + nominal / 8, nominal));
+  endfunction
 
   // Port n held not ready long enough to stop the NCO in mid-line, once per hold. The line cut by the
   // stall keeps its integrator, so its sample moves the increment by a multiple of 2^KP_SHIFT. The
@@ -1265,17 +1553,17 @@ module srg_tb;
       ready_hold[n] = 1'b0;
 
       next_increment(n, value, value);
-      if (value === stopped)
+      if (value === stopped && !window_edge(n, value))
         bench_error($sformatf("stall: stream %0d increment stayed at %08h after the hold", n, value));
-      else if (((value - stopped) & low_bits) != 0)
+      else if (((value - stopped) & low_bits) != 0 && !window_edge(n, value) && !window_edge(n, stopped))
         bench_error($sformatf("stall: the line cut by hold %0d moved the integrator of stream %0d, increment %08h then %08h",
                               hold, n, stopped, value));
 
       moved = 1'b0;
-      for (int line = 0; line < 8 && !moved; line++) begin
+      for (int line = 0; line < 16 && !moved; line++) begin
         previous = value;
         next_increment(n, previous, value);
-        moved = ((value - previous) & low_bits) != 0;
+        moved = ((value - previous) & low_bits) != 0 && !window_edge(n, value) && !window_edge(n, previous);
       end
       if (!moved)
         bench_error($sformatf("stall: no line after hold %0d moved the integrator of stream %0d", hold, n));
@@ -1380,6 +1668,15 @@ module srg_tb;
     default_plan();
     start_streams(4'hF, 2);
 
+    // the pending table swaps streams 0 and 1 and is neither loaded nor activated, so a reset that took it
+    // would send each stream's pixels to the other port
+    clear_plan();
+    plan_slots(1, 1, 16);
+    plan_slots(0, 17, 32);
+    plan_slots(2, 33, 47);
+    plan_slots(3, 48, 63);
+    write_pending_table();
+
     // stream 0 waits at its last blanking line, so its frame start follows the beat held over the reset
     pause_request[0] = 1'b1;
     while (!source_paused[0])
@@ -1434,6 +1731,8 @@ module srg_tb;
       expect_status(n, 1'b1, 1'b0, 1'b0, 1'b1, "core_reset: after");
     end
     check_active_table("core_reset: active table kept");
+    for (int j = 0; j < 8; j++)
+      expect_read(ADDR_TABLE_PENDING + 12'(4 * j), plan_word(j), "core_reset: pending table kept");
     expect_read(ADDR_STATUS, 32'h1, "core_reset: MTP lock after");
     check_ports(4'hF, 4, "core_reset");
   endtask
@@ -1448,6 +1747,19 @@ module srg_tb;
     default_videos();
     default_plan();
     start_streams(4'hF, 2);
+
+    // the pending table differs from the active one, and a second TABLE_LOAD, ignored while the streams
+    // run, leaves the load command as it was before the first, so that only the reset can clear the
+    // active table
+    clear_plan();
+    plan_slots(1, 1, 16);
+    plan_slots(0, 17, 32);
+    plan_slots(2, 33, 47);
+    plan_slots(3, 48, 63);
+    write_pending_table();
+    axi_write(ADDR_CTRL, 32'h1);
+    wait_core(16);
+    check_active_table("cfg_reset: TABLE_LOAD with the streams enabled");
     for (int n = 0; n < STREAMS; n++) begin
       sink[n].allow_break(1'b1);
       starts[n] = sink[n].starts;
@@ -1515,6 +1827,17 @@ module srg_tb;
         bench_error($sformatf("cfg_reset: stream %0d still locked", n));
       sink[n].allow_break(1'b0);
     end
+
+    // with the active table cleared, stream 0 enabled without a load takes no slot of the traffic that
+    // still comes in the old allocation: no MSA, no video
+    axi_write(stream_address(0, SN_STATUS), 32'h1 << STATUS_MSA_SEEN);
+    write_stream(0, setting[0]);
+    wait_core(2 * video[0].v_total * video[0].line_cycles);
+    expect_status(0, 1'b0, 1'b0, 1'b0, 1'b0, "cfg_reset: stream 0 enabled on the cleared table");
+    if (!sink[0].idle())
+      bench_error("cfg_reset: port 0 left the idle pattern on the cleared table");
+    axi_write(stream_address(0, SN_CTRL), 32'h0);
+    default_plan();
 
     // traffic again after programming
     enable_streams(4'hF);
@@ -1659,6 +1982,70 @@ module srg_tb;
       expect_read(stream_address(1, SN_NCO), written, "axi: write with address and data offered apart");
     end
 
+    // BREADY and RREADY held high: each request gets exactly one response, also with requests offered
+    // back to back on both channels
+    note("axi: response readies held high");
+    axi_ready_held = 1'b1;
+    s_axi_bready = 1'b1;
+    s_axi_rready = 1'b1;
+    for (int r = 0; r < 4; r++) begin
+      axi_write(stream_address(2, SN_NCO), 32'hC0DE_0000 + 32'(r));
+      expect_read(stream_address(2, SN_NCO), 32'hC0DE_0000 + 32'(r), "axi: readies held, write then read");
+    end
+    begin
+      transfer_state_t state;
+      int writes;
+      int reads;
+      longint responses;
+      longint read_responses;
+      logic [31:0] last_written;
+      writes = 0;
+      reads = 0;
+      responses = axi_responses;
+      read_responses = axi_read_data;
+      last_written = 32'h0;
+      @(posedge cfg_clk);
+      settle();
+      s_axi_awaddr = stream_address(2, SN_NCO);
+      s_axi_wdata = 32'h5EED_0000;
+      s_axi_wstrb = 4'hF;
+      s_axi_awvalid = 1'b1;
+      s_axi_wvalid = 1'b1;
+      s_axi_araddr = ADDR_ID;
+      s_axi_arvalid = 1'b1;
+      for (int cycle = 0; cycle < 64; cycle++) begin
+        @(posedge cfg_clk);
+        if (s_axi_awvalid && s_axi_awready === 1'b1) begin
+          writes++;
+          last_written = s_axi_wdata;
+        end
+        if (s_axi_arvalid && s_axi_arready === 1'b1)
+          reads++;
+        if (s_axi_rvalid === 1'b1 && s_axi_rdata !== ID_VALUE)
+          bench_error($sformatf("axi: readies held, ID read returned %08h", s_axi_rdata));
+        settle();
+        if (!s_axi_awvalid || s_axi_awready === 1'b1)
+          s_axi_wdata = s_axi_wdata + 32'h1;
+        if (cycle == 60) begin
+          s_axi_awvalid = 1'b0;
+          s_axi_wvalid = 1'b0;
+          s_axi_arvalid = 1'b0;
+        end
+      end
+      // the valids dropped after the last edge was sampled, so a request taken there is counted too
+      $display("axi: readies held: %0d writes, %0d reads offered back to back, %0d and %0d responses", writes, reads,
+               axi_responses - responses, axi_read_data - read_responses);
+      if (axi_responses - responses != writes || axi_read_data - read_responses != reads)
+        bench_error($sformatf("axi: readies held: %0d writes got %0d responses, %0d reads got %0d", writes,
+                              axi_responses - responses, reads, axi_read_data - read_responses));
+      if (writes < 8 || reads < 8)
+        bench_error("axi: readies held: too few requests taken");
+      expect_read(stream_address(2, SN_NCO), last_written, "axi: readies held, last write");
+    end
+    axi_ready_held = 1'b0;
+    s_axi_bready = 1'b0;
+    s_axi_rready = 1'b0;
+
     // a pending write right behind TABLE_LOAD reaches the active copy at this load or the next
     note("axi: pending write behind TABLE_LOAD");
     axi_write(ADDR_TABLE_PENDING + 12'h08, 32'h0000_4444);
@@ -1765,8 +2152,10 @@ module srg_tb;
   task automatic run_packets();
     longint integrator_swing;
     default_videos();
-    // stream 2 carries 72 lines a frame, beyond six-bit line counters
-    video[2] = make_video(2, 1'b0, 1'b1, 16, 70, 72, 32, 64);
+    // stream 2 carries 72 lines a frame, beyond six-bit line counters. Its lines are 128 cycles long,
+    // because a line whose pixels are not all released at the first group after BE costs its port a whole
+    // transfer unit of 64 groups before the rest and the blanking.
+    video[2] = make_video(2, 1'b0, 1'b1, 16, 70, 72, 48, 128);
     setting[2] = setting_from_video(video[2], 10, KP_SHIFT, KI_SHIFT);
     for (int n = 0; n < STREAMS; n++) begin
       video[n].bad_packets = 1'b1;
@@ -1806,6 +2195,7 @@ module srg_tb;
     for (int sample = 0; sample < 16; sample++) begin
       logic [31:0] value;
       axi_read(stream_address(1, SN_INCREMENT), value);
+      check_window(1, value, "packets");
       if (value > setting[1].nco_nominal && value - setting[1].nco_nominal > integrator_swing)
         integrator_swing = value - setting[1].nco_nominal;
       if (value < setting[1].nco_nominal && setting[1].nco_nominal - value > integrator_swing)
@@ -1830,6 +2220,141 @@ module srg_tb;
     check_ports(4'hF, 5, "packets");
   endtask
 
+  // Pixel paces as in 1080p60 at 24 bpp on four HBR3 lanes, one every 13 to 14 cycles, with line lengths
+  // in paces times that spacing
+  function automatic void paced_videos();
+    video[0] = make_video(0, 1'b0, 1'b0, 256, 3, 4, 288, 1944);
+    video[1] = make_video(1, 1'b1, 1'b0, 192, 3, 4, 224, 1456);
+    video[2] = make_video(2, 1'b0, 1'b1, 160, 2, 3, 192, 1344);
+    video[3] = make_video(3, 1'b1, 1'b1, 128, 3, 4, 160, 1080);
+    for (int n = 0; n < STREAMS; n++)
+      setting[n] = setting_from_video(video[n], video[n].h_active / 16, KP_SHIFT, KI_SHIFT);
+  endfunction
+
+  function automatic void random_ready(bit [3:0] mask, int percent);
+    for (int n = 0; n < STREAMS; n++) begin
+      if (!mask[n])
+        continue;
+      ready_random[n] = 1'b1;
+      ready_num[n] = percent;
+      ready_den[n] = 100;
+    end
+  endfunction
+
+  // Transfer units at a sparse pixel rate, so units of about 8 to 11 pixel groups are checked group by group
+  task automatic run_units();
+    paced_videos();
+    default_plan();
+    random_ready(4'hF, 81);
+    start_bench();
+    start_traffic();
+    enable_streams(4'hF);
+    start_watch(4'hF, 4'h0);
+    wait_started(4'hF, 1);
+    for (int n = 0; n < STREAMS; n++)
+      wait_frames(n, 2);
+    stop_watch();
+    watch_report("units");
+    for (int n = 0; n < STREAMS; n++) begin
+      expect_status(n, 1'b1, 1'b0, 1'b0, 1'b1, "units");
+      if (sink[n].units_filled < 100)
+        bench_error($sformatf("units: port %0d closed only %0d transfer units by fill", n, sink[n].units_filled));
+    end
+    check_ports(4'hF, 3, "units");
+  endtask
+
+  // Long vertical blanking: the loop samples only active lines, so the increment holds from the BS of the
+  // last active line to the last line of the frame, and stays near the line rate over frames
+  task automatic run_vblank();
+    video[0] = make_video(0, 1'b0, 1'b0, 64, 4, 24, 80, 540);
+    video[1] = make_video(1, 1'b1, 1'b0, 48, 3, 20, 64, 416);
+    video[2] = make_video(2, 1'b0, 1'b1, 64, 4, 16, 80, 560);
+    video[3] = make_video(3, 1'b1, 1'b1, 32, 2, 12, 48, 324);
+    // each source sends its pixels at about the pixel rate, as an MST allocation sized to the stream does,
+    // with room for the BS sequence and one packet or the MSA
+    for (int n = 0; n < STREAMS; n++) begin
+      video[n].packet_period = 3;
+      video[n].line_groups = pixel_groups(video[n].h_active, video[n].bpc10) + 16;
+      setting[n] = setting_from_video(video[n], video[n].h_active / 8, KP_SHIFT, KI_SHIFT);
+    end
+
+    // NCO_NOMINAL 1 % off the line rate, so the loop has to work
+    for (int n = 0; n < STREAMS; n++)
+      setting[n].nco_nominal = setting[n].nco_nominal + (n % 2 == 0 ? 1 : -1) * setting[n].nco_nominal / 100;
+    default_plan();
+    random_ready(4'hF, 81);
+    start_bench();
+    start_traffic();
+    enable_streams(4'hF);
+    start_watch(4'hF, 4'hF);
+    wait_started(4'hF, 1);
+    for (int n = 0; n < STREAMS; n++)
+      wait_frames(n, 1);
+    start_rate_check(4'hF);
+    for (int n = 0; n < STREAMS; n++)
+      wait_frames(n, 2);
+    stop_watch();
+    watch_report("vblank");
+    for (int n = 0; n < STREAMS; n++)
+      expect_status(n, 1'b1, 1'b0, 1'b0, 1'b1, "vblank");
+    check_ports(4'hF, 4, "vblank");
+  endtask
+
+  // The source of stream 0 sends frames without video (VB-ID no-video, no BE) and that of stream 1 sends
+  // nothing for a while. Both must lock again and carry the right pixels, and no increment may leave the
+  // window around NCO_NOMINAL meanwhile.
+  task automatic run_no_video();
+    int starts [STREAMS];
+    longint frame_cycles;
+    video[0] = make_video(0, 1'b0, 1'b0, 64, 5, 8, 80, 540);
+    video[1] = make_video(1, 1'b1, 1'b0, 48, 4, 6, 64, 416);
+    video[2] = make_video(2, 1'b0, 1'b1, 64, 5, 8, 80, 560);
+    video[3] = make_video(3, 1'b1, 1'b1, 32, 3, 5, 48, 324);
+    for (int n = 0; n < STREAMS; n++)
+      setting[n] = setting_from_video(video[n], video[n].h_active / 8, KP_SHIFT, KI_SHIFT);
+    // the two streams that stop have the stronger gains of the lock run, so a loop that follows an empty
+    // buffer moves their increments far
+    for (int n = 0; n < 2; n++) begin
+      setting[n].kp_shift = 22;
+      setting[n].ki_shift = 16;
+    end
+    default_plan();
+    random_ready(4'hF, 81);
+    start_bench();
+    start_traffic();
+    enable_streams(4'hF);
+    start_watch(4'hF, 4'h0);
+    wait_started(4'hF, 2);
+    for (int n = 0; n < 2; n++) begin
+      sink[n].allow_break(1'b1);
+      starts[n] = sink[n].starts;
+    end
+
+    note("no_video: stream 0 without video for three frames, stream 1 silent");
+    source[0].no_video_request = 3;
+    pause_request[1] = 1'b1;
+    while (!source_paused[1])
+      @(posedge core_clk);
+    frame_cycles = video[1].v_total * video[1].line_cycles;
+    wait_core(int'(3 * frame_cycles));
+    expect_status(1, 1'b0, 1'b0, 1'b0, 1'b1, "no_video: stream 1 silent");
+    source_paused[1] = 1'b0;
+    note("no_video: stream 1 sends again");
+
+    for (int n = 0; n < 2; n++)
+      while (sink[n].starts == starts[n])
+        @(posedge core_clk);
+    for (int n = 0; n < 2; n++)
+      sink[n].allow_break(1'b0);
+    for (int n = 0; n < STREAMS; n++)
+      wait_frames(n, 2);
+    stop_watch();
+    watch_report("no_video");
+    for (int n = 0; n < STREAMS; n++)
+      expect_status(n, 1'b1, 1'b0, 1'b0, 1'b1, "no_video: after");
+    check_ports(4'hF, 4, "no_video");
+  endtask
+
   initial begin
     longint limit;
     if (!$value$plusargs("test=%s", test_name))
@@ -1845,6 +2370,8 @@ module srg_tb;
       "mvid": limit = 200000;
       "axi", "packets", "stall": limit = 80000;
       "cfg_reset": limit = 60000;
+      "units": limit = 80000;
+      "vblank", "no_video": limit = 200000;
       default: limit = 40000;
     endcase
     fork
@@ -1864,6 +2391,9 @@ module srg_tb;
       "cfg_reset": run_cfg_reset();
       "axi": run_axi();
       "packets": run_packets();
+      "units": run_units();
+      "vblank": run_vblank();
+      "no_video": run_no_video();
       default: bench_error($sformatf("no run named %s", test_name));
     endcase
     finish_run();
