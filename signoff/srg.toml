@@ -29,7 +29,7 @@ name = "shift"
 sdc = ["constraints/shift.sdc"]
 
 # The abstracts are the flow's run-time copies, whose first VSS rail starts 72 nm later so that
-# rd_out[0] and rdata_out[0] can be reached when the macros are turned (flow/stages/kit.tcl)
+# rd_out[0] and rdata_out[0] can be reached without breaking the M4 spacing rule (flow/stages/kit.tcl)
 [[macro]]
 name = "fakeram_256x128"
 lef = "build/kit/fakeram_256x128.lef"

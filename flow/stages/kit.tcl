@@ -47,10 +47,9 @@ file rename -force $tech_lef.tmp $tech_lef
 puts "kit: removed [join $removed {, }]"
 
 # Macro abstracts with the first VSS rail shortened
-# Each macro's first VSS rail runs 24 nm from the rd_out[0] (rdata_out[0]) pin, where the kit's M4
-# rule asks 72 nm beside metal wider than 25 nm. Turned by 90 degrees, the pin can only be reached
-# by a via, whose landing then breaks that rule, so the router finds no access point (DRT-0073).
-# The copies start that one rail 72 nm later; every pin and every other shape is unchanged.
+# Each macro's first VSS rail ends 24 nm from the rd_out[0] (rdata_out[0]) pin, where the kit's M4
+# rule asks 72 nm beside metal wider than 25 nm, so a wire or via on that pin would break it. The
+# copies start that one rail 72 nm later; every pin and every other shape is unchanged.
 foreach master $macro_masters {
     set in [open $platform_dir/lef/$master.lef]
     set text [read $in]
