@@ -5,6 +5,9 @@ source flow/lib.tcl
 stage_begin global_route
 
 load_stage cts {ss ff}
+# The trees are built, so the constraints take their port budgets from the measured arrivals. Read
+# without this, they left every output port 240 ps short at global route.
+set ::clock_tree_built 1
 read_constraints func
 set_parasitic_model
 set_dont_use $dont_use_cells
