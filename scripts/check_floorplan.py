@@ -16,7 +16,7 @@ HALO_X, HALO_Y = 2.0, 1.35
 CHAINS = 8
 CFG_CHAIN = 7
 TOP_LAYER = "M7"
-REMOVED_LAYERS = ("V7", "M8", "V8", "M9")
+REMOVED_LAYERS = ("V7", "M8", "V8", "M9", "V9", "Pad")
 UPRIGHT = ("R0", "R180", "MX", "MY")
 SCAN_FLOPS = ("SDFHx1_ASAP7_75t_L", "SDFHx2_ASAP7_75t_L", "SDFHx3_ASAP7_75t_L")
 
@@ -294,7 +294,7 @@ def check_layers(db, block):
         fail(f"the flow routes up to {setting.group(1) if setting else 'an unset layer'}, not {TOP_LAYER}")
     removed = re.search(r"^set removed_layers \{([^}]*)\}", settings, re.M)
     if not removed or sorted(removed.group(1).split()) != sorted(REMOVED_LAYERS):
-        fail("the flow does not remove exactly V7, M8, V8 and M9 from the technology")
+        fail("the flow does not remove exactly V7, M8, V8, M9, V9 and Pad from the technology")
 
 
 def main():

@@ -1,16 +1,16 @@
 #!/usr/bin/env python3
-"""Checks that the removed layers (V7, M8, V8, M9) are absent from a GDS and from the flow's technology LEF."""
+"""Checks that the removed layers (V7, M8, V8, M9, V9, Pad) are absent from a GDS and from the flow's technology LEF."""
 
 import argparse
 import os
 import re
 import sys
 
-REMOVED = ("V7", "M8", "V8", "M9")
+REMOVED = ("V7", "M8", "V8", "M9", "V9", "Pad")
 
 # GDS layer numbers as the PDK's KLayout layer properties file names them
 # (KLayout/asap7.lyp in the platform); every datatype on them counts.
-GDS_LAYERS = {"V7": 75, "M8": 80, "V8": 85, "M9": 90}
+GDS_LAYERS = {"V7": 75, "M8": 80, "V8": 85, "M9": 90, "V9": 95}
 GDS_M7 = 70
 
 
@@ -30,7 +30,7 @@ def check_gds(path):
         reachable.update(top.called_cells())
     cells = [layout.cell(index) for index in reachable]
 
-    found = {name: 0 for name in REMOVED}
+    found = {name: 0 for name in GDS_LAYERS}
     on_m7 = 0
     for index in layout.layer_indexes():
         number = layout.get_info(index).layer
@@ -47,7 +47,7 @@ def check_gds(path):
     # or does not use the PDK's numbering, and proves nothing.
     if on_m7 == 0:
         errors.append("no shape on M7 (70/*)")
-    figure = f"{sum(found.values())} shapes on {'/'.join(REMOVED)}, {on_m7} on M7"
+    figure = f"{sum(found.values())} shapes on {'/'.join(GDS_LAYERS)}, {on_m7} on M7"
     return errors, figure
 
 

@@ -145,6 +145,77 @@ for {set round 0} {$round < 4} {incr round} {
     estimate_parasitics -placement
 }
 
+# Late branches
+# After the balancing the latest core_clk registers still arrive some 35 ps over the specification's
+# 350 ps (383 ps without derates in the first upright run), behind delay buffers that pad whole
+# branches. Those buffers go one at a time, the one above the most sinks later than 345 ps first,
+# as long as no sink below it ends up more than 45 ps before the mean. Arrivals are read without
+# the OCV derates, as the insertion check reads them.
+proc arrivals_below {net arrivals} {
+    set found {}
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} {
+            continue
+        }
+        set inst [$iterm getInst]
+        set name "[string map {\\ {}} [$inst getName]]/[[$iterm getMTerm] getName]"
+        set output [$inst getFirstOutput]
+        if {[dict exists $arrivals $name]} {
+            lappend found [dict get $arrivals $name]
+        } elseif {$output ne "NULL" && [$output getNet] ne "NULL"
+            && ([string match *buf_* [$inst getName]] || [string match ICG* [[$inst getMaster] getName]])} {
+            set found [concat $found [arrivals_below [$output getNet] $arrivals]]
+        }
+    }
+    return $found
+}
+
+set late_limit 345.0
+set trimmed 0
+unset_timing_derate
+for {set round 0} {$round < 16} {incr round} {
+    set arrivals [clock_sink_arrivals core_clk ss]
+    set values [dict values $arrivals]
+    set floor [expr {[tcl::mathop::+ {*}$values] / [llength $values] - 45.0}]
+    set latest [tcl::mathfunc::max {*}$values]
+    if {$latest <= $late_limit} {
+        break
+    }
+    set chosen ""
+    set chosen_late 0
+    foreach inst [$block getInsts] {
+        if {![string match delaybuf_*core_clk* [$inst getName]]} {
+            continue
+        }
+        set below [arrivals_below [[$inst findITerm Y] getNet] $arrivals]
+        set late [llength [lmap value $below {expr {$value > $late_limit ? 1 : [continue]}}]]
+        if {$late > $chosen_late && [tcl::mathfunc::min {*}$below] - 22.0 >= $floor} {
+            set chosen $inst
+            set chosen_late $late
+        }
+    }
+    if {$chosen eq ""} {
+        break
+    }
+    set input_net [[$chosen findITerm A] getNet]
+    set output_net [[$chosen findITerm Y] getNet]
+    set loads [lmap iterm [$output_net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+    odb::dbInst_destroy $chosen
+    foreach iterm $loads {
+        $iterm disconnect
+        $iterm connect $input_net
+    }
+    odb::dbNet_destroy $output_net
+    incr trimmed
+    estimate_parasitics -placement
+}
+set values [dict values [clock_sink_arrivals core_clk ss]]
+puts [format "clock: %d delay buffers above late branches removed, latest sink %.1f ps without derates" \
+    $trimmed [tcl::mathfunc::max {*}$values]]
+set ::clock_tree_built 1
+read_constraints func
+estimate_parasitics -placement
+
 # cfg_clk follows core_clk
 # Every crossing pays the difference of the two mean insertions, so the shorter cfg_clk tree gets
 # buffers right after its pin until it arrives within 30 ps of core_clk at the slow corner. We aim

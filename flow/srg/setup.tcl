@@ -20,7 +20,9 @@ set sdc_files(shift) constraints/shift.sdc
 set platform_dir $::env(FLOW_HOME)/platforms/asap7
 set kit_lib_dir $platform_dir/lib/NLDM
 set tech_lef_source $platform_dir/lef/asap7_tech_1x_201209.lef
-set removed_layers {V7 M8 V8 M9}
+# V9 and Pad stand above M9 in the kit. Left alone they sat straight on M7, and the detailed router
+# crashed in track assignment (signal 11 in FlexTAWorker::initFixedObjs) until they went too.
+set removed_layers {V7 M8 V8 M9 V9 Pad}
 set tech_lef $kit_dir/asap7_tech_m7.lef
 set top_routing_layer M7
 

@@ -1,0 +1,63 @@
+Upright macros and the first global route
+=========================================
+
+The earlier floorplan turned every macro by 90 degrees (R90 and mirrored R90) so that its long edge lay along a stream's stripe. A FinFET die has one fin and gate direction, so only R0, R180, MX and MY are allowed, and the turned macros also left every signal pin 12 nm off its routing track, which stopped global route at pin access (``global_route_pin_access.rst``). The floorplan now stands every macro upright, as the kit draws it.
+
+Streams 0 and 1 hang their macros from the north edge of the core and streams 2 and 3 stand theirs on the south edge. In each group a stream's bank 0 (MY, pins east) and bank 1 (R0, pins west) face each other across a channel that holds the line-buffer logic, and the packet buffers (MY) stand at the east end with their pins toward the reframers. Each macro is moved by at most 48 nm so that ``rd_out[0]`` (``rdata_out[0]``) sits on an M5 track in x and an M4 track in y, and every other pin then lies on tracks too. The macro rails now run east to west on M4, so the macro grid is an ordinary set of M5 straps across them.
+
+Pin access
+----------
+
+A pin access run on the first upright global placement (frozen RTL at c88e331, ``build/srg_patest``-style script on ``global_place.odb``) and then the global route stage on its clock tree found an access point for every macro pin. The DRT-0073 errors of the turned floorplan are gone, and the warnings that remain (DRT-0087) are standard cells of the unlegalized placement.
+
+Congestion
+----------
+
+With 16 um channels and the guides spread over whole stripes, global route on that clock tree did not converge (run A, frozen RTL):
+
+::
+
+   [INFO GRT-0096] Final congestion report:
+   M4              1047841        279835           26.71%             1 /  0 / 14
+   M6               692398        179330           25.90%             1 /  0 / 63
+   Total           5651430       1452753           25.71%             3 /  0 / 80
+   [ERROR GRT-0116] Global routing finished with congestion.
+
+The overflow, 1,479 after the first rounds, lay almost all on M6 at x = 180 to 200 um, over the east bank and the packet buffers of each group. Over a macro M6 is the only layer that runs east to west, and the macro grid took a quarter of it (straps every 2.7 um). The units also settled away from their macros: the rate loops near the registers block in the west, and a third of each line buffer east of its group, so the two banks' read data (2 x 128 bits) and the packet writes crossed the group.
+
+Three changes went into the next floorplan, each from that reading. The channels are 24 um wide. The guides now give the unpacker the part of its stripe west of the group, the loop and the reframer the part east of it, and the line buffer its channel. The macro grid keeps the core's M6 pitch of 5.4 um. With these a short global route (two rounds) on the same netlist fell from 1,479 to 502 overflows. The global route stage then keeps a fifth of M5 to M7 in reserve instead of 0.35 (run C).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Netlist
+     - Channel
+     - Macro M6 pitch
+     - M5 to M7 reserve
+     - Overflow
+   * - A, global route stage
+     - c88e331
+     - 16 um
+     - 2.7 um
+     - 0.35
+     - 80 after 50 rounds (1,479 after two), stopped
+   * - trial, two rounds
+     - c88e331
+     - 24 um
+     - 5.4 um
+     - 0.35
+     - 502
+   * - C, global route stage
+     - 0570299
+     - 24 um
+     - 5.4 um
+     - 0.20
+     - 0
+
+Run C is the RTL after the changes of design review rows R16, R18 and R20 (commit 0570299, 79,873 cells at synthesis), with clock trees on SLVT buffers and gates.
+
+Port budgets after the tree
+---------------------------
+
+The first global route of run C showed every output port more than 200 ps short (``dn3_valid`` -239 ps). The global route, detailed route and finish stages read the SDC without marking the tree as built, so ``at_mean_arrival`` gave no reference pin and the ports were timed against an ideal capture clock while the launch clock was propagated. Those stages now set ``::clock_tree_built`` before they read the constraints. The same report shows that synthesis merged the four identical ``dn_valid`` registers of the streams into one (``g_stream[1].u_reframer.u_skid.dn_valid``), which drives all four ports along the east edge. That is listed as a weakness and left for the next synthesis.
