@@ -111,6 +111,7 @@ package srg_bench_pkg;
 
     // transfer units: data groups k of every unit closed by fill
     int units_filled;
+    int units_62;
     int units_full;
     int units_cut;
     int unit_k_min;
@@ -128,6 +129,7 @@ package srg_bench_pkg;
       break_allowed = 1'b0;
       unit_data = 0;
       units_filled = 0;
+      units_62 = 0;
       units_full = 0;
       units_cut = 0;
       unit_k_min = 1000;
@@ -526,6 +528,8 @@ package srg_bench_pkg;
         fill_ends.push_back(position);
         fill_runs++;
         units_filled++;
+        if (unit_data == TRANSFER_UNIT - 2)
+          units_62++;
         unit_k_sum += unit_data;
         if (unit_data < unit_k_min)
           unit_k_min = unit_data;
@@ -743,9 +747,9 @@ package srg_bench_pkg;
                port, lines_checked, frames_checked, packets_checked, msa_checked, fill_runs, idle_periods, starts,
                breaks, last_frame_sequence, last_packet_sequence, errors);
       if (units_filled > 0)
-        $display("port %0d: transfer units: %0d closed by fill with %0d to %0d pixel groups (mean %0.2f), %0d all pixels, %0d cut by BS",
-                 port, units_filled, unit_k_min, unit_k_max, real'(unit_k_sum) / real'(units_filled), units_full,
-                 units_cut);
+        $display("port %0d: transfer units: %0d closed by fill with %0d to %0d pixel groups (mean %0.2f, %0d with 62), %0d all pixels, %0d cut by BS",
+                 port, units_filled, unit_k_min, unit_k_max, real'(unit_k_sum) / real'(units_filled), units_62,
+                 units_full, units_cut);
     endfunction
   endclass
 

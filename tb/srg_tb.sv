@@ -2241,6 +2241,21 @@ module srg_tb;
     end
   endfunction
 
+  // Port n held not ready for first, first + step, ... cycles, each time from the 17th group of a line on.
+  // Paces go on meanwhile, so the unit after the hold finds more pixel groups the longer the hold was,
+  // and the sweep passes the 63 that must go out as 62 and a fill run.
+  task automatic hold_sweep(int n, int first, int step, int count);
+    for (int hold = 0; hold < count; hold++) begin
+      while (!((sink[n].state == port_sink::ACTIVE || sink[n].state == port_sink::FILL) && sink[n].position >= 16))
+        @(posedge core_clk);
+      ready_hold[n] = 1'b1;
+      wait_core(first + step * hold);
+      ready_hold[n] = 1'b0;
+      while (sink[n].line_active)
+        @(posedge core_clk);
+    end
+  endtask
+
   // Transfer units at a sparse pixel rate, so units of about 8 to 11 pixel groups are checked group by group
   task automatic run_units();
     paced_videos();
@@ -2253,6 +2268,14 @@ module srg_tb;
     wait_started(4'hF, 1);
     for (int n = 0; n < STREAMS; n++)
       wait_frames(n, 2);
+
+    note("units: ports held in mid-line");
+    fork
+      hold_sweep(0, 520, 6, 12);
+      hold_sweep(2, 520, 6, 12);
+    join
+    for (int n = 0; n < STREAMS; n++)
+      wait_frames(n, 1);
     stop_watch();
     watch_report("units");
     for (int n = 0; n < STREAMS; n++) begin
@@ -2370,7 +2393,7 @@ module srg_tb;
       "mvid": limit = 200000;
       "axi", "packets", "stall": limit = 80000;
       "cfg_reset": limit = 60000;
-      "units": limit = 80000;
+      "units": limit = 100000;
       "vblank", "no_video": limit = 200000;
       default: limit = 40000;
     endcase
