@@ -2288,7 +2288,9 @@ module srg_tb;
 
   // Long vertical blanking: the loop samples only active lines, so the increment holds from the BS of the
   // last active line to the last line of the frame, and stays near the line rate over frames
-  task automatic run_vblank();
+  // With burst set, each source sends a line's pixels at three times the pixel rate and NCO_NOMINAL is
+  // the line rate, so the fill at the BE pace moves steeply with the phase.
+  task automatic run_vblank(bit burst);
     video[0] = make_video(0, 1'b0, 1'b0, 64, 4, 24, 80, 540);
     video[1] = make_video(1, 1'b1, 1'b0, 48, 3, 20, 64, 416);
     video[2] = make_video(2, 1'b0, 1'b1, 64, 4, 16, 80, 560);
@@ -2297,12 +2299,13 @@ module srg_tb;
     // with room for the BS sequence and one packet or the MSA
     for (int n = 0; n < STREAMS; n++) begin
       video[n].packet_period = 3;
-      video[n].line_groups = pixel_groups(video[n].h_active, video[n].bpc10) + 16;
+      if (!burst)
+        video[n].line_groups = pixel_groups(video[n].h_active, video[n].bpc10) + 16;
       setting[n] = setting_from_video(video[n], video[n].h_active / 8, KP_SHIFT, KI_SHIFT);
     end
 
     // NCO_NOMINAL 1 % off the line rate, so the loop has to work
-    for (int n = 0; n < STREAMS; n++)
+    for (int n = 0; n < STREAMS && !burst; n++)
       setting[n].nco_nominal = setting[n].nco_nominal + (n % 2 == 0 ? 1 : -1) * setting[n].nco_nominal / 100;
     default_plan();
     random_ready(4'hF, 81);
@@ -2394,7 +2397,7 @@ module srg_tb;
       "axi", "packets", "stall": limit = 80000;
       "cfg_reset": limit = 60000;
       "units": limit = 100000;
-      "vblank", "no_video": limit = 200000;
+      "vblank", "vblank_burst", "no_video": limit = 200000;
       default: limit = 40000;
     endcase
     fork
@@ -2415,7 +2418,8 @@ module srg_tb;
       "axi": run_axi();
       "packets": run_packets();
       "units": run_units();
-      "vblank": run_vblank();
+      "vblank": run_vblank(1'b0);
+      "vblank_burst": run_vblank(1'b1);
       "no_video": run_no_video();
       default: bench_error($sformatf("no run named %s", test_name));
     endcase
