@@ -545,10 +545,21 @@ module srg_group_serializer
     assign packet_words[w] = 64'(word);
   end
 
+  // The checks below start at the first reset, because registers from a random
+  // start need not agree. The flag feeds only the checks, and its initial value
+  // is for simulation.
+  logic check_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      check_armed <= 1'b1;
+    end
+  end
+
   // Transfer unit rules. Every data group counted at group 0 must be ready in its
   // cycle, which the line buffer's read queue and the release check make sure of.
   always_ff @(posedge clk) begin
-    if (!rst && !halt) begin
+    if (!rst && !halt && check_armed) begin
       assert (!(room && state == SER_ACTIVE && in_run && !bits_8 && !pad_ready));
       assert (!(state == SER_ACTIVE && !in_run && unit_position == 6'd63));
       assert (in_run == (run_left != '0));

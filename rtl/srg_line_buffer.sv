@@ -469,9 +469,20 @@ module srg_line_buffer (
 
   assign pkt_rd_valid = packet_read2_valid;
 
+  // The checks below start at the first reset, because registers from a random
+  // start need not agree. The flag feeds only the checks, and its initial value
+  // is for simulation.
+  logic check_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      check_armed <= 1'b1;
+    end
+  end
+
   // Port rules
   always_ff @(posedge clk) begin
-    if (!rst) begin
+    if (!rst && check_armed) begin
       assert (wr_valid[0] || !wr_valid[1]);
       assert (!(rd_release && !flush && fill == '0));
       assert (!(rd_release && rd_rewind));

@@ -136,8 +136,20 @@ module srg_output_queue (
   assign tail_bits = bs_valid ? entry_bits[last_index] : line_bits;
   assign full = (bs_count == 2'd2) | (tail_bits >= BITS_LIMIT);
 
+  // The checks below start at the first reset, because registers from a random
+  // start need not agree. The flag feeds only the checks, and its initial value
+  // is for simulation.
+  logic check_armed = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (!rst && !clear) begin
+    if (rst) begin
+      check_armed <= 1'b1;
+    end
+  end
+
+  // Queue rules
+  always_ff @(posedge clk) begin
+    if (!rst && !clear && check_armed) begin
       assert (!(bs_release && bs_count == 2'd2));
       assert (!(bs_take && !bs_valid));
       assert (!(bs_release && word_release));

@@ -199,9 +199,20 @@ module srg_pixel_packer #(
   assign wr_line_start[1] = 1'b0;
   assign wr_frame_start[1] = 1'b0;
 
+  // The checks below start at the first reset, because registers from a random
+  // start need not agree. The flag feeds only the checks, and its initial value
+  // is for simulation.
+  logic check_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      check_armed <= 1'b1;
+    end
+  end
+
   // The fill stays below two words, and below one word where only one fits a cycle
   always_ff @(posedge clk) begin
-    if (!rst) begin
+    if (!rst && check_armed) begin
       assert (excess < $signed(6'(4 * GROUPS)));
     end
   end

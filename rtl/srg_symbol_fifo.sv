@@ -211,9 +211,20 @@ module srg_symbol_fifo #(
     end
   end
 
+  // The checks below start at the first reset, because registers from a random
+  // start need not agree. The flag feeds only the checks, and its initial value
+  // is for simulation.
+  logic check_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      check_armed <= 1'b1;
+    end
+  end
+
   // The allocation rule keeps the FIFO from ever overflowing
   always_ff @(posedge clk) begin
-    if (!rst) begin
+    if (!rst && check_armed) begin
       assert (held_next <= COUNT_BITS'(DEPTH));
     end
   end
