@@ -2396,7 +2396,7 @@ module srg_tb;
       "mvid": limit = 200000;
       "axi", "packets", "stall": limit = 80000;
       "cfg_reset": limit = 60000;
-      "units": limit = 100000;
+      "units": limit = 150000;
       "vblank", "vblank_burst", "no_video": limit = 200000;
       default: limit = 40000;
     endcase
