@@ -1,7 +1,7 @@
 // MSA capture of an unpacker. The groups of an MSA in progress go to a staging
-// copy, which moves to the captured copy one cycle after a good SE, so a short or
-// long MSA never disturbs the last good one. The captured Vtotal, Vheight and
-// Hwidth are checked against the programmed timing at that point.
+// copy, which moves to the captured copy after a good SE, so a short or long MSA
+// never disturbs the last good one. The staged Vtotal, Vheight and Hwidth are
+// checked against the programmed timing as the copy moves.
 module srg_msa_capture #(
   parameter int W = 8
 ) (
@@ -64,8 +64,11 @@ module srg_msa_capture #(
   end
 
   // Captured copy
-  logic commit_q;
-  logic capture_clk;
+  logic                            commit_q;
+  logic                            first_clk;
+  logic                            capture_clk;
+  logic [31:0]                     first_group;
+  logic [32*(MSA_GROUPS-1)-1:0]    later_groups;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -73,6 +76,21 @@ module srg_msa_capture #(
     end else begin
       commit_q <= msa_commit;
     end
+  end
+
+  // Group 0 is taken a cycle before the rest. At W = 16 the next MSA's group 0 can
+  // share the cycle of SE (SE, SS, SS, group 0) and reaches the staging copy one
+  // cycle before the other groups are taken. The group 0 of the MSA being taken
+  // is at least a cycle older, so it is already staged.
+  srg_clock_gate #(.DRIVE(2)) u_first_gate (
+    .clk         (clk),
+    .enable      (msa_commit | rst),
+    .test_enable (scan_en),
+    .gclk        (first_clk)
+  );
+
+  always_ff @(posedge first_clk) begin
+    first_group <= staged[0];
   end
 
   srg_clock_gate #(.DRIVE(4)) u_capture_gate (
@@ -83,10 +101,12 @@ module srg_msa_capture #(
   );
 
   always_ff @(posedge capture_clk) begin
-    for (int g = 0; g < MSA_GROUPS; g++) begin
-      msa[32*g +: 32] <= staged[g];
+    for (int g = 1; g < MSA_GROUPS; g++) begin
+      later_groups[32*(g-1) +: 32] <= staged[g];
     end
   end
+
+  assign msa = {later_groups, first_group};
 
   // Timing check, lane 0 holds the upper byte
   logic [15:0] msa_v_total;
