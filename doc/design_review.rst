@@ -3,7 +3,9 @@ SRG design review
 
 The plan, now written out in :doc:`plan` and :doc:`floorplan`, was reviewed against the requirements before design work began. Three readings were made independently, one for ordinary operation, one for limits and mode changes, and one for budgets (area, pins, timing across boundaries and corners, clocks and power). A finding was kept only when it came with a failing case worked through step by step, and the budgets were recomputed rather than taken from the plan. All fifteen findings led to a change in the plan, so every row gives a fix.
 
-Testbench runs are named as the testbench selects them (``test=NAME``), and all nine pass on the RTL in sign-off's bench check. The physical checks are ``check_power_grid`` at the end of ``make floorplan`` and ``make place``, ``scripts/check_floorplan.py`` and ``scripts/check_reset_x.sh`` in ``make ci``, and ``scripts/check_clock_tree.tcl``. Sign-off's power, ir and timing checks need a routed layout and have not run yet, and a row that rests on them says so.
+After the RTL freeze a second reading of the plan found six more cases (R16 to R21). Nothing was run to find them. Each one then got a directed run or check on the design as it stood. Four needed a change, three in the RTL (R16, R18, R20) and one in the floorplan (R17). The design already handled the other two (R19, R21), so only their tests were added.
+
+Testbench runs are named as the testbench selects them (``test=NAME``), and all twelve in the default list pass on the RTL in sign-off's bench check. Every run holds each downstream port to the transfer unit rule of R16 and watches the ports and AXI responses as R21 requires. The physical checks are ``check_power_grid`` at the end of ``make floorplan`` and ``make place``, ``scripts/check_floorplan.py`` and ``scripts/check_reset_x.sh`` in ``make ci``, and ``scripts/check_clock_tree.tcl``. Sign-off's power, ir and timing checks need a routed layout and have not run yet, and a row that rests on them says so.
 
 .. list-table::
    :header-rows: 1
@@ -82,12 +84,42 @@ Testbench runs are named as the testbench selects them (``test=NAME``), and all 
    * - R14
      - R270 turns a north-facing bank's pins the right way but puts ``rd_out`` at its west end, about 150 um from its reframer, with the write data crossing it.
      - minor
-     - North-facing banks use R90 mirrored top to bottom, which keeps the read data at the east end.
-     - The floorplan stage's own check and ``scripts/check_floorplan.py`` in ``make ci``, which check where ``rd_out[0]`` lands and must fail on a bank turned R270 (``tests/cases/floorplan_r270.tcl``)
+     - North-facing banks use R90 mirrored top to bottom, which keeps the read data at the east end. R17 replaced this with upright macros.
+     - Replaced by R17. Until then the floorplan stage's own check and ``scripts/check_floorplan.py`` in ``make ci`` checked where ``rd_out[0]`` lands and had to fail on a bank turned R270 (``tests/cases/floorplan_r270.tcl``)
    * - R15
      - The two trees share no buffer. With cfg_clk built to 420 ps against core_clk at 350 ps, a cfg_clk-to-core_clk path loses about 108 ps to the difference and OCV, and at FF each cfg_clk register capturing core_clk data needs about 55 ps of hold padding.
      - minor
      - The cfg_clk tree is built to within 30 ps of core_clk's insertion, and 420 ps is only a bound.
      - The second clock tree (``runs/clock_tree_second.rst``) holds cfg_clk's mean insertion 1.8 ps from core_clk's (350 and 349 ps), but core_clk's latest register, at 390 ps, is not yet within its 350 ps. ``scripts/check_clock_tree.tcl`` has not run yet on a routed layout
+   * - R16
+     - 1080p60 at 24 bpp on four HBR3 lanes. A pace comes every 13.5 core cycles, so three pixel groups reach the serializer about every 22 link symbols. The serializer sent fill whenever its queue ran dry, so a transfer unit carried 3 data groups, FS to FE, 3 data groups, FS to FE and so on, where DisplayPort SST wants a unit's data together at its start and one fill run after it.
+     - serious
+     - At group 0 of each 64-group unit the serializer fixes k, the released data groups it holds (62 in place of 63), sends exactly those back to back, and ends the unit with BS or one fill run from FS at group k to FE at group 63. Released words wait in the line buffer until they are sent, and the three-entry output queue became a release queue that keeps only counts.
+     - ``test=units``, four streams paced as 1080p60 on four HBR3 lanes with every port ready in 81% of cycles, and ports 0 and 2 held not ready in mid-line so that a unit finds up to 63 groups and must send 62. The sink of every run holds every port to the unit rule. Before the fix ``test=units`` failed on every line (FE at group 23 of a fill run in transfer unit 0, after FS at group 3). Units now carry 3 to 12 pixel groups (mean 8.5) at 8 bpc and 3 to 15 (mean 10.7) at 10 bpc
+   * - R17
+     - The floorplan turned every macro by 90 degrees (R90, and MYR90 for the north-facing banks of R14). ASAP7 is a FinFET process with one fin and gate direction for the whole die, so a macro may only be placed R0, R180, MX or MY. Turned, the macros' M4 pins also run along their edges, and pin access found no access point for ``rd_out[0]`` and ``rdata_out[0]`` (DRT-0073).
+     - serious
+     - Every macro stands upright (R0 or MY), in two groups, one hung from the north core edge and one standing on the south edge. The banks face each other across a line-buffer channel, the packet buffers face the reframers, and every macro pin lies on its M4 and M5 tracks. This replaces the turned banks of R14.
+     - The floorplan stage's own check and ``scripts/check_floorplan.py`` in ``make ci``, which fail a macro that is not upright or whose first read pin is off its tracks, and must fail on a bank turned R90 (``tests/cases/floorplan_r90.tcl``). Pin access now finds every macro pin
+   * - R18
+     - The loop sampled the fill at the last pace of every output line. The line buffer holds only active pixels, so in vertical blanking it reads nearly empty, each of some 45 blank lines gives an error of about -SETPOINT, and the rate swings at the frame rate.
+     - serious
+     - The loop samples once per active output line, at the line's BE pace, where the fill is the lag it holds. Lines in vertical blanking take no sample, and the integrator and the increment hold through them.
+     - ``test=vblank``, with 4 active lines in 24 on stream 0 (3 in 20, 4 in 16 and 2 in 12 on the others) and NCO_NOMINAL 1% off the line rate. SN_INCREMENT must not change from 16 cycles after the VB-ID of the last active line to the BS of the last line, and must stay within 1% of the line rate from the second frame on. Before the fix it moved on every blank line and swung from -4.3% to +12.1%. It now holds over 1,700 to 1,900 reads per stream in blanking and stays within 0.35%. ``test=vblank_burst``, whose sources send each line at three times the pixel rate, still fails and is not in the default list, because the last active line's proportional term stays in the increment through the whole blanking
+   * - R19
+     - A core reset alone while the pending payload table differs from the active one. Had the reset loaded or cleared the active table, the enabled streams would come back on an allocation that no ACT had set, or on none.
+     - minor
+     - None was needed. The active table's clock gate opens only for a load or a cfg reset, with no core reset term, and an ACT load is masked during the core reset. Only the tests were added.
+     - ``test=core_reset``, whose pending table swaps streams 0 and 1 before the reset. Afterwards the active table must read the old value and every port must carry its own stream. ``test=cfg_reset``, in which the cfg reset must clear the active table and a stream enabled again without a load must get no slot for two frames. A demultiplexer whose load also fires in reset, and one without the table clear, each fail these runs
+   * - R20
+     - An enabled stream whose source stops sending video. The buffer runs dry, every sample drives the increment down, and once it reaches zero there are no paces, so no lines and no samples, and the stream never locks again.
+     - serious
+     - The integrator and the increment are clamped to NCO_NOMINAL +- NCO_NOMINAL/8, a window taken at the start of the stream. Software must keep NCO_NOMINAL at 8 or more, which keeps the lower limit above zero.
+     - ``test=no_video``, in which stream 0's source sends three frames of lines without video and stream 1's source falls silent for three frames, and both must lock again with the right pixels. Every SN_INCREMENT read in the units, vblank, no_video, lock, stall and packets runs must lie in the window. Before the clamp the stall run left it (1,347,744,200 against 1,342,177,281 on stream 1). No run reaches the lower limit, and no_video passed before the clamp too, because its increments stayed within -11.0% and +10.9% of NCO_NOMINAL
+   * - R21
+     - Had ``dnN_ready``, BREADY or RREADY been registered at the pin before acting, the block would see each ready a cycle late and repeat a downstream group or an AXI response that was already taken, or lose one.
+     - minor
+     - None was needed. ``dnN_ready``, ``s_axi_bready`` and ``s_axi_rready`` already act on their output registers' next state through one level of logic (the skid buffer's input muxes, the BVALID and RVALID update). Only the tests were added. The constraints give ``dnN_ready`` 600 ps of the core cycle and the AXI inputs 900 ps of the cfg cycle.
+     - A port monitor and an AXI monitor in every run. A group offered and not taken must stay on the port unchanged until taken, each accepted request must get exactly one response, and a response must be held until taken. ``test=act`` has every port ready in 81% of cycles at random, and ``test=axi`` holds BREADY and RREADY high through back-to-back writes and reads. A skid buffer that reloads its output while not ready, and a register block that holds BVALID a cycle too long, each fail. Sign-off's timing check has not run yet on a routed layout
 
 Later work that changes the architecture is reviewed the same way, and its findings are added to this table.

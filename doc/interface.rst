@@ -149,7 +149,7 @@ Link ports
 
 A transfer happens on a rising core_clk edge where valid and ready are both high. The upstream link layer may hold ``up_valid`` high on every cycle, and ``up_ready`` is high on every cycle outside the core reset, so one beat is taken every cycle. Nothing is taken while ``up_valid`` is low, and such cycles may appear anywhere. They do not count as beats of an MTP.
 
-``dnN_valid`` is high on every cycle outside the core reset, because the reframer always has a group to send, be it pixels, fill or the idle pattern. The downstream link layer takes one beat per link symbol clock by raising ``dnN_ready``. Holding ``dnN_ready`` low stalls only that stream, and a long stall ends in an overflow of that stream alone.
+``dnN_valid`` is high on every cycle outside the core reset, because the reframer always has a group to send, be it pixels, fill or the idle pattern. In an active line every transfer unit of 64 groups after BE carries its pixel groups first, then either BS or one fill run that ends with FE at group 63. The downstream link layer takes one beat per link symbol clock by raising ``dnN_ready``. Holding ``dnN_ready`` low stalls only that stream, and a long stall ends in an overflow of that stream alone.
 
 AXI4-Lite
 ---------
@@ -221,7 +221,7 @@ Addresses are byte offsets. Fields not listed read zero. Every RW field resets t
    * - 0x218 + 0x40N
      - SN_NCO
      - RW
-     - NCO_NOMINAL, the increment at start
+     - NCO_NOMINAL, the increment at start, at least 8
    * - 0x21C + 0x40N
      - SN_STATUS
      - RO, W1C
@@ -240,6 +240,8 @@ Addresses are byte offsets. Fields not listed read zero. Every RW field resets t
      - the six groups of the last upstream MSA, lane 0 in bits 7:0
 
 H_TOTAL must be even and H_ACTIVE a multiple of 4, within the limits of the plan's frame and line section. The timing registers fill the downstream MSA (Hwidth is H_ACTIVE and Vheight is V_ACTIVE). Bits 31:16 of SN_HSTART and SN_VSTART are the sync fields {HSP, HSW} and {VSP, VSW}.
+
+NCO_NOMINAL is taken when the stream starts. The loop starts from it and keeps the increment within NCO_NOMINAL - NCO_NOMINAL/8 and NCO_NOMINAL + NCO_NOMINAL/8 (NCO_NOMINAL/8 rounded down, the upper limit at most 2^32 - 1) until the stream stops, so SN_INCREMENT always reads within that window while the stream runs. NCO_NOMINAL must be at least 8, because below that the window holds NCO_NOMINAL alone, and 0 would never start a pace. FILL counts the words accepted into the line buffer and not yet released by the reframer, and the loop holds it near SETPOINT at the start of each active line.
 
 Where requests meet
 -------------------
@@ -260,7 +262,7 @@ Where requests meet
    * - A write to SN_HTOTAL, SN_HSTART, SN_VTOTAL or SN_VSTART in mid-frame
      - The reframer takes the new timing at its next frame start. A field that is half written by byte strobes is taken as it stands then.
    * - A write to SN_LOOP or SN_NCO in mid-frame
-     - The gains and setpoint act at the next line sample. NCO_NOMINAL acts at the next start of the stream.
+     - The gains and setpoint act at the next line sample, at the start of the next active line. NCO_NOMINAL, and the window around it, act at the next start of the stream.
    * - Clearing ENABLE while the stream runs
      - The stream is flushed at once and its port sends the idle pattern from the next beat.
    * - A bank read against a bank write on the same bank

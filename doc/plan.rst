@@ -10,6 +10,8 @@ RTL freeze
 
 The RTL was frozen at commit c88e331, after the trial synthesis, the first placement and the testbench with its mutation runs. The outline was then fixed from the scan-inserted area: 13,639 um2 of cells (every flip-flop counted as its SDFHx1 twin) and 12,359 um2 of macros give 51,996 um2 at 50% utilization, which at 3:2 and rounded to whole sites and an even number of rows is a die of 279.288 x 186.300 um (52,031 um2). The derivation is in :doc:`floorplan`. A later change to the RTL needs a reason from a report, a review or a failing test, given in its commit.
 
+These RTL changes came after the freeze. The PI filter's adder was split into two 16-bit halves over two cycles (5215335), because it missed setup at the slow corner after the clock tree. Design review R16 and R18 changed the serializer to send each transfer unit's data back to back, kept released words in the line buffer, and moved the loop's sample to the BE pace of active lines (f67ec28). Design review R20 clamped the integrator and the increment to a window around NCO_NOMINAL (ea00471). The immediate assertions of the unpacker, packet stager, packer, symbol FIFO, line buffer, serializer and release queue now judge only once their domain's reset has been seen, because runs from random register starts failed them before reset (27be583, 30eca48). The flag behind them feeds only the assertions, so the synthesized logic is unchanged. The sections below describe the design after these changes.
+
 Data flow
 ---------
 
@@ -33,15 +35,15 @@ Data enters on the west edge, is split in the slot demultiplexer and flows east 
    * - Line buffer
      - ``srg_line_buffer``
      - 4
-     - two 256x128 banks, read prefetch, fill level, line-start flags, packet buffer
+     - two 256x128 banks, read prefetch, fill level and released words, line-start flags, packet buffer
    * - Rate recovery loop
      - ``srg_rate_loop``
      - 4
-     - fill phase detector, PI filter, 32-bit NCO, Mvid
+     - fill phase detector, PI filter with its clamp, 32-bit NCO, Mvid
    * - SST reframer
      - ``srg_sst_reframer``
      - 4
-     - timing generator, output queue, transfer units with fill, packet and MSA insertion, skid buffer
+     - timing generator, release queue, transfer units, packet and MSA insertion, skid buffer
    * - Registers
      - ``srg_regs``
      - 1
@@ -232,18 +234,26 @@ A stream whose line buffer or packet buffer is full drops its data up to the nex
 Line buffer
 -----------
 
-The line buffer is a circular store of 512 words (2,048 pixels). Even word addresses live in bank 0 and odd ones in bank 1, both ``srg_sram_sp_256x128``. Writes always win a bank, so a write never waits, and a read that meets a write on its bank tries again on the next cycle. Two words written in one cycle go to different banks. Room is judged on the fill at the start of the cycle, so lane 0 is written while fewer than 512 words are held and lane 1 while fewer than 511 are. A word that finds no room is dropped and reported on ``overflow`` in the next cycle.
+The line buffer is a circular store of 512 words (2,048 pixels). Even word addresses live in bank 0 and odd ones in bank 1, both ``srg_sram_sp_256x128``. Writes always win a bank, so a write never waits, and a read that meets a write on its bank tries again on the next cycle. Two words written in one cycle go to different banks. Room is judged on the words in the store at the start of the cycle, which are the fill and the released words described below, so lane 0 is written while fewer than 512 words are stored and lane 1 while fewer than 511 are. A word that finds no room is dropped and reported on ``overflow`` in the next cycle.
 
 The line-start and frame-start flags of each word travel through the banks in bits 31:30 of lane 0, which a pixel never uses at 8 or 10 bpc. The read port takes them out and clears those bits again.
 
-The reader prefetches in address order into a queue of four words, so the reframer sees a word at the head with its flags and pops it. A read is issued only for a word already accepted and only when no write takes its bank in that cycle. It reaches the head four cycles later, so a word written into an empty buffer is at the head five cycles after it was offered. The fill level counts a word from the edge that accepts it until it is popped.
+The reader prefetches in address order into a queue of four words, so the reframer sees the next word at the head with its flags. A read is issued only for a word already accepted and only when no write takes its bank in that cycle. It reaches the head four cycles later, so a word written into an empty buffer is at the head five cycles after it was offered.
+
+A word leaves in two steps. The reframer releases it at its word pace (``rd_release``), which takes it out of the fill level, and the serializer pops it (``rd_pop``) in the cycle in which it loads the word for sending. The fill level therefore counts a word from the edge that accepts it until its release, and the store holds the fill plus the released words. We keep released words here rather than in a deeper queue in the reframer, because a transfer unit sends data that was released while the unit before it went out, up to 64 groups (about 21 words at 8 bpc). A word that the reframer discards while it waits for a frame start is released and popped in the same cycle. When the reframer stops, ``rd_rewind`` returns the released words to the fill one cycle later, and no word is popped in that cycle.
+
+``rd_next_valid`` tells the reframer that the next word to release will reach the head before the serializer needs it. With no released word ahead, that word must already be at the head of the read queue. With one released word ahead, it must have been read. With two or more ahead, it only has to be in the store, because those take at least five cycles to send. A read held back by bank writes is covered by the words ahead, since even under the heaviest write pattern at W = 16 a read gets through at least once in three cycles.
 
 The packet buffer is one ``srg_sram_1r1w_128x64``, a circular store of 128 words, with a queue of up to 16 packets, each recorded with its length in groups. A packet that would not fit is dropped and reported on ``overflow``. A packet becomes visible to the reframer two cycles after its last word arrives, once that word is in the macro, so a read never meets the word being written. The reframer asks for the head packet with ``pkt_next`` and receives its words one per cycle from the second cycle after the request.
 
 Rate recovery loop
 ------------------
 
-The loop samples the line-buffer fill once per output line, at the last pace of the line, and subtracts the programmed setpoint. The error e (signed, in words) is filtered with shift-programmed gains. The integrator I takes I + (e << KI_SHIFT) and the NCO increment is I + (e << KP_SHIFT), each saturated to the range of an unsigned 32-bit number. The integrator and the increment are held at NCO_NOMINAL while the stream is not running. The filter shares one shifter and one adder over six cycles, because it updates only once per line. A line in which the reframer reported a stall keeps its integrator, and only the proportional part changes.
+The loop samples the line-buffer fill once per active output line, at the line's BE pace (pace 0), and subtracts the programmed setpoint. No word of the line has been released at that pace, so the fill is the lag between input and output that the loop holds. Lines in vertical blanking take no sample, because the buffer holds only active pixels and would read nearly empty there, so the integrator and the increment hold through them. The reframer's ``line_tick`` is this sample strobe.
+
+The error e (signed, in words) is filtered with shift-programmed gains. The integrator I takes I + (e << KI_SHIFT) and the NCO increment is I + (e << KP_SHIFT). Both results are clamped to a window from NCO_NOMINAL - NCO_NOMINAL/8 to NCO_NOMINAL + NCO_NOMINAL/8 (both rounded down, the upper limit at most 2^32 - 1), so the increment never reaches zero and the paces, and with them the samples, cannot stop for good. Software must keep NCO_NOMINAL at 8 or more, because below that the window closes to NCO_NOMINAL alone. The integrator and the increment are held at NCO_NOMINAL while the stream is not running, and the limits are worked out from that value and frozen at the first integrator store after a start. A write to SN_NCO while the stream runs therefore changes neither the increment nor the window until the next start. A sample with a stall reported since the previous sample, or in its own cycle, keeps the integrator, and only the proportional part changes.
+
+The filter updates once per line, so it shares one shifter and one adder, which works in two 16-bit halves on consecutive cycles. The integrator is stored 4 cycles after ``line_tick`` and the increment written 7 cycles after it, so the new increment is used from the 8th cycle. A second ``line_tick`` within 5 cycles of an accepted one is ignored, and a line of H_TOTAL/2 paces (at least 6) never loses its sample.
 
 The NCO is a 32-bit accumulator that adds the increment every cycle in which the reframer can take a pace. Its carry is a pace, which releases one pixel pair to the reframer. The accumulate and the pace decision close in one cycle. With a pixel clock f_pix the increment is f_pix / 2 / 1 GHz x 2^32.
 
@@ -252,29 +262,32 @@ Mvid is measured as a DisplayPort source does in asynchronous clock mode. The do
 SST reframer
 ------------
 
-The reframer starts a stream when it is enabled, a word with the frame-start flag is at the head of the line buffer, and the fill has reached the setpoint. Until then it pops and discards any word without the frame-start flag, and sends the idle pattern. Once started it reports ``running`` and the stream's LOCKED status is set.
+The reframer starts a stream when it is enabled, a word with the frame-start flag is at the head of the line buffer, and the fill has reached the setpoint. Until then it discards any word without the frame-start flag, releasing and popping it in one cycle, and sends the idle pattern. Once started it reports ``running`` and the stream's LOCKED status is set.
 
-Its horizontal and vertical counters run on the paces. The horizontal counter counts pixel pairs from 0 to H_TOTAL/2 - 1, and the vertical counter counts lines from 0 to V_TOTAL - 1, where line 0 is the first active line. Lines below V_ACTIVE are active. In an active line each of the first H_ACTIVE/2 paces releases two pixels, and every second one pops a word from the line buffer. The counters take the programmed timing and BPC10 at the start of each frame, so a timing write in mid-frame takes effect at the next frame.
+Its horizontal and vertical counters run on the paces. The horizontal counter counts pixel pairs from 0 to H_TOTAL/2 - 1, and the vertical counter counts lines from 0 to V_TOTAL - 1, where line 0 is the first active line. Lines below V_ACTIVE are active. In an active line each of the first H_ACTIVE/2 paces releases two pixels, and every second one releases a word in the line buffer. The counters take the programmed timing and BPC10 at the start of each frame, so a timing write in mid-frame takes effect at the next frame.
 
-Each pace puts at most one tagged entry into a three-entry output queue, in order with the pixels that the paces released:
+Pace 0 of an active line (the BE pace) starts the line's pixels and is the loop's sample. Every pace releases at most one item, in order with the pixels:
 
-* BE at pace 0 of an active line, before its pixels.
-* A pixel word at every second pace of the active part.
+* A pixel word at every second pace of the active part (the word paces). The word stays in the line buffer until the serializer sends it.
 * BS at pace H_ACTIVE/2 of every line, after the last pixel of an active line. The serializer follows it with VB-ID, Mvid[7:0] and a zero Maud group, each byte on all four lanes. VB-ID bit 0 is set from the BS of line V_ACTIVE - 1 through line V_TOTAL - 1.
 * After the BS of line V_ACTIVE, the MSA, once a frame. Its fields are Mvid, Nvid = 32,768, the timing settings as they stand when it is sent (Hwidth is H_ACTIVE and Vheight is V_ACTIVE), and MISC0 and MISC1 from the last captured upstream MSA.
 * After the BS of any other line, one stored packet, when the packet buffer holds one. The reframer fetches its words into a staging buffer at the BS and sends the packet whole once they have landed.
 
-A BS therefore leaves only after the last pixel symbol of its line.
+The release queue between the paces and the serializer keeps only counts: the bits released for the line being sent, and up to two released BS codes, each with its frame-end, VB-ID, MSA and packet flags and the bits released after it. A BS therefore leaves only after the last pixel symbol of its line.
 
-The serializer turns entries into groups, one a cycle when the skid buffer can take it. Pixel words are packed per lane as on the upstream side, and the partial byte at the end of a line is padded with zeros. BE goes out only when the line's first word is at the head of the queue, so pixels follow BE at once. When the queue runs dry during active pixels the serializer sends fill: FS, then zero data groups, then FE in the group before the pixels or BS resume. The groups after BE are counted in transfer units of 64. A fill run is at least two groups long, FS is never sent in group 63 of a unit, and a run still open at group 63 ends there with FE. A sink therefore finds every fill run closed within its transfer unit. Outside active pixels an empty queue sends zero data groups.
+The serializer sends one group a cycle when the skid buffer can take it. Pixel words are packed per lane as on the upstream side, and the partial byte at the end of a line is padded with zeros. BE goes out once the line's first word is released and at the head of the line buffer, so pixels can follow at once. Outside active pixels, when nothing else is due, it sends zero data groups.
+
+The groups after BE are counted in transfer units of 64, and DisplayPort SST wants the data of each unit together at its start, followed by one fill run. In the cycle before a unit's group 0, which is the cycle that sends BE, FE or the last data group of a full unit, the serializer fixes k, the number of data groups the unit will carry. These are the bits in its lane buffers plus the bits released for the line, in whole groups, and the padded last byte counts once the line's last word is released. A word whose pace came less than two cycles before that cycle waits for the next unit. k = 63 becomes 62, because a fill run needs two groups, and k is at most 64. The unit then sends exactly k data groups at groups 0 to k - 1, back to back, whatever is released meanwhile. At group k it sends BS if every data group of the line is sent and the line's BS is released, which ends the active line. Otherwise it sends FS at group k, zero data groups, and FE at group 63. A unit with k = 64 has no fill, and k = 0 gives a unit of fill alone. A unit whose data is all sent but whose BS is released later ends in fill, and BS goes at group 0 of the next unit. No other control code appears inside a unit.
+
+As an example, take 1080p60 at 24 bpp on four HBR3 lanes. The pixel clock is 148.5 MHz, so a pace comes every 13.5 core cycles, and the port takes a group in 81% of cycles (810 MHz). A unit of 64 groups then lasts about 79 cycles, in which the paces release about 11.7 pixels, or 8.8 groups. The first unit after BE usually carries only the three groups of the line's first word, and every later unit carries 8 or 9 data groups, then FS, 53 or 54 zero groups and FE. The 1,440 groups of a line take about 164 units.
 
 While the stream is disabled, flushed or not started, the reframer sends the idle pattern: BS, VB-ID 0x09 (bits 0 and 3), two zero groups, then zero data groups, with a BS every 8,192 groups. Groups already in the skid buffer when a stream stops still leave first, because a valid beat is never withdrawn.
 
-A pace is taken only when the output queue has room for its entry, so a downstream stall stops the NCO. The loop then holds its integrator, the line buffer fills, and an overflow flushes the stream if the stall lasts.
+A pace is held back only when the serializer has fallen behind the paces by more than the release queue holds, which is two BS codes pending or 768 released bits in the line that is still being released. A pace enabled now lands two cycles later, so the limit leaves room for the paces already on their way. ``stalled`` is high in every cycle in which the stream runs and paces are held back. The loop then holds its integrator, the line buffer fills, and an overflow flushes the stream if the stall lasts. Within the limits below this does not happen in normal operation.
 
-The reframer checks every line as it reads it. At the BE pace the head word must carry line-start, and frame-start exactly on line 0, and every word pace must find a word. If not, the stream stops, the queue and serializer are cleared, the idle pattern is sent, and the reframer waits for the next frame-start word. The loop restarts from NCO_NOMINAL.
+The reframer checks every line as it sends it. In the cycle before BE the line's first word must carry line-start, and frame-start exactly on line 0, and at every word pace ``rd_next_valid`` must be high. A bad first word stops the stream before its BE is sent, and a missing word stops it at its pace. The release queue and serializer are then cleared, the line buffer takes the released words back, the idle pattern is sent, and the reframer waits for the next frame-start word. The loop restarts from NCO_NOMINAL.
 
-The output goes through a 2-entry skid buffer, so ``dnN_ready`` reaches only flip-flops. From a pace to the port takes two cycles for a BS and three for the first byte of a pixel word.
+The output goes through a 2-entry skid buffer. ``dnN_ready`` only selects the next state of the skid registers, through one level of logic, and never reaches the serializer. ``line_tick`` comes one cycle after the BE pace, the release queue shows a release one cycle after its pace, and a unit's k is fixed in the cycle before its group 0.
 
 Frame and line limits
 ~~~~~~~~~~~~~~~~~~~~~
@@ -285,7 +298,8 @@ The settings must also keep these limits:
 
 * H_ACTIVE is a multiple of 4, at least 4 and at most 4,096. H_TOTAL is even, at least H_ACTIVE + 2 and at least 12.
 * V_ACTIVE is at least 1 and below V_TOTAL, or no MSA is ever sent.
-* The horizontal blanking gives the port time for up to 15 groups (BS sequence and the MSA or a packet) before the next line's pixels. Otherwise paces are held back and the loop sees stalls.
+* After the last pixel pace of a line the port may need up to about 143 groups before the next line's BE: the rest of the unit in progress (up to 64), a unit for the data released meanwhile (below 64), and BS with VB-ID, Mvid, Maud and the MSA or a packet (up to 15). The horizontal blanking should give the port time for these. If it does not, the next BE goes out later, and paces are held back, with stalls for the loop, only once the output falls a whole line or 768 released bits behind. Both 1080p60 and 4K60 with reduced blanking fit. The 80 blanking pixels of the latter give about 121 port groups at HBR3, and its data comes at about half the port rate.
+* A line's first unit usually carries only the first word, so very short lines lose most of a unit to fill. Lines of 16 pixels every 64 cycles, on a port ready in 8 of 11 cycles, cannot keep up. Real video lines are far longer.
 * The pixel rate stays below the port rate during the active part of a line, 1.5 groups per pace at 8 bpc and 1.875 at 10 bpc.
 
 Registers
@@ -298,7 +312,7 @@ Clocks and resets
 
 ``core_clk`` runs at 1.0 GHz. ``cfg_clk`` runs at 500 MHz and is divided from core_clk by the chip's clock controller, with its rising edges on every other core_clk rising edge at our pins. The two clocks are synchronous and timed together. A path between them is an ordinary single-cycle path of 1 ns, from a cfg_clk edge to the next core_clk edge or the other way, with no synchronizer and no exception. A cfg register that the core reads is stable for a whole cfg_clk cycle. A one-time command from the cfg side (the table load and the status clears) is a toggle that the core side compares with its own copy, so it acts exactly once.
 
-Each clock has its own active-low reset pin (``core_rst_n``, ``cfg_rst_n``), synchronized by two plain flip-flops in ``srg_reset_sync``. Every other flip-flop takes the synchronized reset as a synchronous input, because ASAP7's scan flops have no asynchronous reset. Each domain has two reset phases. The port handshake registers (``up_ready``, ``dnN_valid`` and the AXI ready and valid outputs) take the synchronizer's output (``rst_port``), and every other flip-flop takes a copy one cycle later (``rst_logic``). The ports therefore close a cycle before the logic behind them enters reset and open only once it has left. A clock gate opens whenever its domain's ``rst_logic`` is asserted, so gated banks reset too.
+Each clock has its own active-low reset pin (``core_rst_n``, ``cfg_rst_n``), synchronized by two plain flip-flops in ``srg_reset_sync``. Every other flip-flop takes the synchronized reset as a synchronous input, because ASAP7's scan flops have no asynchronous reset. Each domain has two reset phases. The port handshake registers (``up_ready``, ``dnN_valid`` and the AXI ready and valid outputs) take the synchronizer's output (``rst_port``), and every other flip-flop takes a copy one cycle later (``rst_logic``). The ports therefore close a cycle before the logic behind them enters reset and open only once it has left. A clock gate opens whenever its domain's ``rst_logic`` is asserted, so gated banks reset too. The active payload table is the one exception. Its gate opens only for a load or a cfg reset (``table_clear``), and an ACT load is masked while the core domain is in reset, so the table keeps its contents through a core reset alone.
 
 A core reset alone flushes the demultiplexer, unpackers, line buffers, loops and reframers, and keeps every register and the active payload table. Traffic resumes on the same allocation once the demultiplexer finds the next MTP header. A cfg reset alone returns the registers to their defaults, which disables every stream and clears the active payload table, and the reframers fall back to the idle pattern at the next beat. An AXI transaction in flight at a cfg reset is dropped, so the interconnect must be reset with the block.
 
@@ -470,14 +484,26 @@ The units connect as below. ``rst`` is the domain's ``rst_logic`` unless the por
      - out
      - 1, 128, 1, 1
      - head of the prefetch queue
+   * - ``rd_release``
+     - in
+     - 1
+     - releases the next word at its pace, which takes it out of the fill
    * - ``rd_pop``
      - in
      - 1
-     - removes the head word
+     - removes the head word, when it is sent
+   * - ``rd_rewind``
+     - in
+     - 1
+     - returns the released words to the fill, a cycle after the reframer stops
+   * - ``rd_next_valid``
+     - out
+     - 1
+     - the next word to release will reach the head in time
    * - ``fill``
      - out
      - 10
-     - words held, 0 to 512
+     - words accepted and not yet released, 0 to 512
    * - ``pkt_ready``, ``pkt_ready_groups``
      - out
      - 1, 4
@@ -554,10 +580,22 @@ The units connect as below. ``rst`` is the domain's ``rst_logic`` unless the por
      - in
      - 1, 128, 1, 1, 10
      - head of the line buffer
+   * - ``rd_release``
+     - out
+     - 1
+     - releases the next word at its pace, or a discarded word
    * - ``rd_pop``
      - out
      - 1
-     - pops the head word
+     - pops the head word, when it is sent or discarded
+   * - ``rd_rewind``
+     - out
+     - 1
+     - returns the released words to the fill, a cycle after a stop
+   * - ``rd_next_valid``
+     - in
+     - 1
+     - the next word to release will reach the head in time
    * - ``pkt_ready``, ``pkt_ready_groups``, ``pkt_rd_valid``, ``pkt_rd_data``
      - in
      - 1, 4, 1, 64
@@ -573,7 +611,7 @@ The units connect as below. ``rst`` is the domain's ``rst_logic`` unless the por
    * - ``running``, ``line_tick``, ``stalled``, ``pace_enable``, ``dn_beat``
      - out
      - 1
-     - to the loop; ``dn_beat`` is an accepted downstream beat
+     - to the loop (``line_tick`` is the registered BE pace of an active line, ``dn_beat`` an accepted downstream beat)
    * - ``dn_valid``, ``dn_data``, ``dn_k``, ``dn_ready``
      - out/in
      - 1, 32, 4, 1
