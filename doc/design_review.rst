@@ -112,7 +112,7 @@ Testbench runs are named as the testbench selects them (``test=NAME``), and all 
      - None was needed. The active table's clock gate opens only for a load or a cfg reset, with no core reset term, and an ACT load is masked during the core reset. Only the tests were added.
      - ``test=core_reset``, whose pending table swaps streams 0 and 1 before the reset. Afterwards the active table must read the old value and every port must carry its own stream. ``test=cfg_reset``, in which the cfg reset must clear the active table and a stream enabled again without a load must get no slot for two frames. A demultiplexer whose load also fires in reset, and one without the table clear, each fail these runs
    * - R20
-     - An enabled stream whose source stops sending video. The buffer runs dry, every sample drives the increment down, and once it reaches zero there are no paces, so no lines and no samples, and the stream never locks again.
+     - An enabled stream whose source stops sending video. The fill falls below the setpoint, and with strong gains a sample can drive the increment down to zero, which the saturation to the 32-bit range allowed. Then there are no paces, so no lines and no samples, and the stream never recovers.
      - serious
      - The integrator and the increment are clamped to NCO_NOMINAL +- NCO_NOMINAL/8, a window taken at the start of the stream. Software must keep NCO_NOMINAL at 8 or more, which keeps the lower limit above zero.
      - ``test=no_video``, in which stream 0's source sends three frames of lines without video and stream 1's source falls silent for three frames, and both must lock again with the right pixels. Every SN_INCREMENT read in the units, vblank, no_video, lock, stall and packets runs must lie in the window. Before the clamp the stall run left it (1,347,744,200 against 1,342,177,281 on stream 1). No run reaches the lower limit, and no_video passed before the clamp too, because its increments stayed within -11.0% and +10.9% of NCO_NOMINAL
