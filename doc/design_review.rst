@@ -29,7 +29,7 @@ Testbench runs are named as the testbench selects them (``test=NAME``), and all 
    * - R3
      - At 1920x1080, 8 bpc and four lanes, the pace that releases pixels 1918 and 1919 also ends the line. Those pixels still need three downstream beats, so a BS sent on the next beat overtakes them on every line.
      - serious
-     - Counter events enter the reframer's output queue as tagged entries, in order with the pixels that the same paces release.
+     - Counter events enter the reframer's output queue as tagged entries, in order with the pixels that the same paces release. Since R16 the release queue keeps the same order with counts, each BS with the bits released after it.
      - The scoreboard's pixel count and symbol order for every output line in every run, with streams at 8 and 10 bpc in ``test=workload``
    * - R4
      - At W = 16 the packer finishes 1.33 words a cycle at 8 bpc against one write, and packets arrive at 16 symbols a cycle into a 64-bit buffer. A width of 6 or 10 splits the four symbols of a slot.
