@@ -484,7 +484,8 @@ package srg_bench_pkg;
 
     // Transfer units. Group i of a unit is group 64u+1+i after BE. A unit holds k pixel groups at
     // groups 0 to k-1, then either BS at group k (the line's last pixel group sent) or one fill run from FS
-    // at group k to FE at group 63. k is never 63, and no other code appears.
+    // at group k to FE at group 63. k is never 63, so neither FS nor BS stands at group 63, and no other
+    // code appears.
     function void take_unit_data(group_t g);
       int index;
       index = (position - 1) % TRANSFER_UNIT;
@@ -508,6 +509,10 @@ package srg_bench_pkg;
         fill_start = position;
         state = FILL;
       end else if (is_control(g, K_BS)) begin
+        if (index == TRANSFER_UNIT - 1) begin
+          fail($sformatf("BS at group 63 of transfer unit %0d, after 63 pixel groups", (position - 1) / TRANSFER_UNIT));
+          return;
+        end
         units_cut++;
         state = VBID;
       end else begin
