@@ -111,6 +111,7 @@ package srg_bench_pkg;
 
     // transfer units: data groups k of every unit closed by fill
     int units_filled;
+    int units_62;
     int units_full;
     int units_cut;
     int unit_k_min;
@@ -128,6 +129,7 @@ package srg_bench_pkg;
       break_allowed = 1'b0;
       unit_data = 0;
       units_filled = 0;
+      units_62 = 0;
       units_full = 0;
       units_cut = 0;
       unit_k_min = 1000;
@@ -482,7 +484,8 @@ package srg_bench_pkg;
 
     // Transfer units. Group i of a unit is group 64u+1+i after BE. A unit holds k pixel groups at
     // groups 0 to k-1, then either BS at group k (the line's last pixel group sent) or one fill run from FS
-    // at group k to FE at group 63. k is never 63, and no other code appears.
+    // at group k to FE at group 63. k is never 63, so neither FS nor BS stands at group 63, and no other
+    // code appears.
     function void take_unit_data(group_t g);
       int index;
       index = (position - 1) % TRANSFER_UNIT;
@@ -506,6 +509,10 @@ package srg_bench_pkg;
         fill_start = position;
         state = FILL;
       end else if (is_control(g, K_BS)) begin
+        if (index == TRANSFER_UNIT - 1) begin
+          fail($sformatf("BS at group 63 of transfer unit %0d, after 63 pixel groups", (position - 1) / TRANSFER_UNIT));
+          return;
+        end
         units_cut++;
         state = VBID;
       end else begin
@@ -526,6 +533,8 @@ package srg_bench_pkg;
         fill_ends.push_back(position);
         fill_runs++;
         units_filled++;
+        if (unit_data == TRANSFER_UNIT - 2)
+          units_62++;
         unit_k_sum += unit_data;
         if (unit_data < unit_k_min)
           unit_k_min = unit_data;
@@ -743,9 +752,9 @@ package srg_bench_pkg;
                port, lines_checked, frames_checked, packets_checked, msa_checked, fill_runs, idle_periods, starts,
                breaks, last_frame_sequence, last_packet_sequence, errors);
       if (units_filled > 0)
-        $display("port %0d: transfer units: %0d closed by fill with %0d to %0d pixel groups (mean %0.2f), %0d all pixels, %0d cut by BS",
-                 port, units_filled, unit_k_min, unit_k_max, real'(unit_k_sum) / real'(units_filled), units_full,
-                 units_cut);
+        $display("port %0d: transfer units: %0d closed by fill with %0d to %0d pixel groups (mean %0.2f, %0d with 62), %0d all pixels, %0d cut by BS",
+                 port, units_filled, unit_k_min, unit_k_max, real'(unit_k_sum) / real'(units_filled), units_62,
+                 units_full, units_cut);
     endfunction
   endclass
 
