@@ -8,7 +8,7 @@ Streams 0 and 1 hang their macros from the north edge of the core and streams 2 
 Pin access
 ----------
 
-A pin access run on the first upright global placement (frozen RTL at c88e331, ``build/srg_patest``-style script on ``global_place.odb``) and then the global route stage on its clock tree found an access point for every macro pin. The DRT-0073 errors of the turned floorplan are gone, and the warnings that remain (DRT-0087) are standard cells of the unlegalized placement.
+A ``pin_access`` run on the first upright global placement (frozen RTL at c88e331) and then the global route stage on its clock tree (run A) found an access point for every macro pin. The DRT-0073 errors of the turned floorplan are gone. The warnings that remain (DRT-0087) name standard cells of the unlegalized placement.
 
 Congestion
 ----------
@@ -60,4 +60,29 @@ Run C is the RTL after the changes of design review rows R16, R18 and R20 (commi
 Port budgets after the tree
 ---------------------------
 
-The first global route of run C showed every output port more than 200 ps short (``dn3_valid`` -239 ps). The global route, detailed route and finish stages read the SDC without marking the tree as built, so ``at_mean_arrival`` gave no reference pin and the ports were timed against an ideal capture clock while the launch clock was propagated. Those stages now set ``::clock_tree_built`` before they read the constraints. The same report shows that synthesis merged the four identical ``dn_valid`` registers of the streams into one (``g_stream[1].u_reframer.u_skid.dn_valid``), which drives all four ports along the east edge. That is listed as a weakness and left for the next synthesis.
+The first global route of run C showed every output port more than 200 ps short (``dn3_valid`` -239 ps). The global route, detailed route and finish stages read the SDC without marking the tree as built, so ``at_mean_arrival`` gave no reference pin and the ports were timed against an ideal capture clock while the launch clock was propagated. Those stages now set ``::clock_tree_built`` before they read the constraints. The same report shows that synthesis merged the four identical ``dn_valid`` registers of the streams into one (``g_stream[1].u_reframer.u_skid.dn_valid``), which drives all four ports along the east edge. That is listed as a weakness and left for the next synthesis. After the fix the global route of run C met setup within 0.35 ps and hold with 0.9 ps to spare, with no overflow:
+
+::
+
+   Total          6447523       1340460           20.79%             0 /  0 /  0
+   flow: global_route: 88955 cells, 15402 um2, SLVT 5.5%
+   wns max -0.35
+   worst slack min 0.90
+
+Detailed route crash
+--------------------
+
+Run C's detailed route then stopped in track assignment, about ten minutes in:
+
+::
+
+   [INFO DRT-0181] Start track assignment.
+   Signal 11 received
+    3# drt::FlexTAWorker::initFixedObjs() in /usr/local/bin/openroad.bin
+
+It failed the same way when repeated on the same database, and again with the Pad layer's tracks and every clock net's non-default rule removed in the database first. The same global route written out as DEF and guides and read back with a technology LEF that also lacks V9 and Pad passed track assignment and went on to route. The kit's LEF has V9 and Pad above M9, and with V7 to M9 removed they stood straight on M7. The flow now removes V9 and Pad too, ``scripts/check_layers.py`` and ``scripts/check_floorplan.py`` require all six layers gone, and every stage ran again from the technology (run D).
+
+Clock tree
+----------
+
+On SLVT buffers and clock gates the latest core_clk register of run C arrived at 398.8 ps with derates (383 ps without them, against the specification's 350 ps), mean 323.9 ps. Most of the lateness sat behind delay buffers that the tree builder put above whole branches, five of them in a row at the root of the register tree. A trial on run C's tree removed nine of them, one at a time, each above the most registers later than 345 ps and only while no sink below it fell more than 45 ps before the mean. The latest register came to 345.1 ps without derates and the mean to 310.8 ps, at a setup WNS of -7.4 ps and a hold WNS of -21.5 ps before repair. The clock stage now does this before its repair (run D).
