@@ -27,7 +27,7 @@ LOG := $(BUILD_DIR)/logs
 
 .PHONY: all setup synth floorplan scan global_place repair place cts global_route detail_route finish gds \
 	signoff own-checks check-layers check-vt-mix check-clock-tree check-reset-x check-scan-shift \
-	check-cases images ci check-floorplan \
+	check-cases images routed-image ci check-floorplan \
 	check-floorplan-case clean FORCE
 all: place
 
@@ -193,6 +193,11 @@ images: $(BUILD_DIR)/place.odb
 
 # Floorplan and scan targets on the placed design
 CHECK_FLOORPLAN := openroad -python -exit scripts/check_floorplan.py
+# The routed picture, from the GDS
+routed-image: $(BUILD_DIR)/final.gds
+	@mkdir -p doc/images
+	PICTURE_WIDTH=800 $(PYTHON) flow/picture_routed.py $(BUILD_DIR)/final.gds doc/images/srg_routed.png
+
 check-floorplan: $(BUILD_DIR)/global_place.odb
 	$(CHECK_FLOORPLAN) $(BUILD_DIR)/global_place.odb
 

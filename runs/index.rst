@@ -78,3 +78,30 @@ Each row is one run of the flow on the full ``srg`` block at W = 8 unless it say
      -
      -
      - clock_tree_second.rst
+   * - A: upright macros, 16 um channels, frozen RTL
+     - global route, stopped
+     -
+     -
+     -
+     - 80 after 50 rounds
+     -
+     -
+     - upright_floorplan.rst
+   * - C: 24 um channels, guides by part of stripe, RTL 0570299
+     - global route; detailed route crashed
+     - -0.35
+     - -0.35
+     - +0.9
+     - 0
+     -
+     - 15,402
+     - upright_floorplan.rst
+   * - D: V9 and Pad removed, late branches trimmed, RTL cf62ed1
+     - global route
+     - +0.36
+     - 0
+     - -14.4 (FF)
+     - 0
+     -
+     - 15,473
+     - upright_floorplan.rst

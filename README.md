@@ -4,7 +4,7 @@ The SRG block is the DisplayPort MST-to-SST stream regenerator of a docking hub 
 
 ![Placed srg block](doc/images/srg_placed.png)
 
-The picture is the placed block from `make place`, drawn by `flow/picture.py` and coloured by unit (streams 0 to 3 from north to south, the demultiplexer on the west edge, the registers under the north pins). The dark rectangles are the 12 macros in two double rows.
+The picture is the placed block from `make place` of run D, drawn by `flow/picture.py` and coloured by unit (streams 0 to 3 from north to south, the demultiplexer on the west edge, the registers under the north pins). The dark rectangles are the 12 macros, upright in two groups: streams 0 and 1 hang theirs from the north edge, streams 2 and 3 stand theirs on the south edge, and each stream's line buffer fills the channel between its two banks.
 
 ## Status
 
@@ -29,11 +29,12 @@ The RTL is frozen at commit c88e331, and the die is fixed at 279.288 x 186.300 u
 
 ## Known weaknesses
 
-- The RTL's internal assertions check their conditions from the first clock edge. From random register contents (Verilator's `+verilator+rand+reset+2`) two of them, in `srg_packet_stager` and `srg_stream_unpacker`, fire before the reset has acted. The bench passes from zero start, as sign-off runs it, and from random starts with assertions off.
-- One mutant survives: the reset of the parser's `is_be` register in stream 1. No port or register shows it, because the register is recomputed on the first reset edge and everything that reads it is reset on the same edge. This rests on reasoning, not on a proof.
+- The loop holds the whole NCO increment through vertical blanking, including the proportional term of the last active line. With a large KP_SHIFT and bursty sources the bench run `vblank_burst` swings the rate by up to 2.7 % from frame to frame and twice reaches line 0 before its first word, so the stream restarts. The run fails, is kept outside the default list, and the choice between holding only the integrator and bounding KP_SHIFT is open in doc/plan.rst.
+- No bench run reaches the lower limit of the increment window (NCO_NOMINAL - NCO_NOMINAL/8), and none writes SN_NCO while a stream runs. The bench sees the transfer-unit format at the ports but cannot see the paces, so it does not check that a unit carries exactly the groups released by its start.
+- Synthesis merges the four identical `dnN_valid` registers into one, in stream 1's reframer, which then drives all four downstream ports along the east edge.
+- The design has 21,671 flip-flops against the 14,000 of the plan, so the synthesized block has 79,934 cells against the estimate of 50,000.
+- The rate loops, the registers block and part of each line buffer settle outside their guides (doc/floorplan.rst gives the shares). The guides act only through temporary nets.
 - A W1C write meeting its status event, and a pending-table write meeting an ACT load, cannot be placed on one cycle from the pins. The bench sweeps each across the event and requires one clean boundary.
-- The design has 22,619 flip-flops against the 14,000 of the plan, so the synthesized block has 77,582 cells against the estimate of 50,000, and each core scan chain is 3,084 flip-flops long.
-- The register block settles near the die centre rather than in its guide under the north pins. The AXI budget leaves about 800 ps for that distance.
 
 ## Layout of the repository
 
