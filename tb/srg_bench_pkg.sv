@@ -118,6 +118,16 @@ package srg_bench_pkg;
     int unit_k_max;
     longint unit_k_sum;
 
+    // k of a unit is fixed in the cycle before its group 0, so it holds no more than the word paces released
+    // since the same point of the unit before. The skid buffer keeps two groups, so the serializer sent the
+    // group before a unit's group 0 after the port took the group four before it.
+    longint recent_takes [4];
+    longint group_earlier;
+    longint unit_open;
+    int unit_limit;
+    int units_bounded;
+    int unit_limit_slack;
+
     // vertical blanking at the port: from the BS of the last active line to the BS of the last line
     bit vblank_open;
     int vblank_window;
@@ -135,6 +145,13 @@ package srg_bench_pkg;
       unit_k_min = 1000;
       unit_k_max = -1;
       unit_k_sum = 0;
+      for (int i = 0; i < 4; i++)
+        recent_takes[i] = 0;
+      group_earlier = 0;
+      unit_open = 0;
+      unit_limit = -1;
+      units_bounded = 0;
+      unit_limit_slack = 1000;
       vblank_open = 1'b0;
       vblank_window = 0;
       vblank_from = 0;
@@ -482,6 +499,27 @@ package srg_bench_pkg;
       state = MVID;
     endfunction
 
+    // Most pixel groups released in span cycles: word paces at the window's upper limit, a word more at either
+    // end, and a partial group and the padded last byte
+    function int pace_limit(longint span);
+      real high;
+      real words;
+      high = real'(setting.nco_nominal + setting.nco_nominal / 8);
+      if (high > 4294967295.0)
+        high = 4294967295.0;
+      words = real'(span + 2) * high / 8589934592.0 + 2.0;
+      return int'($ceil(words * (setting.bpc10 ? 3.75 : 3.0))) + 2;
+    endfunction
+
+    // Unit data that kept to its bound
+    function void close_unit_data();
+      if (unit_limit < 0)
+        return;
+      units_bounded++;
+      if (unit_limit - unit_data < unit_limit_slack)
+        unit_limit_slack = unit_limit - unit_data;
+    endfunction
+
     // Transfer units. Group i of a unit is group 64u+1+i after BE. A unit holds k pixel groups at
     // groups 0 to k-1, then either BS at group k (the line's last pixel group sent) or one fill run from FS
     // at group k to FE at group 63. k is never 63, so neither FS nor BS stands at group 63, and no other
@@ -489,15 +527,29 @@ package srg_bench_pkg;
     function void take_unit_data(group_t g);
       int index;
       index = (position - 1) % TRANSFER_UNIT;
-      if (index == 0)
+      if (index == 0) begin
+        unit_limit = -1;
+        if (position > 1 && unit_data < TRANSFER_UNIT - 2)
+          unit_limit = pace_limit(now - unit_open);
+        unit_open = group_earlier;
         unit_data = 0;
+      end
       if (g.k == 4'h0) begin
         line_groups.push_back(g);
         unit_data++;
-        if (index == TRANSFER_UNIT - 1)
+        if (unit_limit >= 0 && unit_data > unit_limit) begin
+          fail($sformatf("transfer unit %0d carries more than %0d pixel groups, the most that paces at the upper limit of the window release from the start of the unit before",
+                         (position - 1) / TRANSFER_UNIT, unit_limit));
+          unit_limit = -1;
+          return;
+        end
+        if (index == TRANSFER_UNIT - 1) begin
           units_full++;
+          close_unit_data();
+        end
         return;
       end
+      close_unit_data();
       if (position == 1) begin
         fail($sformatf("%s right after BE, expected a pixel group", group_text(g)));
       end else if (is_control(g, K_FS)) begin
@@ -553,6 +605,10 @@ package srg_bench_pkg;
       now = cycle;
       beats++;
       refeed = 1'b0;
+      group_earlier = recent_takes[3];
+      for (int i = 3; i > 0; i--)
+        recent_takes[i] = recent_takes[i - 1];
+      recent_takes[0] = cycle;
       if (!content_check)
         return;
       control = g.k[0];
@@ -755,6 +811,9 @@ package srg_bench_pkg;
         $display("port %0d: transfer units: %0d closed by fill with %0d to %0d pixel groups (mean %0.2f, %0d with 62), %0d all pixels, %0d cut by BS",
                  port, units_filled, unit_k_min, unit_k_max, real'(unit_k_sum) / real'(units_filled), units_62,
                  units_full, units_cut);
+      if (units_bounded > 0)
+        $display("port %0d: %0d transfer units held to the groups released since the unit before, at least %0d groups below the bound",
+                 port, units_bounded, unit_limit_slack);
     endfunction
   endclass
 

@@ -1655,8 +1655,86 @@ module srg_tb;
     wait_mvid_window(4'hF);
     for (int n = 0; n < STREAMS; n++)
       check_mvid(n, 0.01, "mvid");
+    // port 2, ready 7 of 10 cycles in bursts, cannot carry its lines at the upper limit
+    for (int n = 0; n < STREAMS; n++)
+      if (n != 2)
+        check_gain_overflow(n);
     check_ports(4'hF, 10, "mvid");
   endtask
+
+  // Gain terms past 32 bits
+  // SN_LOOP is written again after every line sample, so each sample takes known gains. KI_SHIFT is 0, which
+  // keeps the integrator within a few words of where it was. A setpoint far above the fill must give the lower
+  // limit, and one at or near zero with a KP_SHIFT of 26 or more the upper limit once the fill is a few words.
+  // The sample between them has both shifts at 0 and must land inside the window, so every sample changes
+  // the increment.
+  function automatic longint window_low(int n);
+    longint nominal;
+    nominal = longint'(setting[n].nco_nominal);
+    return nominal - nominal / 8;
+  endfunction
+
+  function automatic longint window_high(int n);
+    longint nominal;
+    nominal = longint'(setting[n].nco_nominal);
+    return nominal + nominal / 8 > 64'hFFFF_FFFF ? 64'hFFFF_FFFF : nominal + nominal / 8;
+  endfunction
+
+  // Writes the settings of the next sample and waits for its increment
+  task automatic loop_sample(int n, int shift, int setpoint, inout logic [31:0] last);
+    logic [31:0] value;
+    longint give_up;
+    axi_write(stream_address(n, SN_LOOP), {16'(shift), 6'b0, 10'(setpoint)});
+    give_up = core_edge + 2 * setting[n].v_total * video[n].line_cycles;
+    do
+      axi_read(stream_address(n, SN_INCREMENT), value);
+    while (value === last && core_edge < give_up);
+    if (value === last)
+      bench_error($sformatf("gain overflow: stream %0d increment stayed at %0d, KP_SHIFT %0d, setpoint %0d", n, value,
+                            shift, setpoint));
+    last = value;
+  endtask
+
+  // At KP_SHIFT 31 an error of two or more words does not fit in 32 bits, and an even one has zero low bits.
+  // At KP_SHIFT 26 and 27 the fill of some lines gives a term that fits but carries I + term past 2^32.
+  task automatic check_gain_overflow(int n);
+    logic [31:0] last;
+    longint give_up;
+    int upper_shift [4] = '{31, 31, 26, 27};
+    int upper_setpoint [4] = '{0, 1, 0, 0};
+
+    // the first sample after the write may still take the old setpoint
+    axi_write(stream_address(n, SN_LOOP), {16'd31, 6'b0, 10'd0});
+    give_up = core_edge + 4 * setting[n].v_total * video[n].line_cycles;
+    do
+      axi_read(stream_address(n, SN_INCREMENT), last);
+    while (last !== 32'(window_high(n)) && core_edge < give_up);
+
+    // five rounds of each kind, so every active line has its turn at the upper limit
+    for (int round = 0; round < 20; round++) begin
+      if (round > 0) begin
+        loop_sample(n, upper_shift[round / 5], upper_setpoint[round / 5], last);
+        if (last !== 32'(window_high(n)))
+          bench_error($sformatf("gain overflow: stream %0d increment %0d at KP_SHIFT %0d, setpoint %0d, expected %0d", n,
+                                last, upper_shift[round / 5], upper_setpoint[round / 5], window_high(n)));
+      end else if (last !== 32'(window_high(n))) begin
+        bench_error($sformatf("gain overflow: stream %0d increment %0d at KP_SHIFT 31, setpoint 0, expected %0d", n,
+                              last, window_high(n)));
+      end
+      loop_sample(n, 31, 1023, last);
+      if (last !== 32'(window_low(n)))
+        bench_error($sformatf("gain overflow: stream %0d increment %0d at KP_SHIFT 31, setpoint 1023, expected %0d", n,
+                              last, window_low(n)));
+      loop_sample(n, 0, setting[n].setpoint, last);
+      if (last <= window_low(n) || last >= window_high(n))
+        bench_error($sformatf("gain overflow: stream %0d increment %0d with both shifts at 0 is at a limit", n, last));
+    end
+
+    axi_write(stream_address(n, SN_LOOP), {3'b0, 5'(setting[n].ki_shift), 3'b0, 5'(setting[n].kp_shift), 6'b0,
+                                           10'(setting[n].setpoint)});
+    note($sformatf("gain overflow: stream %0d, 60 samples at forced gains", n));
+  endtask
+
 
   // Core reset alone in mid-traffic
   task automatic run_core_reset();
@@ -2256,6 +2334,21 @@ module srg_tb;
     end
   endtask
 
+  // Port n held not ready for hold cycles after the second pixel group of a transfer unit past the line's
+  // first. Its k was fixed before, so what the paces release meanwhile must wait for the next unit.
+  task automatic hold_in_unit(int n, int hold, int count);
+    for (int i = 0; i < count; i++) begin
+      while (!(sink[n].state == port_sink::ACTIVE && sink[n].position > TRANSFER_UNIT &&
+               (sink[n].position - 1) % TRANSFER_UNIT == 1 && sink[n].unit_data == 2))
+        @(posedge core_clk);
+      ready_hold[n] = 1'b1;
+      wait_core(hold);
+      ready_hold[n] = 1'b0;
+      while (sink[n].line_active)
+        @(posedge core_clk);
+    end
+  endtask
+
   // Transfer units at a sparse pixel rate, so units of about 8 to 11 pixel groups are checked group by group
   task automatic run_units();
     paced_videos();
@@ -2273,6 +2366,7 @@ module srg_tb;
     fork
       hold_sweep(0, 520, 6, 12);
       hold_sweep(2, 520, 6, 12);
+      hold_in_unit(3, 400, 6);
     join
     for (int n = 0; n < STREAMS; n++)
       wait_frames(n, 1);
