@@ -86,3 +86,25 @@ Clock tree
 ----------
 
 On SLVT buffers and clock gates the latest core_clk register of run C arrived at 398.8 ps with derates (383 ps without them, against the specification's 350 ps), mean 323.9 ps. Most of the lateness sat behind delay buffers that the tree builder put above whole branches, five of them in a row at the root of the register tree. A trial on run C's tree removed nine of them, one at a time, each above the most registers later than 345 ps and only while no sink below it fell more than 45 ps before the mean. The latest register came to 345.1 ps without derates and the mean to 310.8 ps, at a setup WNS of -7.4 ps and a hold WNS of -21.5 ps before repair. The clock stage now does this before its repair (run D).
+
+Run D
+-----
+
+Run D is every stage again from the technology, with V9 and Pad removed, the clock stage's trim of late branches, and the RTL at cf62ed1 (79,934 cells at synthesis, 21,671 flip-flops, 454 clock gates). This tree came out with its latest core_clk register at 348.2 ps without derates before any trim, so the trim removed nothing, and cfg_clk's mean arrival sits 3 ps from core_clk's after four root buffers:
+
+::
+
+   clock: 0 delay buffers above late branches removed, latest sink 348.2 ps without derates
+   clock: mean insertion core_clk 281.7 ps, cfg_clk 207.3 ps
+   clock: cfg_clk 284.7 ps after 4 root buffers
+
+Global route had no overflow and met setup (WNS +0.36 ps at SS). Hold repair left -14.4 ps at FF, on line-buffer bank input registers whose gated clock branch arrives some 100 ps after the unpacker registers that feed them:
+
+::
+
+   Total          6447392       1338344           20.76%             0 /  0 /  0
+   flow: global_route: 90003 cells, 15473 um2, SLVT 5.4%
+   worst slack max 0.36
+   worst slack min -14.42
+
+The detailed router's first pass left 40,144 violations and its second 7,115.

@@ -11,9 +11,15 @@ set ::clock_tree_built 1
 read_constraints func
 set_propagated_clock [all_clocks]
 
-# Every row is filled; decap first where it fits
-filler_placement {DECAPx10_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx4_ASAP7_75t_L DECAPx2_ASAP7_75t_L
-    DECAPx1_ASAP7_75t_L FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+# Every row is filled; decap first where it fits. The placer fills beside each cell with its own
+# threshold's implant, so both LVT and SLVT fillers are offered.
+set fillers {}
+foreach vt $vt_list {
+    foreach name {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+        lappend fillers ${name}_ASAP7_75t_$vt
+    }
+}
+filler_placement $fillers
 global_connect
 fail_unless_legal
 fail_unless_supplied
@@ -21,9 +27,11 @@ fail_unless_supplied
 save_stage final
 write_def $build_dir/final.def
 set physical_masters {}
-foreach master [[lindex [[ord::get_db] getLibs] 0] getMasters] {
-    if {[regexp {^(FILLER|DECAP|TAPCELL)} [$master getName]]} {
-        lappend physical_masters [$master getName]
+foreach lib [[ord::get_db] getLibs] {
+    foreach master [$lib getMasters] {
+        if {[regexp {^(FILLER|DECAP|TAPCELL)} [$master getName]]} {
+            lappend physical_masters [$master getName]
+        }
     }
 }
 write_verilog $build_dir/final.v -remove_cells $physical_masters
