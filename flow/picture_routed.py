@@ -1,4 +1,4 @@
-"""Draws the routed GDS as a PNG with the routing layers M2 to M7 in their own colours.
+"""Draws the routed GDS as a PNG with the routing layers M4 to M7 in their own colours.
 
 Usage: picture_routed.py FINAL.gds OUT.png
 """
@@ -9,15 +9,14 @@ import sys
 import klayout.lay as lay
 
 # GDS layer numbers of the kit's KLayout layer map, and a colour each
+# M2 and M3 sit under nearly every cell and would hide the rest at this size.
 LAYERS = [
-    ("M2", 20, 0x4e79a7),
-    ("M3", 30, 0x59a14f),
     ("M4", 40, 0xf28e2b),
     ("M5", 50, 0xb07aa1),
     ("M6", 60, 0xe15759),
     ("M7", 70, 0x9c755f),
 ]
-BOUNDARY = (100, 0x000000)
+DIE_AREA = (235, 0x000000)
 
 
 def main():
@@ -45,16 +44,17 @@ def main():
         props.dither_pattern = 0
         props.transparent = True
         view.insert_layer(view.end_layers(), props)
-    boundary = lay.LayerProperties()
-    boundary.source = f"{BOUNDARY[0]}/0@1"
-    boundary.frame_color = BOUNDARY[1]
-    boundary.dither_pattern = 1
-    view.insert_layer(view.end_layers(), boundary)
+    die = lay.LayerProperties()
+    die.source = f"{DIE_AREA[0]}/0@1"
+    die.frame_color = DIE_AREA[1]
+    die.dither_pattern = 1
+    view.insert_layer(view.end_layers(), die)
     view.zoom_fit()
 
     width = int(os.environ.get("PICTURE_WIDTH", "800"))
-    box = view.box()
+    box = view.active_cellview().layout().top_cell().dbbox()
     height = max(1, int(width * box.height() / box.width()))
+    view.zoom_box(box)
     view.save_image(out, width, height)
     print(f"picture_routed: {out} {width} x {height}")
     return 0

@@ -107,4 +107,22 @@ Global route had no overflow and met setup (WNS +0.36 ps at SS). Hold repair lef
    worst slack max 0.36
    worst slack min -14.42
 
-The detailed router's first pass left 40,144 violations and its second 7,115.
+The detailed router, stopped after five passes, ended with three violations, all at one spot where an M3 wire of ``net10156`` ends beside a VSS shape at x = 22.94 um, y = 155.00 um (``build/srg/detail_route.drc``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pass
+     - 0
+     - 1
+     - 2
+     - 3
+     - 4
+   * - Violations
+     - 40,144
+     - 7,115
+     - 5,423
+     - 10
+     - 3
+
+The counts were read from the stage's log while it ran. A later ``make gds`` restarted the stage by mistake, because the five-pass limit had been committed after make had hashed the stage's script, and the restart overwrote the log before it was stopped. The database and the marker file are the run's own. The finish stage first stopped because it offered LVT fillers only (DPL-0050, no fillers for SLVTN) and now offers both.

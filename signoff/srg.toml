@@ -52,3 +52,17 @@ scheme = "reset"
 from = ["core_rst_n", "cfg_rst_n"]
 modes = ["func"]
 reason = "asynchronous reset pins, synchronized by srg_reset_sync"
+
+# Registers are 32-bit words, so the two low address bits are not decoded, and a group is
+# classified by its lane 0 K flag alone, so the K flags of lanes 1 to 3 are never read
+[[allow]]
+what = "unread_input"
+names = ["s_axi_araddr[0]", "s_axi_araddr[1]", "s_axi_awaddr[0]", "s_axi_awaddr[1]",
+         "up_k[1]", "up_k[2]", "up_k[3]", "up_k[5]", "up_k[6]", "up_k[7]",
+         "up_k[9]", "up_k[10]", "up_k[11]", "up_k[13]", "up_k[14]", "up_k[15]"]
+reason = "word-wide registers ignore the byte address bits, and only lane 0's K flag classifies a group (doc/plan.rst, Symbols, slots and groups; doc/interface.rst)"
+
+[[allow]]
+what = "constant_output"
+names = ["s_axi_bresp", "s_axi_rresp"]
+reason = "every AXI access gets an OKAY response (doc/interface.rst)"
