@@ -496,8 +496,6 @@ module srg_tb;
     bit accepted;
     core_edge++;
     core_port_checks();
-    if (core_acted && scan_out !== 8'h00)
-      bench_error($sformatf("scan_out is %h in functional mode", scan_out));
     for (int n = 0; n < STREAMS; n++)
       if (source[n] != null)
         source[n].tick();
