@@ -575,7 +575,9 @@ Run C's trees, as ``clock.tcl`` measures them at the slow corner on the placemen
      -
      - 6,796 (6,555, 146 and 95 in three passes)
 
-The core tree is still over its limit. Its latest sink arrives at 398.8 ps, which is 48.8 ps over the specification's 350 ps and 75 ps after the mean, against the 30 ps we aim for. The mean and the cfg_clk insertion are within their limits. Removing the surplus delay buffers left the latest sink at 398.8 ps, so the late sinks are not held back by padding. The first hold pass began at -105 ps on a scan input (``g_stream[1].u_line_buffer.read_ptr[6]``). On the earlier floorplan, the second tree on LVT cells read a mean of 349 ps and a latest sink of 390 ps with ``scripts/check_clock_tree.tcl`` and needed 3,413 hold buffers (``runs/clock_tree_second.rst``). Run C's logs hold no reading of that check.
+Run C's core tree was over its limit. Its latest sink arrived at 398.8 ps, which is 48.8 ps over the specification's 350 ps and 75 ps after the mean, against the 30 ps we aim for. The mean and the cfg_clk insertion are within their limits. Removing the surplus delay buffers left the latest sink at 398.8 ps, so the late sinks are not held back by padding. The first hold pass began at -105 ps on a scan input (``g_stream[1].u_line_buffer.read_ptr[6]``). On the earlier floorplan, the second tree on LVT cells read a mean of 349 ps and a latest sink of 390 ps with ``scripts/check_clock_tree.tcl`` and needed 3,413 hold buffers (``runs/clock_tree_second.rst``). Run C's logs hold no reading of that check.
+
+Run D, the same floorplan on the RTL of commit cf62ed1, is within the limit. The clock stage now also removes delay buffers above late branches, one at a time, while every sink below stays within 45 ps of the mean, but in run D the latest register already arrived at 348.2 ps without derates, so it removed none. On the routed block with extracted parasitics ``scripts/check_clock_tree.tcl`` reads a latest core_clk register at 340.2 ps, a latest cfg_clk register at 304.3 ps, and mean arrivals 5.8 ps apart (``make check-clock-tree``, runs/signoff_first.rst). The registers still spread from 225 to 340 ps, which is far more than the 30 ps of skew aimed for, and sign-off finds the clock slew over 60 ps at 50 register clock pins at the typical corner.
 
 Timing budgets
 --------------
@@ -630,7 +632,7 @@ Budgets are worked out at the slow corner (SS, 0.63 V, 100 C) with the specifica
      - 99, 18 for the late derate on 350 ps, 30
      - 720
 
-The budgets are derated delay, as the timer reports it. Divided by 1.05 they give the library's own delay, for example 790 ps for logic between core_clk registers. Every port is registered at the pin with nothing but buffers between, so a port path needs only a short wire and a buffer or two, well inside these budgets. The port budgets assume a tree within the specification's 350 ps, which run C's tree misses by 48.8 ps. The unshared clock path and the clock transition are still estimates, to be replaced by timing on a tree that meets its limit.
+The budgets are derated delay, as the timer reports it. Divided by 1.05 they give the library's own delay, for example 790 ps for logic between core_clk registers. Every port is registered at the pin with nothing but buffers between, so a port path needs only a short wire and a buffer or two, well inside these budgets. The port budgets assume a tree within the specification's 350 ps, which run C's tree missed by 48.8 ps and run D's meets. The unshared clock path and the clock transition are still estimates, to be replaced by timing on a tree that meets its limit.
 
 Run C's worst setup slack at SS, stage by stage:
 
@@ -718,7 +720,7 @@ Estimates and measured figures
      - sign-off's ir check, not yet run
    * - Insertion and skew
      - 350 ps and 30 ps
-     - core_clk mean 323.9 ps, latest sink 398.8 ps, over the limit
+     - run C: core_clk mean 323.9 ps, latest sink 398.8 ps, over the limit; run D: latest core_clk register 340.2 ps, latest cfg_clk register 304.3 ps on extracted parasitics
      - run C's ``cts.log``, then ``scripts/check_clock_tree.tcl`` on the routed layout
    * - Unshared clock path and clock transition
      - 160 ps and 40 ps

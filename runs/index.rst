@@ -105,3 +105,12 @@ Each row is one run of the flow on the full ``srg`` block at W = 8 unless it say
      -
      - 15,473
      - upright_floorplan.rst
+   * - D: detailed route (five passes), fill, GDS, whole sign-off run
+     - GDS, signed off with open items
+     - +23 (extracted)
+     - 0
+     - -2.9
+     - 0
+     - 3 markers
+     - 15,473
+     - signoff_first.rst

@@ -49,7 +49,8 @@ def check_outline(block, dbu, macros):
     cells = 0.0
     for inst in block.getInsts():
         master = inst.getMaster()
-        if not master.getName().startswith("TAPCELL"):
+        # taps, fill and decap are no logic; the final database has every row filled with them
+        if not master.getName().startswith(("TAPCELL", "FILLER", "DECAP")):
             cells += master.getWidth() * master.getHeight() / dbu / dbu
     utilization = cells / (width * height)
     print(f"check_floorplan: die {width:.2f} x {height:.2f} um, core {core[2] - core[0]:.2f} x "

@@ -8,24 +8,30 @@ The picture is the placed block from `make place` of run D, drawn by `flow/pictu
 
 ## Status
 
-The block is not signed off. The RTL, the testbench and the flow through detailed placement are in place, and the placed design meets setup at the slow corner within 4 ps with ideal clocks. The second clock tree brings the mean insertion within the limit but its latest register still arrives 40 ps late, and global routing stops at the pin access of the turned macros (runs/global_route_pin_access.rst), so there is no routed layout or GDS yet and no whole sign-off run has been made. Every layout, IR, DRC and LVS target below is open.
+The block is not signed off, but it has been taken through the whole flow and a whole sign-off run (runs/signoff_first.rst). The macros now stand upright, as a FinFET die needs, and every pin of theirs lies on its routing tracks (runs/upright_floorplan.rst). Run D, on the RTL at commit cf62ed1, routed with no global overflow, and its detailed route, stopped after five passes, left three markers at one spot. Setup is met in both modes at both corners, hold misses by at most 3 ps on eight endpoints, and sign-off's drc and lvs pass. What stays open is listed, with its figure, in `signoff/pending`.
+
+![Routed srg block](doc/images/srg_routed.png)
+
+The routed block of run D from its GDS (`make routed-image`), with M4 orange, M5 purple, M6 red and M7 brown. M6 carries the east-west crossings over the macro groups, and the M7 supply straps run the full height.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Upstream throughput | 1.0 beat per cycle | 1.0 | bench `test=workload` |
-| Core clock | 1.0 GHz, setup at SS, 0.63 V, 100 C with 5% OCV and 30 ps uncertainty | WNS -3.9 ps, TNS -7.7 ps, ideal clocks | `make place` |
-| Hold at SS and FF | no violation | +5.0 ps after the tree, estimated wires | second clock tree |
-| Insertion delay | core at most 350 ps, cfg at most 420 ps | core mean 349 ps, latest 390 ps; cfg mean 350 ps, latest 381 ps (before routing) | second clock tree, runs/clock_tree_second.rst |
-| Port budgets | upstream in 400 ps, downstream out 500 ps, AXI 1.1 ns | constrained, `signoff --early` passes sdc, constrained and exceptions | `make ci` |
-| Vt mix | SLVT at most 25% of cells | 0.1% | `make place` |
-| Utilization | 50% on a 3:2 rectangle | 49.8%, die 279.29 x 186.30 um | `make ci` (check_floorplan) |
-| Static IR | at most 3% per rail | not measured | |
-| Layers | M1 to M7 only | technology LEF cut to M7 and checked by scripts/check_layers.py; no GDS yet | `make setup` |
-| Cells | about 50,000 (estimate) | 77,582 synthesized at W = 8 | `make synth`, see runs/trial_synthesis.rst |
-| Coverage | 90% of lines and branches | 99.8% and 99.8% | signoff coverage |
-| Mutants | 26 of 30, 14 of 20 in control | 29 of 30, 20 of 20 | signoff mutants |
+| Core clock | 1.0 GHz, setup at SS with 5% OCV and 30 ps uncertainty | WNS +23 ps at SS, extracted, both modes | run D, sign-off slack |
+| Hold at SS and FF | no violation | -2.9 ps, 2 endpoints at SS and 6 at FF | run D, sign-off slack |
+| Insertion delay | core at most 350 ps, cfg at most 420 ps | core latest 340.2 ps, cfg latest 304.3 ps, means 5.8 ps apart | run D, `make check-clock-tree` |
+| Port budgets | upstream in 400 ps, downstream out 500 ps, AXI 1.1 ns | constrained and met; sdc, constrained and exceptions pass | run D, sign-off |
+| Clock slew | 60 ps at every clock pin | 171.5 ps worst, 50 of 21,671 pins over at TT | run D, sign-off clocks |
+| Vt mix | SLVT at most 25% of cells | 5.4% | run D, `make check-vt-mix` |
+| Utilization | 50% on a 3:2 rectangle | 49.9% at the floorplan, 53.5% with tree and repair buffers, die 279.29 x 186.30 um | run D, `scripts/check_floorplan.py` |
+| Static IR | at most 3% per rail | see runs/signoff_first.rst | run D, sign-off ir |
+| Layers | M1 to M7 only | no shape on V7, M8, V8, M9 or V9 in the GDS | run D, `make check-layers` |
+| DRC, LVS | no class of error beyond a stock block's | drc and lvs pass | run D, sign-off |
+| Cells | about 50,000 (estimate) | 79,934 synthesized, 90,003 placed and routed | run D |
+| Coverage | 90% of lines and branches | 100% and 100% | sign-off coverage |
+| Mutants | 26 of 30, 14 of 20 in control | 30 of 30, 20 of 20 | sign-off mutants |
 
-The RTL is frozen at commit c88e331, and the die is fixed at 279.288 x 186.300 um from the scan-inserted area (doc/plan.rst, RTL freeze). The open items and their figures are listed in `signoff/pending`. The run records are in `runs/`.
+The RTL was frozen at commit c88e331 and changed after it only for the review cases and failing tests that doc/plan.rst lists (RTL freeze). The die is fixed at 279.288 x 186.300 um. The run records are in `runs/`, and sign-off's figures of the whole run are in `runs/signoff.csv`, which `signoff run --record` writes.
 
 ## Known weaknesses
 
