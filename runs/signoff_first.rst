@@ -30,7 +30,13 @@ What remained open:
 
 Setup is met in both modes at both corners (worst +23 ps at SS). The routing markers are the three that the detailed router left when it stopped after five passes, all at one spot. Hold misses by at most 3 ps on eight endpoints. The clock slew misses are on 50 register clock pins at the typical corner, behind a few weak leaf nets of the tree.
 
-Two of the open items came from the project's own files, not from the design. The bench required ``scan_out`` to stay low in functional mode, which holds for the RTL but not for the final netlist, where each scan output is the last flip-flop of its chain. Every gate-level run and the power workload failed on that one check (commit 74d0b62 removes it). The structure check found the inputs and outputs that the specification leaves unused (the two byte-address bits of each AXI address, the K flags of lanes 1 to 3, and the OKAY responses), and ``signoff/srg.toml`` now lists them under ``[[allow]]`` with their reasons. A second run, ``--only gatesim,power,ir,structure``, judged both changes (below).
+Two of the open items came from the project's own files, not from the design. The bench required ``scan_out`` to stay low in functional mode, which holds for the RTL but not for the final netlist, where each scan output is the last flip-flop of its chain. Every gate-level run and the power workload failed on that one check (commit 74d0b62 removes it). The structure check found the inputs and outputs that the specification leaves unused (the two byte-address bits of each AXI address, the K flags of lanes 1 to 3, and the OKAY responses), and ``signoff/srg.toml`` now lists them under ``[[allow]]`` with their reasons. A second run, ``signoff run signoff/srg.toml -j 14 --only gatesim,power,ir,structure``, on the same database judged both changes. All four checks passed every item of their own: the bench passed every run on the synthesized and the final netlist from three random starts and from all ones, the workload gave 54.1 mW at the typical corner, and the static drop was 0.61% on each rail (4.28 mV on VDD, 4.25 mV on VSS, fed over the 28 M7 straps of each net). Sign-off notes that the macros' power is only what their Liberty and ``power.macro_mw`` state, so power and drop are estimates. That run failed only on the pending rows of those checks, which are gone.
+
+::
+
+   Worstcase IR drop: 4.28e-03 V
+   Percentage drop  : 0.61 %
+   figures: power_mw=54.139
 
 The own checks on the same database (``make own-checks``) all passed:
 

@@ -24,7 +24,7 @@ The routed block of run D from its GDS (`make routed-image`), with M4 orange, M5
 | Clock slew | 60 ps at every clock pin | 171.5 ps worst, 50 of 21,671 pins over at TT | run D, sign-off clocks |
 | Vt mix | SLVT at most 25% of cells | 5.4% | run D, `make check-vt-mix` |
 | Utilization | 50% on a 3:2 rectangle | 49.9% at the floorplan, 53.5% with tree and repair buffers, die 279.29 x 186.30 um | run D, `scripts/check_floorplan.py` |
-| Static IR | at most 3% per rail | see runs/signoff_first.rst | run D, sign-off ir |
+| Static IR | at most 3% per rail | 0.61% on VDD (4.28 mV) and on VSS (4.25 mV), at 54.1 mW on the workload | run D, sign-off power and ir |
 | Layers | M1 to M7 only | no shape on V7, M8, V8, M9 or V9 in the GDS | run D, `make check-layers` |
 | DRC, LVS | no class of error beyond a stock block's | drc and lvs pass | run D, sign-off |
 | Cells | about 50,000 (estimate) | 79,934 synthesized, 90,003 placed and routed | run D |
