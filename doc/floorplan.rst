@@ -436,7 +436,7 @@ The logic figure is an estimate. The plan put it at 42 mW for 14,000 flip-flops.
      -
      - about 138
 
-Sign-off reads power and drop at the typical corner, where the supply is 0.7 V, so each rail carries 138 / 0.7 = 198 mA. The macros take 105 mA of it and the logic about 93 mA. Spread over the 35,982 um2 of cell rows in run C's floorplan database (2,467,868 sites), the logic draws 2.6 uA/um2 on average. We size for 5.5 uA/um2, about twice that, to allow for clusters of flip-flops and clock buffers (estimate). A bank draws 8.3 mA over 1,404 um2. A packet buffer draws 9.6 mA over only 281 um2, which is 34 uA/um2 and the densest load on the die. Sign-off's power and ir checks on run D's routed block and its workload read 54.1 mW in all and a worst static drop of 4.28 mV on VDD and 4.25 mV on VSS (0.61%), within the block's 7 mV (runs/signoff_first.rst). The workload keeps the macros far below the full clock power assumed here, and sign-off counts the macros only by their Liberty and ``power.macro_mw``, so the estimates below remain the design case for the grid.
+Sign-off reads power and drop at the typical corner, where the supply is 0.7 V, so each rail carries 138 / 0.7 = 198 mA. The macros take 105 mA of it and the logic about 93 mA. Spread over the 35,982 um2 of cell rows in run C's floorplan database (2,467,868 sites), the logic draws 2.6 uA/um2 on average. We size for 5.5 uA/um2, about twice that, to allow for clusters of flip-flops and clock buffers (estimate). A bank draws 8.3 mA over 1,404 um2. A packet buffer draws 9.6 mA over only 281 um2, which is 34 uA/um2 and the densest load on the die. Sign-off's power and ir checks on run D's routed block and its workload read 54.1 mW in all and a worst static drop of 4.28 mV on VDD and 4.25 mV on VSS (0.61%), within the block's 7 mV (runs/signoff_first.rst). The estimate here assumes every macro clock running ungated and twice the mean logic density, and sign-off counts the macros only by their Liberty and ``power.macro_mw``, so the estimates below remain the design case for the grid.
 
 Drop budget
 ~~~~~~~~~~~
