@@ -36,7 +36,7 @@ The RTL was frozen at commit c88e331 and changed after it only for the review ca
 ## Known weaknesses
 
 - The loop holds the whole NCO increment through vertical blanking, including the proportional term of the last active line. With a large KP_SHIFT and bursty sources the bench run `vblank_burst` swings the rate by up to 2.7 % from frame to frame and twice reaches line 0 before its first word, so the stream restarts. The run fails, is kept outside the default list, and the choice between holding only the integrator and bounding KP_SHIFT is open in doc/plan.rst.
-- No bench run reaches the lower limit of the increment window (NCO_NOMINAL - NCO_NOMINAL/8), and none writes SN_NCO while a stream runs. The bench sees the transfer-unit format at the ports but cannot see the paces, so it does not check that a unit carries exactly the groups released by its start.
+- The increment window's limits are reached only by the directed gain step at the end of the `mvid` run, which sets the gains and setpoint for single line samples, and no run writes SN_NCO while a stream runs. The bench sees the transfer-unit format at the ports but cannot see the paces, so it does not check that a unit carries exactly the groups released by its start.
 - Synthesis merges the four identical `dnN_valid` registers into one, in stream 1's reframer, which then drives all four downstream ports along the east edge.
 - The design has 21,671 flip-flops against the 14,000 of the plan, so the synthesized block has 79,934 cells against the estimate of 50,000.
 - The rate loops, the registers block and part of each line buffer settle outside their guides (doc/floorplan.rst gives the shares). The guides act only through temporary nets.
