@@ -54,8 +54,13 @@ clock_tree_synthesis -root_buf BUFx16f_ASAP7_75t_SL -buf_list $clock_buffers -si
     -macro_clustering_size 40 -macro_clustering_max_diameter 20
 
 # Long clock wires get repeaters. In the first W = 4 tree an upper net of nine sinks spread over
-# some 60 um gave its clock gates 110 ps of slew at TT.
-repair_clock_nets
+# some 60 um gave its clock gates 110 ps of slew at TT. The repair's own length limit was 151 um. In
+# run E one upper core_clk net of eight loads (clknet_3_1_0_core_clk) was routed with 224 um of M4
+# to M6 and brought its farthest load 168 ps of slew and 52.8 ps of wire delay, where the placement
+# estimate read 60 ps and 14.4 ps; its registers became the latest of the routed tree (346.0 ps
+# against 299.6 estimated), while nine in ten registers arrived 10 to 20 ps earlier routed than
+# estimated. With repeaters every 80 um no clock wire is long enough for the difference to matter.
+repair_clock_nets -max_wire_length 80
 
 # The root buffer stands in the middle of the die, 91 um below the clock pin, and the port's
 # driver (BUFx4 in the constraints) took that wire: the root buffer's output came 78 ps after the
@@ -265,6 +270,8 @@ estimate_parasitics -placement
 # at 12 ps: the mean here is over registers with the derates on, and the clock gates that the
 # check also counts are a tenth of cfg_clk's sinks (a 29.7 ps gap here read 36.6 ps there). Each
 # BUFx4 there adds about 24 ps, so they go in by that estimate and each pass measures again.
+# A buffer and its net never share a name: run E named both cfg_clk_delay_N, and in its extracted
+# SPEF the net's inner nodes (name:index) read back as pins of the buffer, 225 of them not found.
 set ::clock_tree_built 1
 set core_mean [mean_clock_arrival core_clk ss]
 set cfg_mean [mean_clock_arrival cfg_clk ss]
@@ -275,7 +282,7 @@ while {$core_mean - $cfg_mean > 12.0 && $inserted < 16} {
     set count [expr {max(1, int(ceil(($core_mean - $cfg_mean - 12.0) / 24.0)))}]
     for {set step 0} {$step < $count} {incr step} {
         insert_buffer -net [get_nets $root_net] -buffer_cell BUFx4_ASAP7_75t_SL \
-            -buffer_name cfg_clk_delay_$inserted -net_name cfg_clk_delay_$inserted
+            -buffer_name cfg_clk_delay_$inserted -net_name cfg_clk_delay_net_$inserted
         incr inserted
     }
     estimate_parasitics -placement

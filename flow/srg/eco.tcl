@@ -197,6 +197,53 @@ for {set round 0} {$round < 1} {incr round} {
     detailed_placement
 }
 
+# cfg_clk against core_clk on the routed parasitics
+# The tree stage matches cfg_clk's mean insertion to core_clk's on its wire estimates; run E's
+# routed block then read cfg_clk 52.6 ps early. On the extracted parasitics the round adds or
+# removes BUFx4 delay buffers right after the cfg_clk pin until the estimate of the gap lies within
+# 12 ps (sign-off allows 30). A BUFx4 there adds about 24 ps: its wires are short, so the cell
+# delay of the tree-stage estimate holds.
+set core_mean [mean_clock_arrival core_clk ss]
+set cfg_mean [mean_clock_arrival cfg_clk ss]
+set gap [expr {$core_mean - $cfg_mean}]
+set cfg_root [[$block findBTerm cfg_clk] getNet]
+set cfg_added 0
+set cfg_removed 0
+if {$gap > 12.0} {
+    set count [expr {int(round(($gap - 12.0) / 24.0 + 0.49))}]
+    for {set step 0} {$step < $count} {incr step} {
+        insert_buffer -net [get_nets [$cfg_root getName]] -buffer_cell BUFx4_ASAP7_75t_SL \
+            -buffer_name eco_cfg_clk_delay_$step -net_name eco_cfg_clk_delay_net_$step
+        incr cfg_added
+    }
+} elseif {$gap < -12.0} {
+    # The root delay buffers of the tree stage stand one after the other behind the pin
+    set count [expr {int(round((-$gap - 12.0) / 24.0 + 0.49))}]
+    for {set step 0} {$step < $count} {incr step} {
+        set first ""
+        foreach iterm [$cfg_root getITerms] {
+            if {[$iterm isInputSignal] && [string match cfg_clk_delay_* [[$iterm getInst] getName]]} {
+                set first [$iterm getInst]
+            }
+        }
+        if {$first eq ""} {
+            break
+        }
+        set output_net [[$first findITerm Y] getNet]
+        set loads [lmap iterm [$output_net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+        odb::dbInst_destroy $first
+        foreach iterm $loads {
+            $iterm disconnect
+            $iterm connect $cfg_root
+        }
+        odb::dbNet_destroy $output_net
+        lappend eco_nets $cfg_root
+        incr cfg_removed
+    }
+}
+puts [format "flow: eco cfg_clk mean %.1f ps, core_clk mean %.1f ps: %d root buffers added, %d removed" \
+    $cfg_mean $core_mean $cfg_added $cfg_removed]
+
 # Electrical, then hold in both modes; setup keeps its margin
 repair_design
 repair_timing -hold -hold_margin 3 -setup_margin 0 -max_buffer_percent 5
@@ -246,7 +293,30 @@ if {[llength $changed] || [llength $eco_nets]} {
     }
     global_route -end_incremental
     global_connect
-    detailed_route -output_drc $build_dir/eco.drc -or_seed $seed -verbose 1
+    # The router can stop with DRT-1231 (a pin without an access point) on a net that the round did
+    # not touch. That net loses its wires too and the route runs again, three times at most.
+    for {set attempt 1} {1} {incr attempt} {
+        if {![catch {tee -variable route_messages [list detailed_route -output_drc $build_dir/eco.drc \
+                -or_seed $seed -verbose 1]} route_error]} {
+            break
+        }
+        set pins [regexp -all -inline {Pin (\S+) does not have access point} $route_messages]
+        if {$route_error ne "DRT-1231" || ![llength $pins] || $attempt == 3} {
+            fail "the ECO's detailed route stopped: $route_error"
+        }
+        global_route -start_incremental
+        foreach {match pin_name} $pins {
+            set slash [string last / $pin_name]
+            set inst [$block findInst [string range $pin_name 0 [expr {$slash - 1}]]]
+            set iterm [expr {$inst eq "NULL" ? "NULL" : [$inst findITerm [string range $pin_name [expr {$slash + 1}] end]]}]
+            if {$iterm ne "NULL" && [$iterm getNet] ne "NULL" && [[$iterm getNet] getWire] ne "NULL"} {
+                puts "flow: eco route attempt $attempt stopped at $pin_name; its net is routed again"
+                dict set touched [[$iterm getNet] getName] [$iterm getNet]
+                odb::dbWire_destroy [[$iterm getNet] getWire]
+            }
+        }
+        global_route -end_incremental
+    }
     puts "flow: eco routed [dict size $touched] nets again, [drt::detailed_route_num_drvs] violations left"
 } else {
     foreach inst $locked {
