@@ -122,6 +122,24 @@ On the routed block the figures lie between. The detailed-route database was fil
 
 The latest core register is within the 350 ps limit but 16 ps over the 330 ps aim, the registers spread over 90.8 ps (run D: 115), and cfg_clk's mean is 52.6 ps before core_clk's, outside the 30 ps that the plan sets. The tree stage's wire model for clock nets does not predict the routed clock, and the tree's balance and cfg_clk's root buffers have to be judged on routed parasitics: this is the first thing the next run must settle (design review R25 stays open).
 
+The routed clock against the estimates
+-------------------------------------
+
+Run E's filled block was read again in two sessions with one corner (SS, no derates): once with its extracted ``final.spef``, once with the tree stage's placement estimates on the same placement. Per core_clk register, routed minus estimated arrival: 12,606 registers 10 to 20 ps earlier, 4,083 up to 10 ps earlier, 1,501 up to 10 ps later, and 387 from 20 to 56 ps later (means 283.6 ps routed, 293.5 estimated). The routed latest register sets the insertion, and the late ones all sit behind one upper net:
+
+::
+
+   net clknet_3_1_0_core_clk: 8 loads, routed on M5 124 um, M4 74 um, M6 24 um, M3 1 um
+                                 slew at delaybuf_56_core_clk/A   wire delay
+   extracted (final.spef)        168.3 ps                          52.8 ps
+   placement estimate             60.0 ps                          14.4 ps
+
+Below it the stream 3 reframer's vertical gate branch reaches ``lines_left[5]`` at 346.0 ps routed and 299.6 ps estimated. The tree's repeater step had used its own limit of 151 um (``RSZ-0058``), so this net was never split.
+
+cfg_clk read 44 ps earlier routed than estimated for another reason. The tree stage named each cfg_clk root buffer and its output net alike (``cfg_clk_delay_0`` with the suffix that ``insert_buffer`` appends to both), and the SPEF that ``finish.tcl`` wrote names the net's inner nodes ``name:index``, which the reader takes for pins of the buffer: 225 ``STA-1652`` warnings, and the nets from the root buffers near the pin to the tree's root lost their wires (the last root buffer drove 4.7 fF routed against 25.9 fF estimated, and the next stage took 19.4 ps against 57.8). The 52.6 ps gap above is therefore mostly a reading error of the flow's own extraction, not of the tree. Whether the sign-off command's extraction reads such names the same way was not tried.
+
+Changes for the next run: repeaters every 80 um on clock nets (``repair_clock_nets -max_wire_length 80``), distinct names for the cfg_clk root buffers and their nets, and in the ECO stage a cfg_clk balance on the extracted parasitics (root buffers added or removed until the estimated gap is within 12 ps) beside the split of clock nets whose pins see more than 50 ps at SS.
+
 What the run showed, and what changed for the next one
 -------------------------------------------------------
 
