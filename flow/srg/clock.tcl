@@ -59,8 +59,11 @@ clock_tree_synthesis -root_buf BUFx16f_ASAP7_75t_SL -buf_list $clock_buffers -si
 # to M6 and brought its farthest load 168 ps of slew and 52.8 ps of wire delay, where the placement
 # estimate read 60 ps and 14.4 ps; its registers became the latest of the routed tree (346.0 ps
 # against 299.6 estimated), while nine in ten registers arrived 10 to 20 ps earlier routed than
-# estimated. With repeaters every 80 um no clock wire is long enough for the difference to matter.
-repair_clock_nets -max_wire_length 80
+# estimated. Repeaters every 80 um were tried in run F's tree stage: every trunk took more buffers,
+# the mean register rose from 293 to 315 ps and the trims left the latest at 356.8 ps on the
+# estimates, over the limit. The repair keeps its own limit, and the ECO stage splits the clock nets
+# that come out slow once routed, judged on the extracted parasitics.
+repair_clock_nets
 
 # The root buffer stands in the middle of the die, 91 um below the clock pin, and the port's
 # driver (BUFx4 in the constraints) took that wire: the root buffer's output came 78 ps after the

@@ -13,9 +13,20 @@
 set block [ord::get_db_block]
 set insertion_aim 330.0
 
-proc extract_routed {} {
-    global platform_dir
+# extract_parasitics fills the database only; the timer sees the wires once the SPEF is read back,
+# for each corner. Without that the round timed the routed block with no wires at all (a latest
+# core_clk register of 216.4 ps where the finish stage's extraction reads 346.0).
+proc extract_routed {name} {
+    global platform_dir build_dir
+    if {![info exists ::eco_process_corner]} {
+        define_process_corner -ext_model_index 0 X
+        set ::eco_process_corner 1
+    }
     extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+    write_spef $build_dir/$name.spef
+    foreach corner {ss ff} {
+        read_spef -corner $corner $build_dir/$name.spef
+    }
 }
 
 # The latest arrival of the rising core_clk at a register clock pin, at SS without the derates, in ps
@@ -73,7 +84,7 @@ proc unbuffered_inputs {} {
     return $found
 }
 
-extract_routed
+extract_routed eco_before
 set before [eco_violations]
 set latest_before [latest_core_sink]
 puts "flow: eco before: [join [lmap {key value} $before {string cat $key " " $value}] {, }];\
@@ -326,7 +337,7 @@ if {[llength $changed] || [llength $eco_nets]} {
 fail_unless_legal
 fail_unless_supplied
 
-extract_routed
+extract_routed eco_after
 set after [eco_violations]
 set latest_after [latest_core_sink]
 puts "flow: eco after: [join [lmap {key value} $after {string cat $key " " $value}] {, }];\
