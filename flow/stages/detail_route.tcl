@@ -15,7 +15,9 @@ set_propagated_clock [all_clocks]
 set_routing_layers -signal M2-$top_routing_layer -clock M4-$top_routing_layer
 # The router runs its full passes, to no violation or its own last pass. What is left is counted
 # below and in sign-off's routing and drc checks.
-detailed_route -output_drc $build_dir/detail_route.drc -or_seed $seed -verbose 1
+# The router writes its final guides back to the database (-save_guide_updates), so that a later
+# session that changes a few nets (the ECO stage) starts from guides that match the wires.
+detailed_route -output_drc $build_dir/detail_route.drc -or_seed $seed -verbose 1 -save_guide_updates
 
 set markers [drt::detailed_route_num_drvs]
 puts "flow: detailed route left $markers violations"
