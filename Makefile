@@ -135,23 +135,18 @@ $(BUILD_DIR)/global_route.odb: $(BUILD_DIR)/global_route.stamp | $(BUILD_DIR)/ct
 	$(call run,$(OPENROAD) flow/stages/global_route.tcl,global_route)
 global_route: $(BUILD_DIR)/global_route.odb
 
-# Detailed route
-$(BUILD_DIR)/detail_route.stamp: $(BUILD_DIR)/global_route.stamp flow/stages/detail_route.tcl $(FLOW) FORCE
+# Detailed route, then the ECO round on the routed database (hold, slew, capacitance, clock nets
+# and ports) in the same session, since only there does the router route just the changed nets.
+# It saves detail_route.odb before the round and eco.odb after it.
+$(BUILD_DIR)/detail_route.stamp: $(BUILD_DIR)/global_route.stamp flow/stages/detail_route.tcl flow/srg/eco.tcl \
+		flow/srg/ports.tcl flow/srg/macro_gates.tcl constraints/func.sdc constraints/shift.sdc $(FLOW) FORCE
 	$(stamp)
-$(BUILD_DIR)/detail_route.odb: $(BUILD_DIR)/detail_route.stamp | $(BUILD_DIR)/global_route.odb
+$(BUILD_DIR)/detail_route.odb $(BUILD_DIR)/eco.odb &: $(BUILD_DIR)/detail_route.stamp | $(BUILD_DIR)/global_route.odb
 	$(call run,$(OPENROAD) flow/stages/detail_route.tcl,detail_route)
-detail_route: $(BUILD_DIR)/detail_route.odb
-
-# ECO on the routed database: hold, slew, capacitance and port buffers, routed again in place
-$(BUILD_DIR)/eco.stamp: $(BUILD_DIR)/detail_route.stamp flow/stages/eco.tcl flow/srg/eco.tcl flow/srg/ports.tcl flow/srg/macro_gates.tcl \
-		constraints/func.sdc constraints/shift.sdc $(FLOW) FORCE
-	$(stamp)
-$(BUILD_DIR)/eco.odb: $(BUILD_DIR)/eco.stamp | $(BUILD_DIR)/detail_route.odb
-	$(call run,$(OPENROAD) flow/stages/eco.tcl,eco)
-eco: $(BUILD_DIR)/eco.odb
+detail_route eco: $(BUILD_DIR)/eco.odb
 
 # Fill, final database, netlist and parasitics
-$(BUILD_DIR)/final.stamp: $(BUILD_DIR)/eco.stamp flow/stages/finish.tcl $(FLOW) FORCE
+$(BUILD_DIR)/final.stamp: $(BUILD_DIR)/detail_route.stamp flow/stages/finish.tcl $(FLOW) FORCE
 	$(stamp)
 $(BUILD_DIR)/final.odb: $(BUILD_DIR)/final.stamp | $(BUILD_DIR)/eco.odb
 	$(call run,$(OPENROAD) flow/stages/finish.tcl,finish)

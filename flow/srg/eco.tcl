@@ -1,14 +1,15 @@
 # SRG ECO: what detailed routing leaves for the routed database to fix
 #
-# Parasitics come from the routed wires at the kit's one extraction model, for both corners. The
+# The detail_route stage sources this round right after its full route, in the same session
+# (flow/stages/detail_route.tcl gives the reason). Parasitics come from the routed wires at the kit's one extraction model, for both corners. The
 # round places port registers and chain ends as the global placement stage now does, puts each
 # macro clock gate beside its pin, splits clock nets whose pins see too much slew, buffers input
 # ports that switch without a buffer, and repairs slew, capacitance and hold at SS and FF in the
 # functional and shift modes. Only the new, resized and moved cells are legalized; every other cell
 # is locked meanwhile. A hold buffer never goes on a clock net. The round measures the latest
-# core_clk register before and after and fails if the clock changes took it past the aim. Then the
-# touched nets lose their wires and are routed again by the global and detailed routers in
-# incremental mode.
+# core_clk register before and after and fails if the clock changes took it past the aim. The
+# global router then gives the changed nets new guides and the detailed router, which still holds
+# the routed design, routes them again.
 
 set block [ord::get_db_block]
 set insertion_aim 330.0
@@ -28,6 +29,7 @@ proc extract_routed {name} {
         read_spef -corner $corner $build_dir/$name.spef
     }
 }
+
 
 # The latest arrival of the rising core_clk at a register clock pin, at SS without the derates, in ps
 proc latest_core_sink {} {
@@ -284,7 +286,9 @@ if {[llength $changed] || [llength $eco_nets]} {
     foreach inst $locked {
         $inst setPlacementStatus PLACED
     }
-    # Every net on a changed cell loses its wires and is routed again
+    # The nets on changed cells, and the restitched scan nets, are the ones that the router takes
+    # up again: it holds the routed design from the stage's full route and follows the database's
+    # changes.
     set touched [dict create]
     foreach inst $changed {
         foreach iterm [$inst getITerms] {
@@ -297,15 +301,11 @@ if {[llength $changed] || [llength $eco_nets]} {
     foreach net $eco_nets {
         dict set touched [$net getName] $net
     }
-    foreach net [dict values $touched] {
-        if {[$net getWire] ne "NULL"} {
-            odb::dbWire_destroy [$net getWire]
-        }
-    }
     global_route -end_incremental
     global_connect
     # The router can stop with DRT-1231 (a pin without an access point) on a net that the round did
-    # not touch. That net loses its wires too and the route runs again, three times at most.
+    # not touch. That pin is connected again, so that both routers take its net up, and the route
+    # runs again, three times at most.
     for {set attempt 1} {1} {incr attempt} {
         if {![catch {tee -variable route_messages [list detailed_route -output_drc $build_dir/eco.drc \
                 -or_seed $seed -verbose 1]} route_error]} {
@@ -320,10 +320,13 @@ if {[llength $changed] || [llength $eco_nets]} {
             set slash [string last / $pin_name]
             set inst [$block findInst [string range $pin_name 0 [expr {$slash - 1}]]]
             set iterm [expr {$inst eq "NULL" ? "NULL" : [$inst findITerm [string range $pin_name [expr {$slash + 1}] end]]}]
-            if {$iterm ne "NULL" && [$iterm getNet] ne "NULL" && [[$iterm getNet] getWire] ne "NULL"} {
+            if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
                 puts "flow: eco route attempt $attempt stopped at $pin_name; its net is routed again"
-                dict set touched [[$iterm getNet] getName] [$iterm getNet]
-                odb::dbWire_destroy [[$iterm getNet] getWire]
+                set net [$iterm getNet]
+                dict set touched [$net getName] $net
+                # Connected again, the pin makes its net one that both routers take up anew
+                $iterm disconnect
+                $iterm connect $net
             }
         }
         global_route -end_incremental

@@ -1,15 +1,16 @@
-# Detailed route, the router's own checks and the antenna check
+# Detailed route, the router's own checks and the antenna check, then the ECO round
 
 source flow/srg/setup.tcl
 source flow/lib.tcl
 stage_begin detail_route
 
-load_stage global_route
+load_stage global_route {ss ff}
 # The trees are built, so the constraints take their port budgets from the measured arrivals. Read
 # without this, they left every output port 240 ps short at global route.
 set ::clock_tree_built 1
 read_constraints func
 set_parasitic_model
+set_dont_use $dont_use_cells
 set_propagated_clock [all_clocks]
 
 set_routing_layers -signal M2-$top_routing_layer -clock M4-$top_routing_layer
@@ -27,4 +28,14 @@ if {![grt::have_routes]} {
 }
 
 save_stage detail_route
+
+# ECO in the router's own session
+# The last hold, slew, capacitance, clock and port fixes (flow/srg/eco.tcl) are made here, where
+# the router still holds the routed design and routes only the nets that the round changes. In a
+# new session on the saved database the router routes every net again: in trials on run E's
+# routed block it laid new wires over all 82,000 nets on top of the old ones (1,207,856 markers a
+# third into its first pass), and with the guides of the untouched nets removed it still walked
+# the whole die and marked 1,503 violations on their kept wires within 70% of its first pass.
+source flow/srg/eco.tcl
+save_stage eco
 stage_end
