@@ -290,7 +290,7 @@ Every signal pin is on M4 or M5. The west and east pins are on M4, which carries
      - M7
      - the M7 straps of the power grid
 
-Every registered output port bit has a flip-flop of its own (design review R24 in ``doc/plan.rst``). The port registers sit in always blocks of their own with the keep attribute, so synthesis no longer merges the four ``dnN_valid`` registers with ``up_ready``, the K flags of a port's four lanes, or AWREADY with WREADY. In run C one register drove all four ``dnN_valid`` pins along the east edge. ``scripts/check_floorplan.py`` checks them in ``make ci``: each registered output port must be driven, through buffers and inverters alone, by a flip-flop of its own within 50 um of its pin, and ``make check-port-flops-case`` must see the check fail on a port flip-flop moved to the middle of the die and on two ports driven by one flip-flop. On run E's global placement database the check finds 186 registered output ports on 186 flip-flops and fails four times: the flip-flops of ``dn0_data[0]`` to ``dn0_data[2]`` lie 50.4 to 54.7 um from their pins, and ``scan_out[6]`` is driven by the flip-flop of ``dn3_k[2]``, which the chain order made the last flip-flop of chain 6. The global placement stage now moves every port flip-flop that lies more than 30 um from its pin to 5 um inside the pin's edge, and keeps every chain end off a port flip-flop (``flow/srg/ports.tcl``, ``flow/scan.tcl``). Run E had passed that stage before this was added, so its ECO stage made the same changes on the routed block (port flip-flops more than 45 um away, and chain 6's end); on run E's global placement database the same procedures moved four flip-flops and one chain end, after which the check passes with the worst port flip-flop 44.3 um from its pin.
+Every registered output port bit has a flip-flop of its own (design review R24 in ``doc/plan.rst``). The port registers sit in always blocks of their own with the keep attribute, so synthesis no longer merges the four ``dnN_valid`` registers with ``up_ready``, the K flags of a port's four lanes, or AWREADY with WREADY. In run C one register drove all four ``dnN_valid`` pins along the east edge. ``scripts/check_floorplan.py`` checks them in ``make ci``: each registered output port must be driven, through buffers and inverters alone, by a flip-flop of its own within 50 um of its pin, and ``make check-port-flops-case`` must see the check fail on a port flip-flop moved to the middle of the die and on two ports driven by one flip-flop. On run E's global placement database the check finds 186 registered output ports on 186 flip-flops and fails four times: the flip-flops of ``dn0_data[0]`` to ``dn0_data[2]`` lie 50.4 to 54.7 um from their pins, and ``scan_out[6]`` is driven by the flip-flop of ``dn3_k[2]``, which the chain order made the last flip-flop of chain 6. The global placement stage now moves every port flip-flop that lies more than 30 um from its pin to 5 um inside the pin's edge, and keeps every chain end off a port flip-flop (``flow/srg/ports.tcl``, ``flow/scan.tcl``). Run E had passed that stage before this was added. The ECO round on a routed block does the same for port flip-flops more than 45 um away and for a chain end on a port flip-flop; on run E's global placement database the same procedures moved four flip-flops and one chain end, after which the check passes with the worst port flip-flop 44.3 um from its pin.
 
 Congestion and routing reserve
 ------------------------------

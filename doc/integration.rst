@@ -239,5 +239,4 @@ Known weaknesses
 * Each arc of a timing model has one delay table, which the top's timer takes as both the earliest and the latest delay. The model's shortest clock-to-output is therefore its longest, later than the block's own shortest, so a top that checks hold against the models is optimistic by that difference. The trials also found the models' setup and hold figures a little optimistic against the block's derated ones. The read-back's tables give both differences; until the closing run's are known, the top should check hold at its ports against the flat netlist and parasitics, not the models alone.
 * The abstract carries no antenna figures, so the top's antenna check cannot see the gate area behind the block's pins.
 * The abstract's obstructions cover the whole die on M1 to M7, so the top routes nothing over the block below M8.
-* Synthesis merged the four identical ``dnN_valid`` registers into one, which drives all four downstream valid pins along the east edge, so those four pins share one register's clock-to-output.
 * ``srg_func.sdc`` and ``srg_shift.sdc`` name a register clock pin inside the block as each clock's reference, chosen on the routed block: a new route of the block can pick another register.
