@@ -187,9 +187,11 @@ check-cases: $(KIT_DIR)/kit.done
 	NETLIST=tests/cases/scan_shift_se_low.v sh tests/cases/expect_fail.sh check_scan_shift $(OPENROAD) scripts/check_scan_shift.tcl
 
 # The whole sign-off: every stage to GDS, the sign-off command and the own checks. It runs for hours.
+# The sign-off command writes its figures to runs/signoff.csv (--record) on SIGNOFF_CORES cores.
+SIGNOFF_CORES ?= 12
 signoff: $(BUILD_DIR)/final.gds
 	status=0; \
-	signoff run signoff/$(DESIGN).toml | tee $(BUILD_DIR)/signoff.txt || status=1; \
+	signoff run signoff/$(DESIGN).toml -j $(SIGNOFF_CORES) --record | tee $(BUILD_DIR)/signoff.txt || status=1; \
 	$(MAKE) -k own-checks 2>&1 | tee $(BUILD_DIR)/own_checks.txt || status=1; \
 	exit $$status
 
