@@ -119,7 +119,7 @@ $(BUILD_DIR)/place.odb: $(BUILD_DIR)/place.stamp | $(BUILD_DIR)/repair.odb
 place: $(BUILD_DIR)/place.odb
 
 # Clock trees and timing repair with propagated clocks, a first draft outside CI
-$(BUILD_DIR)/cts.stamp: $(BUILD_DIR)/place.stamp flow/stages/cts.tcl flow/srg/clock.tcl flow/srg/macro_gates.tcl \
+$(BUILD_DIR)/cts.stamp: $(BUILD_DIR)/place.stamp flow/stages/cts.tcl flow/srg/clock.tcl flow/srg/macro_gates.tcl flow/srg/buffers.tcl \
 		constraints/func.sdc \
 		$(FLOW) FORCE
 	$(stamp)
@@ -139,7 +139,7 @@ global_route: $(BUILD_DIR)/global_route.odb
 # and ports) in the same session, since only there does the router route just the changed nets.
 # It saves detail_route.odb before the round and eco.odb after it.
 $(BUILD_DIR)/detail_route.stamp: $(BUILD_DIR)/global_route.stamp flow/stages/detail_route.tcl flow/srg/eco.tcl \
-		flow/srg/ports.tcl flow/srg/macro_gates.tcl constraints/func.sdc constraints/shift.sdc $(FLOW) FORCE
+		flow/srg/ports.tcl flow/srg/macro_gates.tcl flow/srg/buffers.tcl constraints/func.sdc constraints/shift.sdc $(FLOW) FORCE
 	$(stamp)
 $(BUILD_DIR)/detail_route.odb $(BUILD_DIR)/eco.odb &: $(BUILD_DIR)/detail_route.stamp | $(BUILD_DIR)/global_route.odb
 	$(call run,$(OPENROAD) flow/stages/detail_route.tcl,detail_route)

@@ -2,6 +2,7 @@
 
 # Macro clock gates beside their pins (flow/srg/macro_gates.tcl)
 source flow/srg/macro_gates.tcl
+source flow/srg/buffers.tcl
 set block [ord::get_db_block]
 set moved [macro_gates_to_pins]
 puts "clock: $moved macro clock gates moved beside their clock pins"
@@ -147,16 +148,7 @@ for {set round 0} {$round < 4} {incr round} {
         break
     }
     foreach name $surplus {
-        set inst [$block findInst $name]
-        set input_net [[$inst findITerm A] getNet]
-        set output_net [[$inst findITerm Y] getNet]
-        set loads [lmap iterm [$output_net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
-        odb::dbInst_destroy $inst
-        foreach iterm $loads {
-            $iterm disconnect
-            $iterm connect $input_net
-        }
-        odb::dbNet_destroy $output_net
+        remove_buffer [$block findInst $name]
     }
     estimate_parasitics -placement
 }
@@ -214,15 +206,7 @@ for {set round 0} {$round < 16} {incr round} {
     if {$chosen eq ""} {
         break
     }
-    set input_net [[$chosen findITerm A] getNet]
-    set output_net [[$chosen findITerm Y] getNet]
-    set loads [lmap iterm [$output_net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
-    odb::dbInst_destroy $chosen
-    foreach iterm $loads {
-        $iterm disconnect
-        $iterm connect $input_net
-    }
-    odb::dbNet_destroy $output_net
+    remove_buffer $chosen
     incr trimmed
     estimate_parasitics -placement
 }

@@ -160,6 +160,7 @@ proc clock_slew_misses {limit} {
 # Macro clock gates beside their pins (flow/srg/macro_gates.tcl), where the tree stage of run E
 # had not put them yet
 source flow/srg/macro_gates.tcl
+source flow/srg/buffers.tcl
 set moved_gates [macro_gates_to_pins]
 puts "flow: eco $moved_gates macro clock gates beside their pins"
 
@@ -242,14 +243,7 @@ if {$gap > 12.0} {
         if {$first eq ""} {
             break
         }
-        set output_net [[$first findITerm Y] getNet]
-        set loads [lmap iterm [$output_net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
-        odb::dbInst_destroy $first
-        foreach iterm $loads {
-            $iterm disconnect
-            $iterm connect $cfg_root
-        }
-        odb::dbNet_destroy $output_net
+        remove_buffer $first
         lappend eco_nets $cfg_root
         incr cfg_removed
     }
