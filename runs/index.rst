@@ -141,3 +141,30 @@ Each row is one run of the flow on the full ``srg`` block, at W = 8 up to run D 
      - 0 markers, 0 antenna violations
      - 14,085
      - run_e.rst
+   * - F: W = 4, flow of commit b421587 to global route, 8d028ad after it
+     - global route
+     - +1.1
+     - 0
+     - -27.0
+     - 0
+     -
+     - 14,134
+     - run_f.rst
+   * - F: detailed route and ECO round
+     - detailed route, 0 violations after 8 passes; ECO repairs made, its route stopped (out of memory)
+     -
+     -
+     - +3.0 after the ECO repairs, not routed
+     -
+     - 0 markers, 0 antenna violations before the ECO
+     -
+     - run_f.rst
+   * - F: filled without the ECO, sign-off measurement
+     - GDS and a sign-off run outside the project's folder
+     - met at SS
+     -
+     - -16.3 at FF
+     -
+     - not reported when this was written
+     -
+     - run_f.rst

@@ -138,7 +138,7 @@ Below it the stream 3 reframer's vertical gate branch reaches ``lines_left[5]`` 
 
 cfg_clk read 44 ps earlier routed than estimated for another reason. The tree stage named each cfg_clk root buffer and its output net alike (``cfg_clk_delay_0`` with the suffix that ``insert_buffer`` appends to both), and the SPEF that ``finish.tcl`` wrote names the net's inner nodes ``name:index``, which the reader takes for pins of the buffer: 225 ``STA-1652`` warnings, and the nets from the root buffers near the pin to the tree's root lost their wires (the last root buffer drove 4.7 fF routed against 25.9 fF estimated, and the next stage took 19.4 ps against 57.8). The 52.6 ps gap above is therefore mostly a reading error of the flow's own extraction, not of the tree. Whether the sign-off command's extraction reads such names the same way was not tried.
 
-Changes for the next run: repeaters every 80 um on clock nets (``repair_clock_nets -max_wire_length 80``), distinct names for the cfg_clk root buffers and their nets, and in the ECO stage a cfg_clk balance on the extracted parasitics (root buffers added or removed until the estimated gap is within 12 ps) beside the split of clock nets whose pins see more than 50 ps at SS.
+Changes for the next run: distinct names for the cfg_clk root buffers and their nets, and in the ECO round a cfg_clk balance on the extracted parasitics (root buffers added or removed until the estimated gap is within 12 ps) beside the split of clock nets whose pins see more than 50 ps at SS. Repeaters every 80 um on clock nets (``repair_clock_nets -max_wire_length 80``) were tried in run F's tree stage and dropped, since they took the estimated latest register to 356.8 ps (``runs/run_f.rst``).
 
 What the run showed, and what changed for the next one
 -------------------------------------------------------

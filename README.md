@@ -4,38 +4,39 @@ The SRG block is the DisplayPort MST-to-SST stream regenerator of a docking hub 
 
 ![Routed srg block](doc/images/srg_routed.png)
 
-The routed block of run E (W = 4, RTL dc1d3c8) from its GDS (`flow/picture_routed.py`), filled without the ECO stage, with M4 orange, M5 purple, M6 red and M7 brown. Streams 0 and 1 hang their macros from the north edge, streams 2 and 3 stand theirs on the south edge, each stream's line buffer fills the channel between its two banks, the unpackers lie west of the macros and the reframers east, beside the downstream ports. M6 carries the east-west crossings over the macro groups, and the M7 supply straps run the full height.
+The routed block of run F (W = 4, RTL dc1d3c8) from its GDS (`flow/picture_routed.py`), filled without the ECO round. Streams 0 and 1 hang their macros from the north edge, streams 2 and 3 stand theirs on the south edge, each stream's line buffer fills the channel between its two banks, the unpackers lie west of the macros and the reframers east, beside the downstream ports. M6 (red) carries the east-west crossings over the macro groups, and the M7 supply straps run the full height.
 
 ## Status
 
-**The block is not signed off.** Run E, the first run of the W = 4 design of the second freeze (RTL dc1d3c8), went through global route with no overflow and setup met, and its detailed route ended with no violation after eight full passes; the ECO stage and the sign-off run did not run on it in this session's time. The last whole sign-off run was on run D, the W = 8 design, whose figures no longer describe this RTL. `signoff/pending` lists what is open. The routed picture above is run E's routed block, filled without the ECO; its GDS has no shape on V7 to V9 (`scripts/check_layers.py`).
+**The block is not signed off.** Run F (`runs/run_f.rst`) took the W = 4 design of the second freeze through detailed route with no violation after eight passes. Its ECO round repaired hold to +3.0 ps on the routed block's extraction, but the round's route was stopped by the machine running out of memory, so the flow has no ECO database yet. The routed block before the round was filled, streamed and put through the sign-off command as a measurement run, outside the project's folder: of its checks, routing, drc-free layers, lvs, equivalence, crossings, power, static drop, coverage and the bench passed, and three items are open in `signoff/pending`: hold (49 endpoints at FF, worst -16.3 ps), clocks (the core tree's latest register at 393.7 ps against 350) and electrical (57 pins over the 0.32 ns slew limit at SS). No `make signoff` run of the whole flow exists for this design, and `runs/signoff.csv` still holds run D's figures (W = 8).
 
-What run E changed and showed is in `runs/run_e.rst`: the clock tree's registers arrive within 49 ps of each other with the latest at 322 ps on the tree stage's estimates, but within 90.8 ps with the latest at 346.0 ps on the routed block's extraction (run D: 115 ps and 340 ps), and the causes found on the way (macro clock gates away from their pins, M2 crowding at detailed route, port flip-flops far from their pins) are fixed in the flow for the next run, which has not been made.
+The core tree's latest register is the open item that a repair cannot close: the tree stage estimated 332.7 ps, and the routed block reads 393.7 ps behind two leaf nets that routing made wire-bound and 350 to 359 ps across stream 3's part of the die (design review R25). The ECO round's route costs about as much as a new detailed route's first passes in every way tried, and none of the three ways has been run to its end.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Upstream throughput | 1.0 beat per cycle | 1.0, with all four streams loaded (16, 16, 16, 15 slots) | bench `test=workload`, RTL dc1d3c8 |
-| Core clock | 1.0 GHz, setup at SS with 5% OCV and 30 ps uncertainty | WNS +3.6 ps at SS on global-route parasitics; not extracted | run E, global route |
-| Hold at SS and FF | no violation | -2.7 ps on global-route parasitics; not extracted | run E, global route |
-| Insertion delay | core at most 350 ps, cfg at most 420 ps | core latest 346.0 ps, cfg latest 291.1 ps, means 52.6 ps apart (plan: within 30), on the routed block's extracted parasitics before the ECO; 383.4 ps on global-route parasitics | run E, `scripts/check_clock_tree.tcl` |
-| Clock slew | 60 ps at every clock pin | 21 pins over at TT on placement estimates, worst 110 ps (run D routed: 50 pins, worst 171.5 ps) | run E, tree stage |
-| Vt mix | SLVT at most 25% of cells | 5.6% of 82,477 cells | run E before the ECO, `scripts/check_vt_mix.tcl` |
-| Utilization | 50% on a 3:2 rectangle | 49.9% at the floorplan, die 271.674 x 181.440 um (49,292 um2, goal at most 52,032) | run E, floorplan |
-| Port budgets | upstream in 400 ps, downstream out 500 ps, AXI 1.1 ns | constrained; sign-off's sdc, constrained and exceptions pass at global placement | `make ci`, commit 19414d0 |
-| Static IR | at most 3% per rail | not measured on run E (run D, W = 8: 0.61% per rail at 54.1 mW) | - |
-| Layers | M1 to M7 only | no shape on V7, M8, V8, M9 or V9 in the GDS (989 shapes on M7) | run E before the ECO, `scripts/check_layers.py` |
-| DRC, LVS | the kit's decks | not run on run E (run D passed both) | - |
-| Cells | about 50,000 (estimate) | 71,570 synthesized at W = 4, 82,477 after global route | run E |
-| Coverage | 90% of lines and branches | 100% of lines, 99.3% of branches | sign-off coverage, `make ci` at 19414d0 |
-| Mutants | 26 of 30, 14 of 20 in control | 30 of 30, 20 of 20 | sign-off mutants, `make ci` at 19414d0 |
+| Core clock | 1.0 GHz, setup at SS with 5% OCV and 30 ps uncertainty | met on the routed block before the ECO (sign-off slack check: setup items pass; flow extraction +3.1 ps at SS) | run F, sign-off measurement run |
+| Hold at SS and FF | no violation | 49 endpoints at FF, worst -16.3 ps, 5 at TT, worst -3.8 ps, before the ECO; +3.0 ps after the ECO round's repair on its own extraction, not routed | run F |
+| Insertion delay | core at most 350 ps, cfg at most 420 ps | core latest 393.7 ps, cfg latest 311.3 ps, means 11.4 ps apart (plan: within 30), on the routed block's extraction before the ECO | run F, `scripts/check_clock_tree.tcl` |
+| Slew | 0.32 ns at every pin | 57 pins over at SS, worst 0.4325 ns, 3 at TT and FF, before the ECO | run F, sign-off measurement run |
+| Vt mix | SLVT at most 25% of cells | 5.6% of 83,032 cells | run F, routed before the ECO, `scripts/check_vt_mix.tcl` |
+| Utilization | 50% on a 3:2 rectangle | 49.9% at the floorplan, die 271.674 x 181.440 um (49,292 um2, goal at most 52,032) | run E floorplan, unchanged in run F |
+| Port budgets | upstream in 400 ps, downstream out 500 ps, AXI 1.1 ns | constrained; sign-off's sdc check passes on the routed block | run F, sign-off measurement run |
+| Static IR | at most 3% per rail | VDD 1.23% (8.59 mV), VSS 1.11% (7.80 mV), fed over all M7 straps | run F, sign-off measurement run |
+| Layers | M1 to M7 only | no shape on V7, M8, V8, M9 or V9 in the GDS (1,436 shapes on M7) | run F, `scripts/check_layers.py` |
+| DRC, LVS | the kit's decks | LVS passes (metal traced to the cells' pins; the kit has no LVS deck); DRC had not reported when this was written | run F, sign-off measurement run |
+| Cells | about 50,000 (estimate) | 71,570 synthesized at W = 4, 83,032 after global route | run F |
+| Coverage | 90% of lines and branches | 100% of lines, 99.3% of branches | sign-off coverage, `make ci` |
+| Mutants | 26 of 30, 14 of 20 in control | 30 of 30, 20 of 20 | sign-off mutants, `make ci` |
 
-The RTL was frozen a second time at commit dc1d3c8 (doc/plan.rst, RTL freeze), at W = 4, and the die was fixed from that netlist at 271.674 x 181.440 um. The run records are in `runs/` (run E: `runs/run_e.rst`). `runs/signoff.csv` still holds run D's sign-off figures (W = 8), which `signoff run --record` wrote. The hand-off views and what the top level needs are in `doc/integration.rst`.
+The RTL was frozen a second time at commit dc1d3c8 (doc/plan.rst, RTL freeze), at W = 4, and the die was fixed from that netlist at 271.674 x 181.440 um. The run records are in `runs/` (run F: `runs/run_f.rst`, run E: `runs/run_e.rst`). `runs/signoff.csv` still holds run D's sign-off figures (W = 8), which `signoff run --record` wrote; `make signoff` now records each whole run there. The hand-off views and what the top level needs are in `doc/integration.rst`; no view of a routed block has been built yet.
 
 ## Known weaknesses
 
-- Run E's core tree reaches its latest register at 346.0 ps on the routed block's extracted parasitics (383.4 ps on global-route parasitics), against 322.0 ps on the tree stage's placement estimates; its registers spread over 90.8 ps and cfg_clk's mean is 52.6 ps early, outside the plan's 30 ps. The tree must be judged and balanced on routed parasitics (design review R25 is open).
-- No ECO stage or sign-off run exists for the W = 4 design: run E's routed block (no router violation) was filled without the ECO only to measure its clock on extracted parasitics. The ECO stage (`flow/srg/eco.tcl`) has run only in a scratch session on a tree database, without its routing step.
-- The next run's flow holds three changes that run E did not run through: port registers placed at global placement, macro clock gates beside their pins in the tree stage, and more M2 and M3 held back at global route. Their effect on detailed routing and hold was not measured.
+- The core tree's routed insertion is far above its estimate: run F's tree stage estimated the latest register at 332.7 ps and the routed block reads 393.7 ps (350 ps is the limit), with 105 registers over 350 ps. The latest two sit on leaf nets that routing made wire-bound, and a group of 350 to 359 ps covers stream 3's part of the die (design review R25, open).
+- The ECO round's route has not been run to its end: in the router's own session it redid pin access and a whole first pass (4,635 markers) before the machine ran out of memory, and two ways in a new session were stopped in their first pass with 1,207,856 and 1,503 markers. Until it ends clean, hold (-16.3 ps at FF) and slew (57 pins at SS) stay open.
+- The ECO round now runs inside the detail_route stage, so a change to `flow/srg/eco.tcl` reruns the whole detailed route.
+- Global route's hold repair left 16 endpoints (worst -27.0 ps at FF), where two gated branches of stream 3's stager reach launch and capture 72 ps apart.
 - The loop now holds the integrator alone through vertical blanking (design review R23). It pulls in from a NCO_NOMINAL error only by its integral gain, so in formats with long blanking the error it can pull in from is small (0.52% in the `vblank` formats); the plan gives the rule. Three runs (`vblank`, `lock`, `stall`) were set inside the rule, and at their old settings they fail.
 - No bench run catches the mixed-shift case of R26 by itself, because the `live_writes` run drives the result to a window limit.
 - The surviving-mutant test in the `axi` run relies on the source timing repeating exactly; its evidence that the condition occurs comes from a scratch probe.
@@ -72,4 +73,4 @@ The test command, which CI runs through `.ci/run`:
 
 It runs `signoff run signoff/srg.toml --only lock,design,bench,coverage,mutants`, the flow through global placement, `signoff run --early` on the placed database, the floorplan, port-register and scan check with its failing cases, every own check on the input it must fail on, the four-state reset simulation of the synthesized netlist, and the scan shift simulation through all eight chains of the placed netlist. It took 19.5 minutes at 8 threads on a clean clone.
 
-Stage targets, each saving a database under `build/srg/`: `make synth`, `floorplan`, `scan`, `global_place`, `repair`, `place`, `cts`, `global_route`, `detail_route`, `eco`, `finish` and `gds`. `make signoff` builds everything to the GDS and runs the sign-off command and the own checks (`make own-checks`). `make handoff` builds the hand-off views (GDS, netlists, LEF abstract, Liberty at SS and FF, SPEF, SDC by mode) from the routed database into `build/srg/handoff/`. `make synth-units` counts cells and flip-flops by unit, `make STREAM_SYMBOLS=8 synth` builds another width in its own folder, and `make images` and `make routed-image` redraw the pictures. A stage reruns when the content of its inputs changes, not their dates. Point `build/` at a folder under `/var/cache` before the first run.
+Stage targets, each saving a database under `build/srg/`: `make synth`, `floorplan`, `scan`, `global_place`, `repair`, `place`, `cts`, `global_route`, `detail_route` (which ends with the ECO round and saves `detail_route.odb` and `eco.odb`; `make eco` is the same target), `finish` and `gds`. `make signoff` builds everything to the GDS and runs the sign-off command and the own checks (`make own-checks`). `make handoff` builds the hand-off views (GDS, netlists, LEF abstract, Liberty at SS and FF, SPEF, SDC by mode) from the routed database into `build/srg/handoff/`. `make synth-units` counts cells and flip-flops by unit, `make STREAM_SYMBOLS=8 synth` builds another width in its own folder, and `make images` and `make routed-image` redraw the pictures. A stage reruns when the content of its inputs changes, not their dates. Point `build/` at a folder under `/var/cache` before the first run.
