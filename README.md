@@ -8,7 +8,7 @@ The routed block of run F (W = 4, RTL dc1d3c8) from its GDS (`flow/picture_route
 
 ## Status
 
-**The block is not signed off.** Run F (`runs/run_f.rst`) took the W = 4 design of the second freeze through detailed route with no violation after eight passes. Its ECO round repaired hold to +3.0 ps on the routed block's extraction, but the round's route was stopped by the machine running out of memory, so the flow has no ECO database yet. The routed block before the round was filled, streamed and put through the sign-off command as a measurement run, outside the project's folder: of its checks, routing, drc-free layers, lvs, equivalence, crossings, power, static drop, coverage and the bench passed, and three items are open in `signoff/pending`: hold (49 endpoints at FF, worst -16.3 ps), clocks (the core tree's latest register at 393.7 ps against 350) and electrical (57 pins over the 0.32 ns slew limit at SS). No `make signoff` run of the whole flow exists for this design, and `runs/signoff.csv` still holds run D's figures (W = 8).
+**The block is not signed off.** Run F (`runs/run_f.rst`) took the W = 4 design of the second freeze through detailed route with no violation after eight passes. Its ECO round repaired hold to +3.0 ps on the routed block's extraction, but the round's route was stopped by the machine running out of memory, so the flow has no ECO database yet. The routed block before the round was filled, streamed and put through the sign-off command as a measurement run, outside the project's folder: of the checks that reported, routing (on its own items), lvs, equivalence, crossings, gate-level simulation, power, static drop, coverage and the bench passed, and three items are open in `signoff/pending`: hold (49 endpoints at FF, worst -16.3 ps), clocks (the core tree's latest register at 393.7 ps against 350) and electrical (57 pins over the 0.32 ns slew limit at SS). No `make signoff` run of the whole flow exists for this design, and `runs/signoff.csv` still holds run D's figures (W = 8).
 
 The core tree's latest register is the open item that a repair cannot close: the tree stage estimated 332.7 ps, and the routed block reads 393.7 ps behind two leaf nets that routing made wire-bound and 350 to 359 ps across stream 3's part of the die (design review R25). The ECO round's route costs about as much as a new detailed route's first passes in every way tried, and none of the three ways has been run to its end.
 
