@@ -165,6 +165,6 @@ Each row is one run of the flow on the full ``srg`` block, at W = 8 up to run D 
      -
      - -16.3 at FF
      -
-     - not reported when this was written
+     - pass on 107 of 532 windows
      -
      - run_f.rst

@@ -181,7 +181,10 @@ Sign-off
    FAIL  routing      7 of 8 items passed
            fail pending/*: nothing fails under the pending row srg:routing: remove the row
    PASS  gatesim      24 of 24 items passed
-   (drc, clocks, mutants and the rest had not reported when this record was written)
+   PASS  drc          3 of 3 items passed
+           note: the deck ran on 107 of the die's 532 windows; --seed draws others
+           note: 48345 markers lie in 15 rules that stock blocks break too, and are not judged
+   (clocks, mutants and the rest had not reported when this record was written)
 
 Setup passes at every corner in both modes. Hold fails by up to 16.3 ps at FF on 49 endpoints, the ones that the ECO round repaired before its route was lost. Slew fails on 57 pins at SS; ``_090833_/A1`` and ``_091017_/A1`` read 0.4325 ns. Routing passes its own items and fails only on run E's pending row, which this commit removes. The static drop is 1.23% on VDD (8.59 mV) and 1.11% on VSS (7.80 mV), fed over all 27 M7 straps of each rail. ``scripts/check_clock_tree.tcl`` on the same database and its ``final.spef``:
 

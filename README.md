@@ -8,7 +8,7 @@ The routed block of run F (W = 4, RTL dc1d3c8) from its GDS (`flow/picture_route
 
 ## Status
 
-**The block is not signed off.** Run F (`runs/run_f.rst`) took the W = 4 design of the second freeze through detailed route with no violation after eight passes. Its ECO round repaired hold to +3.0 ps on the routed block's extraction, but the round's route was stopped by the machine running out of memory, so the flow has no ECO database yet. The routed block before the round was filled, streamed and put through the sign-off command as a measurement run, outside the project's folder: of the checks that reported, routing (on its own items), lvs, equivalence, crossings, gate-level simulation, power, static drop, coverage and the bench passed, and three items are open in `signoff/pending`: hold (49 endpoints at FF, worst -16.3 ps), clocks (the core tree's latest register at 393.7 ps against 350) and electrical (57 pins over the 0.32 ns slew limit at SS). No `make signoff` run of the whole flow exists for this design, and `runs/signoff.csv` still holds run D's figures (W = 8).
+**The block is not signed off.** Run F (`runs/run_f.rst`) took the W = 4 design of the second freeze through detailed route with no violation after eight passes. Its ECO round repaired hold to +3.0 ps on the routed block's extraction, but the round's route was stopped by the machine running out of memory, so the flow has no ECO database yet. The routed block before the round was filled, streamed and put through the sign-off command as a measurement run, outside the project's folder: of the checks that reported, routing (on its own items), drc (on 107 of 532 windows), lvs, equivalence, crossings, gate-level simulation, power, static drop, coverage and the bench passed, and three items are open in `signoff/pending`: hold (49 endpoints at FF, worst -16.3 ps), clocks (the core tree's latest register at 393.7 ps against 350) and electrical (57 pins over the 0.32 ns slew limit at SS). No `make signoff` run of the whole flow exists for this design, and `runs/signoff.csv` still holds run D's figures (W = 8).
 
 The core tree's latest register is the open item that a repair cannot close: the tree stage estimated 332.7 ps, and the routed block reads 393.7 ps behind two leaf nets that routing made wire-bound and 350 to 359 ps across stream 3's part of the die (design review R25). The ECO round's route costs about as much as a new detailed route's first passes in every way tried, and none of the three ways has been run to its end.
 
@@ -24,7 +24,7 @@ The core tree's latest register is the open item that a repair cannot close: the
 | Port budgets | upstream in 400 ps, downstream out 500 ps, AXI 1.1 ns | constrained; sign-off's sdc check passes on the routed block | run F, sign-off measurement run |
 | Static IR | at most 3% per rail | VDD 1.23% (8.59 mV), VSS 1.11% (7.80 mV), fed over all M7 straps | run F, sign-off measurement run |
 | Layers | M1 to M7 only | no shape on V7, M8, V8, M9 or V9 in the GDS (1,436 shapes on M7) | run F, `scripts/check_layers.py` |
-| DRC, LVS | the kit's decks | LVS passes (metal traced to the cells' pins; the kit has no LVS deck); DRC had not reported when this was written | run F, sign-off measurement run |
+| DRC, LVS | the kit's decks | LVS passes (metal traced to the cells' pins; the kit has no LVS deck); DRC passes on the 107 of 532 windows that the command drew | run F, sign-off measurement run |
 | Cells | about 50,000 (estimate) | 71,570 synthesized at W = 4, 83,032 after global route | run F |
 | Coverage | 90% of lines and branches | 100% of lines, 99.3% of branches | sign-off coverage, `make ci` |
 | Mutants | 26 of 30, 14 of 20 in control | 30 of 30, 20 of 20 | sign-off mutants, `make ci` |
