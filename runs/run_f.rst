@@ -184,9 +184,20 @@ Sign-off
    PASS  drc          3 of 3 items passed
            note: the deck ran on 107 of the die's 532 windows; --seed draws others
            note: 48345 markers lie in 15 rules that stock blocks break too, and are not judged
-   (clocks, mutants and the rest had not reported when this record was written)
+   PASS  exceptions   3 of 3 items passed
+   PASS  constrained  19 of 19 items passed
+   OPEN  clocks       14 of 16 items passed
+           fail slew/func/TT: 137.72 ps (at most 60), g_stream[3].u_unpacker.flush$_SDFF_PP0_/CLK; 20 of 19812 pins over
+           fail slew/shift/TT: 137.72 ps (at most 60), g_stream[3].u_unpacker.flush$_SDFF_PP0_/CLK; 20 of 19812 pins over
+   PASS  mutants      2 of 2 items passed
+   PASS  goals        2 of 2 items passed
+   FAIL  record       (runs/signoff.csv holds run D's figures; this run did not record)
+   figures: ... synth_cells=71558 die_area_um2=49293 core_area_um2=48318 cell_area_um2=14134 wire_length_um=7.5075e+05 power_mw=54.242 period_ns=1 setup_slack_ns=0.003136 hold_slack_ns=-0.016329 timed_endpoints=83212 ...
+   SIGNOFF FAIL srg (not signed off): 23 passed; failed: routing, record; open: slack, clocks, electrical; not applicable: lock, frozen, antenna, rebuilt, levels, faults
 
-Setup passes at every corner in both modes. Hold fails by up to 16.3 ps at FF on 49 endpoints, the ones that the ECO round repaired before its route was lost. Slew fails on 57 pins at SS; ``_090833_/A1`` and ``_091017_/A1`` read 0.4325 ns. Routing passes its own items and fails only on run E's pending row, which this commit removes. The static drop is 1.23% on VDD (8.59 mV) and 1.11% on VSS (7.80 mV), fed over all 27 M7 straps of each rail. ``scripts/check_clock_tree.tcl`` on the same database and its ``final.spef``:
+The command's clocks item fails only on clock slew: 20 clock pins over 60 ps at TT, the worst 137.7 ps at ``g_stream[3].u_unpacker.flush``, the register behind the wire-bound leaf net above; its other 14 items pass. The project's own insertion check reads the same register at 393.7 ps against the specification's 350 ps (below), so the insertion target is missed by the own check's reading whatever the command's items say; the two were not reconciled in this session.
+
+Setup passes at every corner in both modes (worst +3.1 ps). Power on the workload is 54.2 mW. Hold fails by up to 16.3 ps at FF on 49 endpoints, the ones that the ECO round repaired before its route was lost. Slew fails on 57 pins at SS; ``_090833_/A1`` and ``_091017_/A1`` read 0.4325 ns. Routing passes its own items and fails only on run E's pending row, which this commit removes. The static drop is 1.23% on VDD (8.59 mV) and 1.11% on VSS (7.80 mV), fed over all 27 M7 straps of each rail. ``scripts/check_clock_tree.tcl`` on the same database and its ``final.spef``:
 
 ::
 

@@ -8,21 +8,22 @@ The routed block of run F (W = 4, RTL dc1d3c8) from its GDS (`flow/picture_route
 
 ## Status
 
-**The block is not signed off.** Run F (`runs/run_f.rst`) took the W = 4 design of the second freeze through detailed route with no violation after eight passes. Its ECO round repaired hold to +3.0 ps on the routed block's extraction, but the round's route was stopped by the machine running out of memory, so the flow has no ECO database yet. The routed block before the round was filled, streamed and put through the sign-off command as a measurement run, outside the project's folder: of the checks that reported, routing (on its own items), drc (on 107 of 532 windows), lvs, equivalence, crossings, gate-level simulation, power, static drop, coverage and the bench passed, and three items are open in `signoff/pending`: hold (49 endpoints at FF, worst -16.3 ps), clocks (the core tree's latest register at 393.7 ps against 350) and electrical (57 pins over the 0.32 ns slew limit at SS). No `make signoff` run of the whole flow exists for this design, and `runs/signoff.csv` still holds run D's figures (W = 8).
+**The block is not signed off.** Run F (`runs/run_f.rst`) took the W = 4 design of the second freeze through detailed route with no violation after eight passes. Its ECO round repaired hold to +3.0 ps on the routed block's extraction, but the round's route was stopped by the machine running out of memory, so the flow has no ECO database yet. The routed block before the round was filled, streamed and put through the sign-off command as a measurement run, outside the project's folder: of the checks that reported, routing (on its own items), drc (on 107 of 532 windows), lvs, equivalence, crossings, gate-level simulation, power, static drop, coverage and the bench passed, and three items are open in `signoff/pending`: hold (49 endpoints at FF, worst -16.3 ps), clocks (20 clock pins over 60 ps of slew at TT, worst 137.7 ps; the project's own check reads the core tree's latest register at 393.7 ps against 350) and electrical (57 pins over the 0.32 ns slew limit at SS). Its verdict line was `SIGNOFF FAIL srg (not signed off): 23 passed; failed: routing, record; open: slack, clocks, electrical`, routing failing only on the old pending row that this commit removes and record because the run did not record. No `make signoff` run of the whole flow exists for this design, and `runs/signoff.csv` still holds run D's figures (W = 8).
 
 The core tree's latest register is the open item that a repair cannot close: the tree stage estimated 332.7 ps, and the routed block reads 393.7 ps behind two leaf nets that routing made wire-bound and 350 to 359 ps across stream 3's part of the die (design review R25). The ECO round's route costs about as much as a new detailed route's first passes in every way tried, and none of the three ways has been run to its end.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Upstream throughput | 1.0 beat per cycle | 1.0, with all four streams loaded (16, 16, 16, 15 slots) | bench `test=workload`, RTL dc1d3c8 |
-| Core clock | 1.0 GHz, setup at SS with 5% OCV and 30 ps uncertainty | met on the routed block before the ECO (sign-off slack check: setup items pass; flow extraction +3.1 ps at SS) | run F, sign-off measurement run |
+| Core clock | 1.0 GHz, setup at SS with 5% OCV and 30 ps uncertainty | met, +3.1 ps at SS, on the routed block before the ECO | run F, sign-off measurement run |
 | Hold at SS and FF | no violation | 49 endpoints at FF, worst -16.3 ps, 5 at TT, worst -3.8 ps, before the ECO; +3.0 ps after the ECO round's repair on its own extraction, not routed | run F |
 | Insertion delay | core at most 350 ps, cfg at most 420 ps | core latest 393.7 ps, cfg latest 311.3 ps, means 11.4 ps apart (plan: within 30), on the routed block's extraction before the ECO | run F, `scripts/check_clock_tree.tcl` |
 | Slew | 0.32 ns at every pin | 57 pins over at SS, worst 0.4325 ns, 3 at TT and FF, before the ECO | run F, sign-off measurement run |
+| Clock slew | 60 ps at every clock pin at TT | 20 pins over, worst 137.7 ps, before the ECO | run F, sign-off measurement run |
 | Vt mix | SLVT at most 25% of cells | 5.6% of 83,032 cells | run F, routed before the ECO, `scripts/check_vt_mix.tcl` |
 | Utilization | 50% on a 3:2 rectangle | 49.9% at the floorplan, die 271.674 x 181.440 um (49,292 um2, goal at most 52,032) | run E floorplan, unchanged in run F |
 | Port budgets | upstream in 400 ps, downstream out 500 ps, AXI 1.1 ns | constrained; sign-off's sdc check passes on the routed block | run F, sign-off measurement run |
-| Static IR | at most 3% per rail | VDD 1.23% (8.59 mV), VSS 1.11% (7.80 mV), fed over all M7 straps | run F, sign-off measurement run |
+| Static IR | at most 3% per rail | VDD 1.23% (8.59 mV), VSS 1.11% (7.80 mV), fed over all M7 straps, at 54.2 mW | run F, sign-off measurement run |
 | Layers | M1 to M7 only | no shape on V7, M8, V8, M9 or V9 in the GDS (1,436 shapes on M7) | run F, `scripts/check_layers.py` |
 | DRC, LVS | the kit's decks | LVS passes (metal traced to the cells' pins; the kit has no LVS deck); DRC passes on the 107 of 532 windows that the command drew | run F, sign-off measurement run |
 | Cells | about 50,000 (estimate) | 71,570 synthesized at W = 4, 83,032 after global route | run F |
