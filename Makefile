@@ -128,7 +128,7 @@ $(BUILD_DIR)/cts.odb: $(BUILD_DIR)/cts.stamp | $(BUILD_DIR)/place.odb
 cts: $(BUILD_DIR)/cts.odb
 
 # Global route and repair on its parasitics
-$(BUILD_DIR)/global_route.stamp: $(BUILD_DIR)/cts.stamp flow/stages/global_route.tcl constraints/func.sdc \
+$(BUILD_DIR)/global_route.stamp: $(BUILD_DIR)/cts.stamp flow/stages/global_route.tcl flow/srg/buffers.tcl constraints/func.sdc constraints/shift.sdc \
 		$(FLOW) FORCE
 	$(stamp)
 $(BUILD_DIR)/global_route.odb: $(BUILD_DIR)/global_route.stamp | $(BUILD_DIR)/cts.odb
@@ -144,6 +144,8 @@ $(BUILD_DIR)/detail_route.stamp: $(BUILD_DIR)/global_route.stamp flow/stages/det
 $(BUILD_DIR)/detail_route.odb $(BUILD_DIR)/eco.odb &: $(BUILD_DIR)/detail_route.stamp | $(BUILD_DIR)/global_route.odb
 	$(call run,$(OPENROAD) flow/stages/detail_route.tcl,detail_route)
 detail_route eco: $(BUILD_DIR)/eco.odb
+# The routed database stays when the ECO round fails, for a restart by hand from it
+.PRECIOUS: $(BUILD_DIR)/detail_route.odb
 
 # Fill, final database, netlist and parasitics
 $(BUILD_DIR)/final.stamp: $(BUILD_DIR)/detail_route.stamp flow/stages/finish.tcl $(FLOW) FORCE

@@ -132,31 +132,6 @@ puts "flow: eco [llength $moved_ports] port registers moved beside their pins, $
 # works at SS with 50 ps.
 set clock_slew_limit 50.0
 
-proc clock_pin_slews {} {
-    set slews [dict create]
-    set pins [concat [all_registers -clock_pins] [get_pins -quiet -hierarchical {*/clk */rclk */wclk}]]
-    foreach inst [get_cells -hierarchical -filter "ref_name =~ ICG*" *] {
-        lappend pins [get_pins -of_objects $inst -filter "lib_pin_name == CLK"]
-    }
-    foreach pin $pins {
-        set slew [get_property $pin slew_max]
-        if {$slew ne ""} {
-            dict set slews [get_full_name $pin] $slew
-        }
-    }
-    return $slews
-}
-
-proc clock_slew_misses {limit} {
-    set misses {}
-    dict for {pin slew} [clock_pin_slews] {
-        if {$slew > $limit} {
-            lappend misses $pin
-        }
-    }
-    return $misses
-}
-
 # Macro clock gates beside their pins (flow/srg/macro_gates.tcl), where the tree stage of run E
 # had not put them yet
 source flow/srg/macro_gates.tcl
@@ -164,50 +139,10 @@ source flow/srg/buffers.tcl
 set moved_gates [macro_gates_to_pins]
 puts "flow: eco $moved_gates macro clock gates beside their pins"
 
-# A clock net with a pin over the limit and more than one load: the half of its loads farthest from
-# the driver get a BUFx16f of their own at their centre, once, on the routed parasitics.
-set split 0
-for {set round 0} {$round < 1} {incr round} {
-    set nets [dict create]
-    foreach name [clock_slew_misses $clock_slew_limit] {
-        set net [get_nets -of_objects [get_pins $name]]
-        dict set nets [get_full_name $net] 1
-    }
-    set done 0
-    foreach name [dict keys $nets] {
-        set net [get_nets $name]
-        set loads [get_pins -of_objects $net -filter "direction == input"]
-        set driver [get_pins -of_objects $net -filter "direction == output"]
-        if {[llength $loads] < 2 || [llength $driver] != 1} {
-            continue
-        }
-        set driver_inst [sta::sta_to_db_inst [get_cells -of_objects $driver]]
-        lassign [$driver_inst getLocation] dx dy
-        set ranked {}
-        foreach load $loads {
-            set load_inst [sta::sta_to_db_inst [get_cells -of_objects $load]]
-            lassign [$load_inst getLocation] lx ly
-            lappend ranked [list [expr {abs($lx - $dx) + abs($ly - $dy)}] $load $lx $ly]
-        }
-        set ranked [lsort -integer -decreasing -index 0 $ranked]
-        set far [lrange $ranked 0 [expr {[llength $ranked] / 2 - 1}]]
-        set sum_x 0
-        set sum_y 0
-        foreach item $far {
-            incr sum_x [lindex $item 2]
-            incr sum_y [lindex $item 3]
-        }
-        set cx [expr {$sum_x / [llength $far] / 1000.0}]
-        set cy [expr {$sum_y / [llength $far] / 1000.0}]
-        insert_buffer -load_pins [lmap item $far {lindex $item 1}] -buffer_cell BUFx16f_ASAP7_75t_SL \
-            -location [list $cx $cy] -buffer_name eco_clock_split_$split -net_name eco_clock_split_net_$split
-        incr split
-        incr done
-    }
-    puts "flow: eco clock round $round: [dict size $nets] nets over $clock_slew_limit ps, $done split"
-    if {!$done} {
-        break
-    }
+# A clock net with a pin over the limit and more than one load is split once, on the routed
+# parasitics (flow/srg/buffers.tcl); the global route stage has split those that its own
+# parasitics found slow.
+if {[split_slow_clock_nets $clock_slew_limit eco_clock_split]} {
     detailed_placement
 }
 
@@ -252,11 +187,13 @@ puts [format "flow: eco cfg_clk mean %.1f ps, core_clk mean %.1f ps: %d root buf
     $cfg_mean $core_mean $cfg_added $cfg_removed]
 
 # Electrical, then hold in both modes; setup keeps its margin
-repair_design
-repair_timing -hold -hold_margin 3 -setup_margin 0 -max_buffer_percent 5
+# The margins are for the nets that the round's route lays anew, which the repairs time on
+# estimates.
+repair_design -slew_margin 10 -cap_margin 10
+repair_timing -hold -hold_margin 5 -setup_margin 0 -max_buffer_percent 5
 read_constraints shift
 unset_case_analysis [get_ports scan_en]
-repair_timing -hold -hold_margin 3 -setup_margin 0 -max_buffer_percent 5
+repair_timing -hold -hold_margin 5 -setup_margin 0 -max_buffer_percent 5
 read_constraints func
 
 # Only new and resized cells move

@@ -5,6 +5,7 @@ source flow/lib.tcl
 stage_begin global_route
 
 load_stage cts {ss ff}
+source flow/srg/buffers.tcl
 # The trees are built, so the constraints take their port budgets from the measured arrivals. Read
 # without this, they left every output port 240 ps short at global route.
 set ::clock_tree_built 1
@@ -32,8 +33,37 @@ global_route -congestion_report_file $build_dir/global_route.congestion -verbose
 estimate_parasitics -global_routing
 report_timing_summary global_route_before_repair
 
+# Slow clock nets
+# On run F's global route these parasitics named the same slow clock nets as the extraction of its
+# routed block: all 20 nets with a clock pin over 50 ps at SS once routed were among the 25 found
+# here, led by the same three (a delay buffer's net at 182 ps here against 160 routed, the leaf
+# before stream 3's flush register at 135 against 143, and a line-buffer queue leaf at 141 against
+# 118), while the tree stage's placement estimates had found none. Those nets are split here
+# (flow/srg/buffers.tcl), twice at most, so that detailed routing routes them in full and the
+# repairs below time the split tree; the ECO round splits what its extraction still finds slow.
+# The legalizer's grid must exist before insert_buffer places a buffer (without it, a floating
+# point exception in the legalizer's macro test), hence the first detailed_placement, which moves
+# nothing on this legal placement.
+for {set round 0} {$round < 2} {incr round} {
+    global_route -start_incremental
+    detailed_placement
+    set split [split_slow_clock_nets 50.0 grt_clock_split_$round]
+    if {$split} {
+        detailed_placement
+    }
+    global_route -end_incremental
+    estimate_parasitics -global_routing
+    if {!$split} {
+        break
+    }
+}
+report_timing_summary global_route_split
+
 # Repair against the global-route parasitics
-repair_design
+# The slew and capacitance margins cover what detailed routing adds: on run F's routed block the
+# extraction left 57 pins over the 0.32 ns slew limit at SS (worst 0.43 ns) after this repair had
+# met it on these parasitics.
+repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -repair_tns 100
 repair_timing -hold -hold_margin 5 -max_buffer_percent 40
 # Hold of the shift paths, with scan_en left free as in the cts stage; run D's scan_in[6] path
