@@ -128,7 +128,7 @@ $(BUILD_DIR)/cts.odb: $(BUILD_DIR)/cts.stamp | $(BUILD_DIR)/place.odb
 cts: $(BUILD_DIR)/cts.odb
 
 # Global route and repair on its parasitics
-$(BUILD_DIR)/global_route.stamp: $(BUILD_DIR)/cts.stamp flow/stages/global_route.tcl flow/srg/buffers.tcl constraints/func.sdc constraints/shift.sdc \
+$(BUILD_DIR)/global_route.stamp: $(BUILD_DIR)/cts.stamp flow/stages/global_route.tcl flow/srg/clock_split.tcl constraints/func.sdc constraints/shift.sdc \
 		$(FLOW) FORCE
 	$(stamp)
 $(BUILD_DIR)/global_route.odb: $(BUILD_DIR)/global_route.stamp | $(BUILD_DIR)/cts.odb
@@ -139,7 +139,7 @@ global_route: $(BUILD_DIR)/global_route.odb
 # and ports) in the same session, since only there does the router route just the changed nets.
 # It saves detail_route.odb before the round and eco.odb after it.
 $(BUILD_DIR)/detail_route.stamp: $(BUILD_DIR)/global_route.stamp flow/stages/detail_route.tcl flow/srg/eco.tcl \
-		flow/srg/ports.tcl flow/srg/macro_gates.tcl flow/srg/buffers.tcl constraints/func.sdc constraints/shift.sdc $(FLOW) FORCE
+		flow/srg/ports.tcl flow/srg/macro_gates.tcl flow/srg/buffers.tcl flow/srg/clock_split.tcl constraints/func.sdc constraints/shift.sdc $(FLOW) FORCE
 	$(stamp)
 $(BUILD_DIR)/detail_route.odb $(BUILD_DIR)/eco.odb &: $(BUILD_DIR)/detail_route.stamp | $(BUILD_DIR)/global_route.odb
 	$(call run,$(OPENROAD) flow/stages/detail_route.tcl,detail_route)

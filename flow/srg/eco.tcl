@@ -136,11 +136,12 @@ set clock_slew_limit 50.0
 # had not put them yet
 source flow/srg/macro_gates.tcl
 source flow/srg/buffers.tcl
+source flow/srg/clock_split.tcl
 set moved_gates [macro_gates_to_pins]
 puts "flow: eco $moved_gates macro clock gates beside their pins"
 
 # A clock net with a pin over the limit and more than one load is split once, on the routed
-# parasitics (flow/srg/buffers.tcl); the global route stage has split those that its own
+# parasitics (flow/srg/clock_split.tcl); the global route stage has split those that its own
 # parasitics found slow.
 if {[split_slow_clock_nets $clock_slew_limit eco_clock_split]} {
     detailed_placement

@@ -5,7 +5,7 @@ source flow/lib.tcl
 stage_begin global_route
 
 load_stage cts {ss ff}
-source flow/srg/buffers.tcl
+source flow/srg/clock_split.tcl
 # The trees are built, so the constraints take their port budgets from the measured arrivals. Read
 # without this, they left every output port 240 ps short at global route.
 set ::clock_tree_built 1
@@ -39,7 +39,7 @@ report_timing_summary global_route_before_repair
 # here, led by the same three (a delay buffer's net at 182 ps here against 160 routed, the leaf
 # before stream 3's flush register at 135 against 143, and a line-buffer queue leaf at 141 against
 # 118), while the tree stage's placement estimates had found none. Those nets are split here
-# (flow/srg/buffers.tcl), twice at most, so that detailed routing routes them in full and the
+# (flow/srg/clock_split.tcl), twice at most, so that detailed routing routes them in full and the
 # repairs below time the split tree; the ECO round splits what its extraction still finds slow.
 # The legalizer's grid must exist before insert_buffer places a buffer (without it, a floating
 # point exception in the legalizer's macro test), hence the first detailed_placement, which moves
