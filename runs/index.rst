@@ -168,3 +168,21 @@ Each row is one run of the flow on the full ``srg`` block, at W = 8 up to run D 
      - pass on 107 of 532 windows
      -
      - run_f.rst
+   * - G: global route splits slow clock nets, flow of commit c479d89 from the tree stage
+     - global route
+     - +2.0
+     - 0
+     - -5.5
+     - 0
+     -
+     - 14,167
+     - run_g.rst
+   * - G: detailed route and ECO round
+     - ECO database, 0 violations after the ECO route
+     - +14.0 (extracted)
+     - 0
+     - -16.3 at FF (extracted)
+     -
+     - 0 markers, 0 antenna violations before the ECO
+     -
+     - run_g.rst

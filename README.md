@@ -8,36 +8,35 @@ The routed block of run F (W = 4, RTL dc1d3c8) from its GDS (`flow/picture_route
 
 ## Status
 
-**The block is not signed off.** Run F (`runs/run_f.rst`) took the W = 4 design of the second freeze through detailed route with no violation after eight passes. Its ECO round repaired hold to +3.0 ps on the routed block's extraction, but the round's route was stopped by the machine running out of memory, so the flow has no ECO database yet. The routed block before the round was filled, streamed and put through the sign-off command as a measurement run, outside the project's folder: of the checks that reported, routing (on its own items), drc (on 107 of 532 windows), lvs, equivalence, crossings, gate-level simulation, power, static drop, coverage and the bench passed, and three items are open in `signoff/pending`: hold (49 endpoints at FF, worst -16.3 ps), clocks (20 clock pins over 60 ps of slew at TT, worst 137.7 ps; the project's own check reads the core tree's latest register at 393.7 ps against 350) and electrical (57 pins over the 0.32 ns slew limit at SS). Its verdict line was `SIGNOFF FAIL srg (not signed off): 23 passed; failed: routing, record; open: slack, clocks, electrical`, routing failing only on the old pending row that this commit removes and record because the run did not record. No `make signoff` run of the whole flow exists for this design, and `runs/signoff.csv` still holds run D's figures (W = 8).
+**The block is not signed off.** Run G (`runs/run_g.rst`) took the W = 4 design of the second freeze through the whole flow to a routed block with its ECO round complete: global route split the slow clock nets that its parasitics found, detailed route ended with no violation after six passes, and the ECO round repaired and routed its 722 changed nets again to no violation. On the round's own extraction of that block, two items stay open in `signoff/pending`: hold (32 endpoints in each mode, worst -16.3 ps at FF at stream 1's line-buffer macro inputs) and slew (8 pins over 0.32 ns at SS). The round's repairs had met both before its route, likely on figures that left the nets it changed without wires (`runs/run_g.rst`). Clock slew is met on that block (no register clock pin over 60 ps at TT, worst 46.8 ps), so the clocks row has gone. `make signoff` was started on run G's block; its outcome is under Sign-off below.
 
-The core tree's latest register is the open item that a repair cannot close: the tree stage estimated 332.7 ps, and the routed block reads 393.7 ps behind two leaf nets that routing made wire-bound and 350 to 359 ps across stream 3's part of the die (design review R25). The ECO round's route costs about as much as a new detailed route's first passes in every way tried, and none of the three ways has been run to its end.
+The core tree's latest register is the open target that sign-off does not measure: `scripts/check_clock_tree.tcl` holds it to 350 ps, and run G's routed block reads 373.8 ps on the ECO round's extraction (run F: 393.7 ps), after three attempts (design review R25).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Upstream throughput | 1.0 beat per cycle | 1.0, with all four streams loaded (16, 16, 16, 15 slots) | bench `test=workload`, RTL dc1d3c8 |
 | Core clock | 1.0 GHz, setup at SS with 5% OCV and 30 ps uncertainty | met, +3.1 ps at SS, on the routed block before the ECO | run F, sign-off measurement run |
-| Hold at SS and FF | no violation | 49 endpoints at FF, worst -16.3 ps, 5 at TT, worst -3.8 ps, before the ECO; +3.0 ps after the ECO round's repair on its own extraction, not routed | run F |
-| Insertion delay | core at most 350 ps, cfg at most 420 ps | core latest 393.7 ps, cfg latest 311.3 ps, means 11.4 ps apart (plan: within 30), on the routed block's extraction before the ECO | run F, `scripts/check_clock_tree.tcl` |
-| Slew | 0.32 ns at every pin | 57 pins over at SS, worst 0.4325 ns, 3 at TT and FF, before the ECO | run F, sign-off measurement run |
-| Clock slew | 60 ps at every clock pin at TT | 20 pins over, worst 137.7 ps, before the ECO | run F, sign-off measurement run |
+| Hold at SS and FF | no violation | 32 endpoints in each mode, worst -16.3 ps at FF, after the ECO round and its route, on the round's extraction (40 before it) | run G, ECO round |
+| Insertion delay | core at most 350 ps, cfg at most 420 ps | core latest 373.8 ps after the ECO round, on its extraction (run F: 393.7); cfg_clk's mean 3.7 ps from core_clk's (plan: within 30) | run G, ECO round |
+| Slew | 0.32 ns at every pin | 8 pins over at SS after the ECO round, on its extraction (59 before it); 1 at TT | run G, ECO round and a probe of its database |
+| Clock slew | 60 ps at every clock pin at TT | no register clock pin over, worst 46.8 ps, after the ECO round, on its extraction (run F: 20 over, worst 137.7 ps) | run G, a probe of the ECO database |
 | Vt mix | SLVT at most 25% of cells | 5.6% of 83,032 cells | run F, routed before the ECO, `scripts/check_vt_mix.tcl` |
 | Utilization | 50% on a 3:2 rectangle | 49.9% at the floorplan, die 271.674 x 181.440 um (49,292 um2, goal at most 52,032) | run E floorplan, unchanged in run F |
 | Port budgets | upstream in 400 ps, downstream out 500 ps, AXI 1.1 ns | constrained; sign-off's sdc check passes on the routed block | run F, sign-off measurement run |
 | Static IR | at most 3% per rail | VDD 1.23% (8.59 mV), VSS 1.11% (7.80 mV), fed over all M7 straps, at 54.2 mW | run F, sign-off measurement run |
 | Layers | M1 to M7 only | no shape on V7, M8, V8, M9 or V9 in the GDS (1,436 shapes on M7) | run F, `scripts/check_layers.py` |
 | DRC, LVS | the kit's decks | LVS passes (metal traced to the cells' pins; the kit has no LVS deck); DRC passes on the 107 of 532 windows that the command drew | run F, sign-off measurement run |
-| Cells | about 50,000 (estimate) | 71,570 synthesized at W = 4, 83,032 after global route | run F |
+| Cells | about 50,000 (estimate) | 71,570 synthesized at W = 4, 83,218 after global route | run G |
 | Coverage | 90% of lines and branches | 100% of lines, 99.3% of branches | sign-off coverage, `make ci` |
 | Mutants | 26 of 30, 14 of 20 in control | 30 of 30, 20 of 20 | sign-off mutants, `make ci` |
 
-The RTL was frozen a second time at commit dc1d3c8 (doc/plan.rst, RTL freeze), at W = 4, and the die was fixed from that netlist at 271.674 x 181.440 um. The run records are in `runs/` (run F: `runs/run_f.rst`, run E: `runs/run_e.rst`). `runs/signoff.csv` still holds run D's sign-off figures (W = 8), which `signoff run --record` wrote; `make signoff` now records each whole run there. The hand-off views and what the top level needs are in `doc/integration.rst`; no view of a routed block has been built yet.
+The RTL was frozen a second time at commit dc1d3c8 (doc/plan.rst, RTL freeze), at W = 4, and the die was fixed from that netlist at 271.674 x 181.440 um. The run records are in `runs/` (run G: `runs/run_g.rst`, run F: `runs/run_f.rst`, run E: `runs/run_e.rst`). `runs/signoff.csv` still holds run D's sign-off figures (W = 8), which `signoff run --record` wrote; `make signoff` now records each whole run there. The hand-off views and what the top level needs are in `doc/integration.rst`; no view of a routed block has been built yet.
 
 ## Known weaknesses
 
-- The core tree's routed insertion is far above its estimate: run F's tree stage estimated the latest register at 332.7 ps and the routed block reads 393.7 ps (350 ps is the limit), with 105 registers over 350 ps. The latest two sit on leaf nets that routing made wire-bound, and a group of 350 to 359 ps covers stream 3's part of the die (design review R25, open).
-- The ECO round's route has not been run to its end: in the router's own session it redid pin access and a whole first pass (4,635 markers) before the machine ran out of memory, and two ways in a new session were stopped in their first pass with 1,207,856 and 1,503 markers. Until it ends clean, hold (-16.3 ps at FF) and slew (57 pins at SS) stay open.
-- The ECO round now runs inside the detail_route stage, so a change to `flow/srg/eco.tcl` reruns the whole detailed route.
-- Global route's hold repair left 16 endpoints (worst -27.0 ps at FF), where two gated branches of stream 3's stager reach launch and capture 72 ps apart.
+- The core tree's routed insertion is over its limit: run G's routed block reads the latest register at 373.8 ps against 350 ps, where the tree stage's placement estimates read 332.7 ps. The tree is built and balanced on those estimates; global route now splits the clock nets that come out slow, but the whole tree still reads later routed (design review R25, open).
+- The ECO round's hold repair met +5.0 ps before its route, and the routed block reads -16.3 ps at FF after it (32 endpoints in each mode), with 8 slew misses left at SS. The likely cause, not tested: the repairs time the nets that they change without wires (the timer's `EST-0027`) on top of the extracted SPEF of the rest. A second repair on the second extraction, or estimates for the changed nets, was not run.
+- The ECO round runs inside the detail_route stage, where its route takes about 55 minutes after the router's 103 and peaks at 18.8 GB, so a change to `flow/srg/eco.tcl` reruns the whole detailed route.
 - The loop now holds the integrator alone through vertical blanking (design review R23). It pulls in from a NCO_NOMINAL error only by its integral gain, so in formats with long blanking the error it can pull in from is small (0.52% in the `vblank` formats); the plan gives the rule. Three runs (`vblank`, `lock`, `stall`) were set inside the rule, and at their old settings they fail.
 - No bench run catches the mixed-shift case of R26 by itself, because the `live_writes` run drives the result to a window limit.
 - The surviving-mutant test in the `axi` run relies on the source timing repeating exactly; its evidence that the condition occurs comes from a scratch probe.
