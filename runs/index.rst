@@ -178,7 +178,7 @@ Each row is one run of the flow on the full ``srg`` block, at W = 8 up to run D 
      - 14,167
      - run_g.rst
    * - G: detailed route and ECO round
-     - ECO database, 0 violations after the ECO route
+     - ECO database, 0 violations counted after the ECO route but 148 nets open (sign-off lvs)
      - +14.0 (extracted)
      - 0
      - -16.3 at FF (extracted)

@@ -1,7 +1,7 @@
 Run G: slow clock nets split at global route
 ============================================
 
-Run G is the flow from the tree stage on, on the RTL of the second freeze (commit dc1d3c8, STREAM_SYMBOLS = 4, die 271.674 x 181.440 um), at 8 threads and seed 1, with ``make signoff`` in run F's build folder. Synthesis, floorplan, scan, placement and repair are run F's, whose stamps still matched. It is the first run whose ECO round routed to its end and whose whole sign-off ran through ``make signoff``.
+Run G is the flow from the tree stage on, on the RTL of the second freeze (commit dc1d3c8, STREAM_SYMBOLS = 4, die 271.674 x 181.440 um), at 8 threads and seed 1, with ``make signoff`` in run F's build folder. Synthesis, floorplan, scan, placement and repair are run F's, whose stamps still matched. It is the first run whose ECO round routed to its end; that route left 148 nets open, which the sign-off command found. ``make signoff`` ran the sign-off command on it, which was stopped at the session's end before it had judged every check.
 
 How it was built
 ----------------
@@ -118,10 +118,47 @@ The round's own lines (``build/srg/logs/detail_route.log``):
    flow: eco routed 722 nets again, 0 violations left
    flow: eco after: hold_func 32, slew 8, capacitance 0, hold_shift 32; unbuffered inputs 0; latest core_clk sink 373.8 ps
 
-The routed block before the round had its latest core register at 374.4 ps (run F: 393.7 ps), and cfg_clk's mean lay 3.7 ps before core_clk's.
+The routed block before the round had its latest core register at 374.4 ps (run F: 393.7 ps), and cfg_clk's mean lay 3.7 ps before core_clk's. Read per register on the round's database and second extraction in a scratch session (SDC derates on, so later than the round's own figure), the 18,796 core registers arrive from 256.5 to 392.5 ps (mean 309.3 ps), 1,549 of them after 350 ps; run F's routed block read 271.9 to 413.4 ps (mean 308.2 ps) with 1,349 after 350 ps the same way, so the split brought the latest registers in but not the bulk of the tree. The latest two are the same as in run F, ``g_stream[2].u_unpacker.u_packer.excess[0]`` (392.5 ps) and ``g_stream[3].u_unpacker.flush`` (391.1 ps), about 20 ps earlier; then come stream 3's rate-loop accumulator registers (386.7 ps) and a group of stream 1 and 3 rate-loop registers at 374 ps.
 
-The route ended. In the router's own session it read every guide again and redid pin access, walked the die in its first pass (4,375 markers) and then cleared them in four more passes (303, 140, 12, 0), in 54.8 minutes at a peak of 18.8 GB, with nothing else on the machine. So the round's route, which run F lost to the out-of-memory killer, works in the router's session; it costs about half a detailed route.
+The route ended. In the router's own session it read every guide again and redid pin access, walked the die in its first pass (4,375 markers) and then cleared them in four more passes (303, 140, 12, 0), in 54.8 minutes at a peak of 18.8 GB, with nothing else on the machine. So the round's route, which run F lost to the out-of-memory killer, ends in the router's session, in about half a detailed route's time. It did not connect every net, though: the router's count of violations covers spacing and shorts, not opens, and the sign-off command found 148 nets open (below).
 
-The repairs did not hold through the route. On the round's second extraction, 32 endpoints in each mode still miss hold, the worst by 16.3 ps at FF at stream 1's bank 1 macro (``ce_in`` and ``addr``, ``build/srg/eco.timing``): launch at 203.5 ps, two hold buffers already on the path, and the macro's clock at 236.5 ps against its 50 ps hold time. Eight pins stay over the slew limit at SS. When the repairs began the timer warned ``EST-0027`` (no estimated parasitics, so wire-load models, of which the kit has none). The likely cause, not tested here: the repairs timed every net that the round changed (a split clock net, a clock gate's nets, each new hold buffer's nets) without wires, on top of the extracted SPEF of the nets that it did not change, and stopped at +5.0 ps on figures that the routed wires then moved by 20 ps on some paths. A fix would give the changed nets estimates before the repairs (global-route parasitics for those nets alone), or repair a second time on the second extraction; neither was run.
+The repairs did not hold through the route. On the round's second extraction, 32 endpoints in each mode still miss hold, the worst by 16.3 ps at FF at stream 1's bank 1 macro (``ce_in`` and ``addr``, ``build/srg/eco.timing``): launch at 203.5 ps, two hold buffers already on the path, and the macro's clock at 236.5 ps against its 50 ps hold time. Eight pins stay over the slew limit at SS. The worst path was timed again at FF in two scratch sessions, on the routed block before the round (``detail_route.odb`` with the round's first SPEF) and after it (``eco.odb`` with its second). Its data path is the same in both (277.1 and 277.9 ps at the macro pin, through two hold buffers of global route's repair), and the macro's clock arrives 12.1 ps later after the round (236.5 ps against 224.4 ps), so the slack goes from -5.0 to -16.3 ps. The round's clock split put ``eco_clock_split_319127`` behind ``clkbuf_3_6_0_core_clk``, one of the upper nets that it found over 50 ps, in front of the branch that feeds this macro's clock gate. The hold repair ran after the split, and when it began the timer warned ``EST-0027`` (no estimated parasitics, so wire-load models, of which the kit has none): the split's new nets had no wires in the figures that it repaired on. The repair ended with no endpoint under +5.0 ps, so it timed this path at least 21 ps better than routing left it, with the data path unchanged: it saw the new branch earlier than routing made it. So the round's own clock change took the hold that it was meant to fix. The fix is in the round's order and parasitics: estimates for the nets that it changes before its repairs, and a split only where the routed slew misses sign-off's bar (the round splits at 50 ps at SS, a margin that the global route's split now covers); neither was run.
 
 A probe of the round's database on its second extraction at TT (a scratch session, ``eco.odb`` and ``eco_after.spef``) found no register clock pin over 60 ps (worst 46.8 ps, at a stager register), one signal pin over 0.32 ns, and hold at -3.5 ps.
+
+Sign-off
+--------
+
+``make signoff`` (commit 0661002) filled and streamed the ECO database and started ``signoff run signoff/srg.toml -j 12 --record`` at 03:54. The session ended before the command had judged every check, so it wrote no verdict and no ``runs/signoff.csv``, and the own checks that ``make signoff`` runs after it did not run. The checks that had reported, in the order printed:
+
+::
+
+   PASS  lock         2 of 2 items passed
+   PASS  size, design, placement, structure, grid, bench, coverage, crossings, equiv, corners, macros, power
+   FAIL  lvs          5 of 7 items passed
+           fail gds/wires: 12 wires, vias or pins of the database are missing from the GDS: on M2 at 224.574 16.083 um, on M2 at 224.574 18.477 um, ... and 7 more
+           fail opens: 148 of 83453 nets open: net19410 (hold19410/Y on M1 at 61.164 106.146 um does not reach _066967_/A), net19344 (hold19344/Y on M1 at 50.364 144.486 um does not reach _067839_/A), ... and 143 more
+   OPEN  electrical   7 of 13 items passed
+           fail slew/func/SS: 8 pins over; worst g_stream[3].u_reframer.u_vertical_gate.g_x2.u_icg/SE 0.3668 ns (at most 0.32), _087895_/A 0.3384 ns (at most 0.32)
+           fail slew/func/TT: 1 pins over; worst g_stream[3].u_reframer.u_vertical_gate.g_x2.u_icg/SE 0.3671 ns (at most 0.32)
+           fail slew/func/FF: 1 pins over; worst g_stream[3].u_reframer.u_vertical_gate.g_x2.u_icg/SE 0.3745 ns (at most 0.32)
+           (the same three in shift mode)
+   FAIL  parasitics   0 of 3 items passed
+           fail SS: 148 of 83387 loaded nets have no or partial parasitics (unrouted or open?): net19137, net19139, net19140, net19141, net19142 and 143 more
+           (the same at TT and FF)
+   OPEN  slack        32 of 36 items passed
+           fail hold/func/TT: -0.003467 ns (at least 0), g_stream[1].u_line_buffer.bank_ce[1]$_SDFF_PP0_/QN to g_stream[1].u_line_buffer.u_bank1.u_macro/ce_in; 6 of 41410 endpoints miss
+           fail hold/func/FF: -0.016345 ns (at least 0), the same path; 32 of 41410 endpoints miss, by 0.3198 ns in all
+           (the same two in shift mode)
+
+The command's hold and slew figures are the ECO round's own to the picosecond (32 endpoints, -16.3 ps at FF; 8 slew pins at SS), and setup passed at every corner. The 148 open nets are outputs of hold buffers that the ECO round inserted: ``hold19410``, ``hold19344`` and ``hold19372`` are not in ``detail_route.odb`` and are in ``eco.odb``. The likely mechanism, not examined on the layout: each such buffer took the loads of a routed net whose old wire still ran to those loads' pins, and the router, which follows the database's changes in its own session, left the new nets short of those pins and counted no violation. The flow's own checks (``fail_unless_legal``, ``fail_unless_supplied``, the router's violation count and ``check_antennas``) do not see an open. Before the round's route runs again, the wires of every net that it changes have to go, so that both routers route those nets whole, and a connectivity check of the routed nets has to fail the stage; neither was written or run.
+
+A scratch session on the ECO database showed the first part of the repair fix: with ``estimate_parasitics -placement`` before the extracted SPEF is read at both corners, the hold repair gave its new nets estimates (no ``EST-0027``), found 65 endpoints and inserted 98 buffers to +5.0 ps; that repair was not routed.
+
+What was not run
+----------------
+
+- The sign-off command did not finish; clocks, routing, drc, ir, sdc, constrained, exceptions, gatesim, mutants, rtl, goals and record had not reported. Its clocks figures here come from the probe of the ECO database above, not from the command.
+- The own checks of ``make signoff`` (layers, Vt mix, clock tree, four-state reset, scan shift, floorplan) did not run on run G's block; the insertion figures above are the ECO round's own and a scratch session's.
+- ``make handoff`` did not run.
+- The ECO round's fixes named above (estimates before its repairs, a split only over sign-off's bar, wires of changed nets removed before its route, a connectivity check) are not in the flow.

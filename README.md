@@ -8,7 +8,7 @@ The routed block of run F (W = 4, RTL dc1d3c8) from its GDS (`flow/picture_route
 
 ## Status
 
-**The block is not signed off.** Run G (`runs/run_g.rst`) took the W = 4 design of the second freeze through the whole flow to a routed block with its ECO round complete: global route split the slow clock nets that its parasitics found, detailed route ended with no violation after six passes, and the ECO round repaired and routed its 722 changed nets again to no violation. On the round's own extraction of that block, two items stay open in `signoff/pending`: hold (32 endpoints in each mode, worst -16.3 ps at FF at stream 1's line-buffer macro inputs) and slew (8 pins over 0.32 ns at SS). The round's repairs had met both before its route, likely on figures that left the nets it changed without wires (`runs/run_g.rst`). Clock slew is met on that block (no register clock pin over 60 ps at TT, worst 46.8 ps), so the clocks row has gone. `make signoff` was started on run G's block; its outcome is under Sign-off below.
+**The block is not signed off.** Run G (`runs/run_g.rst`) took the W = 4 design of the second freeze through the whole flow with its ECO round: global route split the slow clock nets that its parasitics found, detailed route ended with no violation after six passes, and the ECO round routed its 722 changed nets again with no violation counted by the router. `make signoff` then ran the sign-off command on that block, and the session ended before the command had judged every check, so there is no verdict line and `runs/signoff.csv` still holds run D's figures. What it reported: lvs and parasitics fail, because the ECO route left 148 nets open (outputs of the round's own hold buffers, short of their loads' pins), which the router's violation count does not show; hold misses 32 endpoints in each mode, worst -16.3 ps at FF, where the round's own clock split made one macro's clock 12 ps later after its hold repair had timed the split without wires; slew misses 8 pins at SS. Hold and slew are in `signoff/pending`; the opens are a fault of the flow's ECO route and are not. Size, design, placement, structure, grid, bench, coverage, crossings, equivalence, corners, macros and power passed. Clock slew is met on the ECO database by a probe (no register clock pin over 60 ps at TT, worst 46.8 ps), so the clocks row has gone; the command's own clocks check had not reported.
 
 The core tree's latest register is the open target that sign-off does not measure: `scripts/check_clock_tree.tcl` holds it to 350 ps, and run G's routed block reads 373.8 ps on the ECO round's extraction (run F: 393.7 ps), after three attempts (design review R25).
 
@@ -25,7 +25,7 @@ The core tree's latest register is the open target that sign-off does not measur
 | Port budgets | upstream in 400 ps, downstream out 500 ps, AXI 1.1 ns | constrained; sign-off's sdc check passes on the routed block | run F, sign-off measurement run |
 | Static IR | at most 3% per rail | VDD 1.23% (8.59 mV), VSS 1.11% (7.80 mV), fed over all M7 straps, at 54.2 mW | run F, sign-off measurement run |
 | Layers | M1 to M7 only | no shape on V7, M8, V8, M9 or V9 in the GDS (1,436 shapes on M7) | run F, `scripts/check_layers.py` |
-| DRC, LVS | the kit's decks | LVS passes (metal traced to the cells' pins; the kit has no LVS deck); DRC passes on the 107 of 532 windows that the command drew | run F, sign-off measurement run |
+| DRC, LVS | the kit's decks | LVS fails after the ECO round: 148 nets open and 12 database shapes missing from the GDS (the kit has no LVS deck; the command traces metal to the cells' pins); DRC not reported before the session ended. Before the ECO (run F) LVS passed and DRC passed on 107 of 532 windows | run G, `make signoff` (unfinished); run F, sign-off measurement run |
 | Cells | about 50,000 (estimate) | 71,570 synthesized at W = 4, 83,218 after global route | run G |
 | Coverage | 90% of lines and branches | 100% of lines, 99.3% of branches | sign-off coverage, `make ci` |
 | Mutants | 26 of 30, 14 of 20 in control | 30 of 30, 20 of 20 | sign-off mutants, `make ci` |
@@ -35,7 +35,8 @@ The RTL was frozen a second time at commit dc1d3c8 (doc/plan.rst, RTL freeze), a
 ## Known weaknesses
 
 - The core tree's routed insertion is over its limit: run G's routed block reads the latest register at 373.8 ps against 350 ps, where the tree stage's placement estimates read 332.7 ps. The tree is built and balanced on those estimates; global route now splits the clock nets that come out slow, but the whole tree still reads later routed (design review R25, open).
-- The ECO round's hold repair met +5.0 ps before its route, and the routed block reads -16.3 ps at FF after it (32 endpoints in each mode), with 8 slew misses left at SS. The likely cause, not tested: the repairs time the nets that they change without wires (the timer's `EST-0027`) on top of the extracted SPEF of the rest. A second repair on the second extraction, or estimates for the changed nets, was not run.
+- The ECO round's own clock split made its hold repair miss: it split an upper core_clk net, which took one line-buffer macro's clock 12.1 ps later once routed, and the hold repair that followed timed the split's new nets without wires (the timer's `EST-0027`). Hold reads -16.3 ps at FF after the round (32 endpoints in each mode; -5.0 ps on that path before it), and 8 slew misses are left at SS. Estimates for the changed nets before the repairs, and a split only where sign-off's clock slew bar is missed, were not run.
+- The ECO round's route leaves nets open: 148 outputs of its hold buffers do not reach their loads in run G, with no violation counted by the router and none seen by the flow's own checks; sign-off's lvs and parasitics checks found them. The wires of the nets that the round changes are not removed before its route, and the flow has no connectivity check after it.
 - The ECO round runs inside the detail_route stage, where its route takes about 55 minutes after the router's 103 and peaks at 18.8 GB, so a change to `flow/srg/eco.tcl` reruns the whole detailed route.
 - The loop now holds the integrator alone through vertical blanking (design review R23). It pulls in from a NCO_NOMINAL error only by its integral gain, so in formats with long blanking the error it can pull in from is small (0.52% in the `vblank` formats); the plan gives the rule. Three runs (`vblank`, `lock`, `stall`) were set inside the rule, and at their old settings they fail.
 - No bench run catches the mixed-shift case of R26 by itself, because the `live_writes` run drives the result to a window limit.
