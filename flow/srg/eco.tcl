@@ -25,6 +25,12 @@ proc extract_routed {name} {
     }
     extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
     write_spef $build_dir/$name.spef
+    # Placement estimates first, so that the nets which the repairs below change get estimates
+    # when they are timed again. With the SPEF alone the timer gave them no wires (EST-0027): in
+    # run G the hold repair timed the round's own clock split that way and met +5.0 ps where the
+    # routed block then read -16.3. On run G's ECO database, with the estimates first, the same
+    # repair ran without the warning.
+    estimate_parasitics -placement
     foreach corner {ss ff} {
         read_spef -corner $corner $build_dir/$name.spef
     }
@@ -128,9 +134,11 @@ puts "flow: eco [llength $moved_ports] port registers moved beside their pins, $
 
 # Clock pins
 # Sign-off holds every clock pin to 60 ps of slew at TT. On these wire-bound nets SS reads within a
-# few ps of TT (the tree of the W = 4 freeze: 67.6 against 66.5 ps on the worst leaf), so the round
-# works at SS with 50 ps.
-set clock_slew_limit 50.0
+# few ps of TT (the tree of the W = 4 freeze: 67.6 against 66.5 ps on the worst leaf) and not below
+# it, so the round splits only nets over 60 ps at SS. Global route has split those over 50 ps on its
+# parasitics; in run G a split here at 50 ps made a line-buffer macro's clock 12 ps later and cost
+# the hold that the round then repaired.
+set clock_slew_limit 60.0
 
 # Macro clock gates beside their pins (flow/srg/macro_gates.tcl), where the tree stage of run E
 # had not put them yet
