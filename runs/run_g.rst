@@ -161,4 +161,4 @@ What was not run
 - The sign-off command did not finish; clocks, routing, drc, ir, sdc, constrained, exceptions, gatesim, mutants, rtl, goals and record had not reported. Its clocks figures here come from the probe of the ECO database above, not from the command.
 - The own checks of ``make signoff`` (layers, Vt mix, clock tree, four-state reset, scan shift, floorplan) did not run on run G's block; the insertion figures above are the ECO round's own and a scratch session's.
 - ``make handoff`` did not run.
-- The ECO round's fixes named above (estimates before its repairs, a split only over sign-off's bar, wires of changed nets removed before its route, a connectivity check) are not in the flow.
+- Of the ECO round's fixes named above, placement estimates under the extracted SPEF and a split only over 60 ps at SS are in the flow from commit ac5c693 and have not yet run through a routed ECO; the removal of the changed nets' wires before its route and a connectivity check after it are not in the flow.

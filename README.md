@@ -35,7 +35,7 @@ The RTL was frozen a second time at commit dc1d3c8 (doc/plan.rst, RTL freeze), a
 ## Known weaknesses
 
 - The core tree's routed insertion is over its limit: run G's routed block reads the latest register at 373.8 ps against 350 ps, where the tree stage's placement estimates read 332.7 ps. The tree is built and balanced on those estimates; global route now splits the clock nets that come out slow, but the whole tree still reads later routed (design review R25, open).
-- The ECO round's own clock split made its hold repair miss: it split an upper core_clk net, which took one line-buffer macro's clock 12.1 ps later once routed, and the hold repair that followed timed the split's new nets without wires (the timer's `EST-0027`). Hold reads -16.3 ps at FF after the round (32 endpoints in each mode; -5.0 ps on that path before it), and 8 slew misses are left at SS. Estimates for the changed nets before the repairs, and a split only where sign-off's clock slew bar is missed, were not run.
+- The ECO round's own clock split made its hold repair miss: it split an upper core_clk net, which took one line-buffer macro's clock 12.1 ps later once routed, and the hold repair that followed timed the split's new nets without wires (the timer's `EST-0027`). Hold reads -16.3 ps at FF after the round (32 endpoints in each mode; -5.0 ps on that path before it), and 8 slew misses are left at SS. Placement estimates for the changed nets and a split only over 60 ps at SS are in the flow since commit ac5c693, and have not yet run through a routed ECO.
 - The ECO round's route leaves nets open: 148 outputs of its hold buffers do not reach their loads in run G, with no violation counted by the router and none seen by the flow's own checks; sign-off's lvs and parasitics checks found them. The wires of the nets that the round changes are not removed before its route, and the flow has no connectivity check after it.
 - The ECO round runs inside the detail_route stage, where its route takes about 55 minutes after the router's 103 and peaks at 18.8 GB, so a change to `flow/srg/eco.tcl` reruns the whole detailed route.
 - The loop now holds the integrator alone through vertical blanking (design review R23). It pulls in from a NCO_NOMINAL error only by its integral gain, so in formats with long blanking the error it can pull in from is small (0.52% in the `vblank` formats); the plan gives the rule. Three runs (`vblank`, `lock`, `stall`) were set inside the rule, and at their old settings they fail.
