@@ -151,6 +151,22 @@ Sign-off
            fail hold/func/FF: -0.016345 ns (at least 0), the same path; 32 of 41410 endpoints miss, by 0.3198 ns in all
            (the same two in shift mode)
 
+Before the session ended these reported too:
+
+::
+
+   PASS  exceptions, constrained, sdc, gatesim, ir, mutants
+   PASS  clocks       16 of 16 items passed
+   FAIL  drc          2 of 7 items passed
+           fail gds/wires: 12 wires, vias or pins of the database are missing from the GDS (the same 12 as lvs)
+           fail rule/M2.S.6: 7 of 'Min. corner-to-corner spacing between two M2 : 20nm' ...; stock blocks have none
+           fail rule/M3.S.6: 11 of 'Min. corner-to-corner spacing between two M3 : 20nm' ...; stock blocks have none
+           fail rule/V1.M2.EN.2: 22661 of 'enclosure of V1 by M2 on one side : 5nm' at (72.77, 103.49) in srg, (72.77, 98.47) in srg, (77.41, 101.98) in srg and 22658 more; stock blocks have none
+           fail rule/V1.S.3: 3 of 'Min. corner-to-corner spacing between two V1 instances ...'; stock blocks have none
+           note: the deck ran on 107 of the die's 532 windows; --seed draws others
+
+The clocks check passed all its items, so the clocks row was rightly removed. The drc check failed on 107 windows where run F's routed block before its ECO had passed on 107: 22,661 V1 enclosure markers on M2, 18 corner spacings on M2 and M3, 3 on V1, and the 12 missing shapes. Whether the ECO route, the fill or the streaming made them was not looked into; the V1 count, far above the round's 722 nets, points past the ECO's own nets.
+
 The command's hold and slew figures are the ECO round's own to the picosecond (32 endpoints, -16.3 ps at FF; 8 slew pins at SS), and setup passed at every corner. The 148 open nets are outputs of hold buffers that the ECO round inserted: ``hold19410``, ``hold19344`` and ``hold19372`` are not in ``detail_route.odb`` and are in ``eco.odb``. The likely mechanism, not examined on the layout: each such buffer took the loads of a routed net whose old wire still ran to those loads' pins, and the router, which follows the database's changes in its own session, left the new nets short of those pins and counted no violation. The flow's own checks (``fail_unless_legal``, ``fail_unless_supplied``, the router's violation count and ``check_antennas``) do not see an open. Before the round's route runs again, the wires of every net that it changes have to go, so that both routers route those nets whole, and a connectivity check of the routed nets has to fail the stage; neither was written or run.
 
 A scratch session on the ECO database showed the first part of the repair fix: with ``estimate_parasitics -placement`` before the extracted SPEF is read at both corners, the hold repair gave its new nets estimates (no ``EST-0027``), found 65 endpoints and inserted 98 buffers to +5.0 ps; that repair was not routed.
@@ -158,7 +174,7 @@ A scratch session on the ECO database showed the first part of the repair fix: w
 What was not run
 ----------------
 
-- The sign-off command did not finish; clocks, routing, drc, ir, sdc, constrained, exceptions, gatesim, mutants, rtl, goals and record had not reported. Its clocks figures here come from the probe of the ECO database above, not from the command.
+- The sign-off command did not finish; routing, rtl, goals and record had not reported when the session ended.
 - The own checks of ``make signoff`` (layers, Vt mix, clock tree, four-state reset, scan shift, floorplan) did not run on run G's block; the insertion figures above are the ECO round's own and a scratch session's.
 - ``make handoff`` did not run.
 - Of the ECO round's fixes named above, placement estimates under the extracted SPEF and a split only over 60 ps at SS are in the flow from commit ac5c693 and have not yet run through a routed ECO; the removal of the changed nets' wires before its route and a connectivity check after it are not in the flow.

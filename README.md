@@ -8,7 +8,7 @@ The routed block of run F (W = 4, RTL dc1d3c8) from its GDS (`flow/picture_route
 
 ## Status
 
-**The block is not signed off.** Run G (`runs/run_g.rst`) took the W = 4 design of the second freeze through the whole flow with its ECO round: global route split the slow clock nets that its parasitics found, detailed route ended with no violation after six passes, and the ECO round routed its 722 changed nets again with no violation counted by the router. `make signoff` then ran the sign-off command on that block, and the session ended before the command had judged every check, so there is no verdict line and `runs/signoff.csv` still holds run D's figures. What it reported: lvs and parasitics fail, because the ECO route left 148 nets open (outputs of the round's own hold buffers, short of their loads' pins), which the router's violation count does not show; hold misses 32 endpoints in each mode, worst -16.3 ps at FF, where the round's own clock split made one macro's clock 12 ps later after its hold repair had timed the split without wires; slew misses 8 pins at SS. Hold and slew are in `signoff/pending`; the opens are a fault of the flow's ECO route and are not. Size, design, placement, structure, grid, bench, coverage, crossings, equivalence, corners, macros and power passed. Clock slew is met on the ECO database by a probe (no register clock pin over 60 ps at TT, worst 46.8 ps), so the clocks row has gone; the command's own clocks check had not reported.
+**The block is not signed off.** Run G (`runs/run_g.rst`) took the W = 4 design of the second freeze through the whole flow with its ECO round: global route split the slow clock nets that its parasitics found, detailed route ended with no violation after six passes, and the ECO round routed its 722 changed nets again with no violation counted by the router. `make signoff` then ran the sign-off command on that block, and the session ended before the command had judged every check, so there is no verdict line and `runs/signoff.csv` still holds run D's figures. What it reported: lvs and parasitics fail, because the ECO route left 148 nets open (outputs of the round's own hold buffers, short of their loads' pins), which the router's violation count does not show; hold misses 32 endpoints in each mode, worst -16.3 ps at FF, where the round's own clock split made one macro's clock 12 ps later after its hold repair had timed the split without wires; slew misses 8 pins at SS. Hold and slew are in `signoff/pending`; the opens are a fault of the flow's ECO route and are not. drc fails on the 107 windows drawn (22,661 V1 enclosure markers on M2, 21 corner spacings, 12 shapes missing from the GDS), where run F's block before its ECO passed; the cause was not looked into. Size, design, placement, structure, grid, bench, coverage, crossings, equivalence, corners, macros, power, clocks (all 16 items, so the clocks row has gone), sdc, constrained, exceptions, gate-level simulation, static drop and mutants passed; routing, rtl, goals and record had not reported.
 
 The core tree's latest register is the open target that sign-off does not measure: `scripts/check_clock_tree.tcl` holds it to 350 ps, and run G's routed block reads 373.8 ps on the ECO round's extraction (run F: 393.7 ps), after three attempts (design review R25).
 
@@ -19,13 +19,13 @@ The core tree's latest register is the open target that sign-off does not measur
 | Hold at SS and FF | no violation | 32 endpoints in each mode, worst -16.3 ps at FF, after the ECO round and its route, on the round's extraction (40 before it) | run G, ECO round |
 | Insertion delay | core at most 350 ps, cfg at most 420 ps | core latest 373.8 ps after the ECO round, on its extraction (run F: 393.7); cfg_clk's mean 3.7 ps from core_clk's (plan: within 30) | run G, ECO round |
 | Slew | 0.32 ns at every pin | 8 pins over at SS after the ECO round, on its extraction (59 before it); 1 at TT | run G, ECO round and a probe of its database |
-| Clock slew | 60 ps at every clock pin at TT | no register clock pin over, worst 46.8 ps, after the ECO round, on its extraction (run F: 20 over, worst 137.7 ps) | run G, a probe of the ECO database |
+| Clock slew | 60 ps at every clock pin at TT | met: sign-off's clocks check passes all 16 items; a probe read the worst register clock pin at 46.8 ps (run F: 20 over, worst 137.7 ps) | run G, `make signoff` (unfinished) and a probe of the ECO database |
 | Vt mix | SLVT at most 25% of cells | 5.6% of 83,032 cells | run F, routed before the ECO, `scripts/check_vt_mix.tcl` |
 | Utilization | 50% on a 3:2 rectangle | 49.9% at the floorplan, die 271.674 x 181.440 um (49,292 um2, goal at most 52,032) | run E floorplan, unchanged in run F |
 | Port budgets | upstream in 400 ps, downstream out 500 ps, AXI 1.1 ns | constrained; sign-off's sdc check passes on the routed block | run F, sign-off measurement run |
 | Static IR | at most 3% per rail | VDD 1.23% (8.59 mV), VSS 1.11% (7.80 mV), fed over all M7 straps, at 54.2 mW | run F, sign-off measurement run |
 | Layers | M1 to M7 only | no shape on V7, M8, V8, M9 or V9 in the GDS (1,436 shapes on M7) | run F, `scripts/check_layers.py` |
-| DRC, LVS | the kit's decks | LVS fails after the ECO round: 148 nets open and 12 database shapes missing from the GDS (the kit has no LVS deck; the command traces metal to the cells' pins); DRC not reported before the session ended. Before the ECO (run F) LVS passed and DRC passed on 107 of 532 windows | run G, `make signoff` (unfinished); run F, sign-off measurement run |
+| DRC, LVS | the kit's decks | LVS fails after the ECO round: 148 nets open and 12 database shapes missing from the GDS (the kit has no LVS deck; the command traces metal to the cells' pins); DRC fails on the 107 windows drawn (22,661 V1.M2.EN.2, 18 corner spacings on M2 and M3, 3 on V1). Before the ECO (run F) LVS passed and DRC passed on 107 of 532 windows | run G, `make signoff` (unfinished); run F, sign-off measurement run |
 | Cells | about 50,000 (estimate) | 71,570 synthesized at W = 4, 83,218 after global route | run G |
 | Coverage | 90% of lines and branches | 100% of lines, 99.3% of branches | sign-off coverage, `make ci` |
 | Mutants | 26 of 30, 14 of 20 in control | 30 of 30, 20 of 20 | sign-off mutants, `make ci` |
