@@ -135,20 +135,25 @@ $(BUILD_DIR)/global_route.odb: $(BUILD_DIR)/global_route.stamp | $(BUILD_DIR)/ct
 	$(call run,$(OPENROAD) flow/stages/global_route.tcl,global_route)
 global_route: $(BUILD_DIR)/global_route.odb
 
-# Detailed route, then the ECO round on the routed database (hold, slew, capacitance, clock nets
-# and ports) in the same session, since only there does the router route just the changed nets.
-# It saves detail_route.odb before the round and eco.odb after it.
-$(BUILD_DIR)/detail_route.stamp: $(BUILD_DIR)/global_route.stamp flow/stages/detail_route.tcl flow/srg/eco.tcl \
-		flow/srg/ports.tcl flow/srg/macro_gates.tcl flow/srg/buffers.tcl flow/srg/clock_split.tcl constraints/func.sdc constraints/shift.sdc $(FLOW) FORCE
+# Detailed route with the router's full passes
+$(BUILD_DIR)/detail_route.stamp: $(BUILD_DIR)/global_route.stamp flow/stages/detail_route.tcl constraints/func.sdc $(FLOW) FORCE
 	$(stamp)
-$(BUILD_DIR)/detail_route.odb $(BUILD_DIR)/eco.odb &: $(BUILD_DIR)/detail_route.stamp | $(BUILD_DIR)/global_route.odb
+$(BUILD_DIR)/detail_route.odb: $(BUILD_DIR)/detail_route.stamp | $(BUILD_DIR)/global_route.odb
 	$(call run,$(OPENROAD) flow/stages/detail_route.tcl,detail_route)
-detail_route eco: $(BUILD_DIR)/eco.odb
-# The routed database stays when the ECO round fails, for a restart by hand from it
-.PRECIOUS: $(BUILD_DIR)/detail_route.odb
+detail_route: $(BUILD_DIR)/detail_route.odb
+
+# The ECO round on the routed database (hold, slew, capacitance, clock nets and ports), in a
+# session of its own that restarts from detail_route.odb
+$(BUILD_DIR)/eco.stamp: $(BUILD_DIR)/detail_route.stamp flow/stages/eco.tcl flow/srg/eco.tcl \
+		flow/srg/ports.tcl flow/srg/macro_gates.tcl flow/srg/buffers.tcl flow/srg/clock_split.tcl flow/srg/check_routed.tcl \
+		constraints/func.sdc constraints/shift.sdc $(FLOW) FORCE
+	$(stamp)
+$(BUILD_DIR)/eco.odb: $(BUILD_DIR)/eco.stamp | $(BUILD_DIR)/detail_route.odb
+	$(call run,$(OPENROAD) flow/stages/eco.tcl,eco)
+eco: $(BUILD_DIR)/eco.odb
 
 # Fill, final database, netlist and parasitics
-$(BUILD_DIR)/final.stamp: $(BUILD_DIR)/detail_route.stamp flow/stages/finish.tcl $(FLOW) FORCE
+$(BUILD_DIR)/final.stamp: $(BUILD_DIR)/eco.stamp flow/stages/finish.tcl $(FLOW) FORCE
 	$(stamp)
 $(BUILD_DIR)/final.odb: $(BUILD_DIR)/final.stamp | $(BUILD_DIR)/eco.odb
 	$(call run,$(OPENROAD) flow/stages/finish.tcl,finish)

@@ -1,15 +1,25 @@
 # SRG ECO: what detailed routing leaves for the routed database to fix
 #
-# The detail_route stage sources this round right after its full route, in the same session
-# (flow/stages/detail_route.tcl gives the reason). Parasitics come from the routed wires at the kit's one extraction model, for both corners. The
+# The eco stage (flow/stages/eco.tcl) sources this round on the saved routed database, in a session
+# of its own. Parasitics come from the routed wires at the kit's one extraction model, for both
+# corners. The
 # round places port registers and chain ends as the global placement stage now does, puts each
 # macro clock gate beside its pin, splits clock nets whose pins see too much slew, buffers input
 # ports that switch without a buffer, and repairs slew, capacitance and hold at SS and FF in the
 # functional and shift modes. Only the new, resized and moved cells are legalized; every other cell
 # is locked meanwhile. A hold buffer never goes on a clock net. The round measures the latest
 # core_clk register before and after and fails if the clock changes took it past the aim. The
-# global router then gives the changed nets new guides and the detailed router, which still holds
-# the routed design, routes them again.
+# global router follows every change from the first edit on and gives the changed nets new guides;
+# their wires are removed, and the detailed router routes them again around the wires that stay.
+# Read from the database, those wires count as the block's initial routing, which the router's first
+# passes leave alone.
+#
+# Run G ran this round in the detailed route's own session instead. There the router took up the
+# whole die again (55 minutes, a first pass with 4,375 markers), its result broke the M2 enclosure
+# rule of V1 22,661 times in sign-off's drc windows where the routed block before the round had
+# passed, and 147 of the round's 342 hold-buffer nets were left without a wire: the global router's
+# incremental mode began after the repairs had inserted those buffers, so it never gave their nets a
+# guide, and the detailed router skips a net without one.
 
 set block [ord::get_db_block]
 set insertion_aim 330.0
@@ -103,6 +113,13 @@ foreach inst [$block getInsts] {
     dict set before_insts [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
 }
 
+# The global router follows the changes from here on. The legalizer's grid must exist before
+# insert_buffer places a buffer (the global_route stage gives the reason), hence a first
+# detailed_placement, which moves nothing on the routed placement; a cell that it did move would
+# count as changed below.
+global_route -start_incremental
+detailed_placement
+
 # Port buffers
 foreach name [unbuffered_inputs] {
     if {[string match *clk* $name]} {
@@ -145,6 +162,7 @@ set clock_slew_limit 60.0
 source flow/srg/macro_gates.tcl
 source flow/srg/buffers.tcl
 source flow/srg/clock_split.tcl
+source flow/srg/check_routed.tcl
 set moved_gates [macro_gates_to_pins]
 puts "flow: eco $moved_gates macro clock gates beside their pins"
 
@@ -221,14 +239,13 @@ foreach inst [$block getInsts] {
 puts "flow: eco [llength $changed] new, resized or moved cells"
 
 if {[llength $changed] || [llength $eco_nets]} {
-    global_route -start_incremental
     detailed_placement
     foreach inst $locked {
         $inst setPlacementStatus PLACED
     }
-    # The nets on changed cells, and the restitched scan nets, are the ones that the router takes
-    # up again: it holds the routed design from the stage's full route and follows the database's
-    # changes.
+    # The nets on changed cells (new, resized or moved), and the restitched scan nets, lose their
+    # wires and are routed again: the nets that the repairs split keep the old name on the driver's
+    # side and a new one on the loads' side, and both are on a changed cell.
     set touched [dict create]
     foreach inst $changed {
         foreach iterm [$inst getITerms] {
@@ -241,8 +258,26 @@ if {[llength $changed] || [llength $eco_nets]} {
     foreach net $eco_nets {
         dict set touched [$net getName] $net
     }
-    global_route -end_incremental
+    set destroyed 0
+    dict for {name net} $touched {
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+            incr destroyed
+        }
+    }
+    global_route -end_incremental -allow_congestion
     global_connect
+    # A net without a guide is one that the detailed router does not route
+    set unguided {}
+    dict for {name net} $touched {
+        if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1 && ![llength [$net getGuides]]} {
+            lappend unguided $name
+        }
+    }
+    if {[llength $unguided]} {
+        fail "[llength $unguided] changed nets have no route guide: [lrange $unguided 0 9]"
+    }
+    puts "flow: eco [dict size $touched] nets changed, $destroyed wires removed, every changed net has guides"
     # The router can stop with DRT-1231 (a pin without an access point) on a net that the round did
     # not touch. That pin is connected again, so that both routers take its net up, and the route
     # runs again, three times at most.
@@ -264,19 +299,24 @@ if {[llength $changed] || [llength $eco_nets]} {
                 puts "flow: eco route attempt $attempt stopped at $pin_name; its net is routed again"
                 set net [$iterm getNet]
                 dict set touched [$net getName] $net
-                # Connected again, the pin makes its net one that both routers take up anew
+                # Without its wire, and connected again, the net is one that both routers take up anew
+                if {[$net getWire] ne "NULL"} {
+                    odb::dbWire_destroy [$net getWire]
+                }
                 $iterm disconnect
                 $iterm connect $net
             }
         }
-        global_route -end_incremental
+        global_route -end_incremental -allow_congestion
     }
     puts "flow: eco routed [dict size $touched] nets again, [drt::detailed_route_num_drvs] violations left"
 } else {
     foreach inst $locked {
         $inst setPlacementStatus PLACED
     }
+    global_route -end_incremental -allow_congestion
 }
+fail_unless_routed
 fail_unless_legal
 fail_unless_supplied
 

@@ -1,4 +1,4 @@
-# Detailed route, the router's own checks and the antenna check, then the ECO round
+# Detailed route, the router's own checks and the antenna check
 
 source flow/srg/setup.tcl
 source flow/lib.tcl
@@ -16,8 +16,8 @@ set_propagated_clock [all_clocks]
 set_routing_layers -signal M2-$top_routing_layer -clock M4-$top_routing_layer
 # The router runs its full passes, to no violation or its own last pass. What is left is counted
 # below and in sign-off's routing and drc checks.
-# The router writes its final guides back to the database (-save_guide_updates), so that a later
-# session that changes a few nets (the ECO stage) starts from guides that match the wires.
+# The router writes its final guides back to the database (-save_guide_updates), so that the ECO
+# stage, a later session that changes a few nets, starts from guides that match the wires.
 detailed_route -output_drc $build_dir/detail_route.drc -or_seed $seed -verbose 1 -save_guide_updates
 
 set markers [drt::detailed_route_num_drvs]
@@ -28,14 +28,4 @@ if {![grt::have_routes]} {
 }
 
 save_stage detail_route
-
-# ECO in the router's own session
-# The last hold, slew, capacitance, clock and port fixes (flow/srg/eco.tcl) are made here, where
-# the router still holds the routed design and routes only the nets that the round changes. In a
-# new session on the saved database the router routes every net again: in trials on run E's
-# routed block it laid new wires over all 82,000 nets on top of the old ones (1,207,856 markers a
-# third into its first pass), and with the guides of the untouched nets removed it still walked
-# the whole die and marked 1,503 violations on their kept wires within 70% of its first pass.
-source flow/srg/eco.tcl
-save_stage eco
 stage_end
