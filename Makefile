@@ -187,6 +187,7 @@ check-cases: $(KIT_DIR)/kit.done
 	sh tests/cases/expect_fail.sh check_layers $(PYTHON) scripts/check_layers.py --lef tests/cases/layers_tech_m8.lef
 	$(OPENROAD) tests/cases/vt_mix_slvt.tcl > /dev/null
 	ODB=build/checks/cases/vt_mix_slvt.odb sh tests/cases/expect_fail.sh check_vt_mix $(OPENROAD) scripts/check_vt_mix.tcl
+	sh tests/cases/expect_fail.sh check_routed $(OPENROAD) tests/cases/routed_open.tcl
 	$(OPENROAD) tests/cases/clock_tree_late.tcl > /dev/null
 	ODB=build/checks/cases/clock_tree_late.odb SDC=tests/cases/clock_tree_late.sdc \
 		sh tests/cases/expect_fail.sh check_clock_tree $(OPENROAD) scripts/check_clock_tree.tcl
