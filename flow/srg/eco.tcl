@@ -163,6 +163,7 @@ source flow/srg/macro_gates.tcl
 source flow/srg/buffers.tcl
 source flow/srg/clock_split.tcl
 source flow/srg/check_routed.tcl
+source flow/srg/slew_split.tcl
 set moved_gates [macro_gates_to_pins]
 puts "flow: eco $moved_gates macro clock gates beside their pins"
 
@@ -217,6 +218,7 @@ puts [format "flow: eco cfg_clk mean %.1f ps, core_clk mean %.1f ps: %d root buf
 # The margins are for the nets that the round's route lays anew, which the repairs time on
 # estimates.
 repair_design -slew_margin 10 -cap_margin 10
+split_slow_signal_nets BUFx4_ASAP7_75t_L eco_slew_split
 repair_timing -hold -hold_margin 5 -setup_margin 0 -max_buffer_percent 5
 read_constraints shift
 unset_case_analysis [get_ports scan_en]
