@@ -9,17 +9,18 @@
 # functional and shift modes. Only the new, resized and moved cells are legalized; every other cell
 # is locked meanwhile. A hold buffer never goes on a clock net. The round measures the latest
 # core_clk register before and after and fails if the clock changes took it past the aim. The
-# global router follows every change from the first edit on and gives the changed nets new guides;
-# their wires are removed, and the detailed router routes them again around the wires that stay.
-# Read from the database, those wires count as the block's initial routing, which the router's first
-# passes leave alone.
+# global router follows every change from the first edit on and gives the changed nets new guides.
+# Then every signal wire is removed and the detailed router routes the whole block again, on the
+# guides of the full route (written back by it) and the new guides of the changed nets.
 #
-# Run G ran this round in the detailed route's own session instead. There the router took up the
-# whole die again (55 minutes, a first pass with 4,375 markers), its result broke the M2 enclosure
-# rule of V1 22,661 times in sign-off's drc windows where the routed block before the round had
-# passed, and 147 of the round's 342 hold-buffer nets were left without a wire: the global router's
-# incremental mode began after the repairs had inserted those buffers, so it never gave their nets a
-# guide, and the detailed router skips a net without one.
+# The router has served no smaller route here. Run G ran this round in the detailed route's own
+# session: the router took up the whole die again (55 minutes, a first pass with 4,375 markers), its
+# result broke the M2 enclosure rule of V1 22,661 times in sign-off's drc windows where the routed
+# block before the round had passed, and 147 of the round's 342 hold-buffer nets were left without
+# a wire (the global router's incremental mode had begun after the repairs inserted those buffers,
+# so their nets had no guide, and the detailed router skips a net without one). In a session of its
+# own, with only the changed nets' wires removed, the router laid new wires over the kept ones:
+# 1,115,526 markers at 30% of its first pass (run H's first attempt, stopped there).
 
 set block [ord::get_db_block]
 set insertion_aim 330.0
@@ -215,14 +216,15 @@ puts [format "flow: eco cfg_clk mean %.1f ps, core_clk mean %.1f ps: %d root buf
     $cfg_mean $core_mean $cfg_added $cfg_removed]
 
 # Electrical, then hold in both modes; setup keeps its margin
-# The margins are for the nets that the round's route lays anew, which the repairs time on
-# estimates.
+# The margins are for the route that follows, which lays every wire anew: the changed nets are timed
+# on estimates here, and the others on wires that the new route will follow closely but not exactly.
+# Hold keeps 8 ps for that.
 repair_design -slew_margin 10 -cap_margin 10
 split_slow_signal_nets BUFx4_ASAP7_75t_L eco_slew_split
-repair_timing -hold -hold_margin 5 -setup_margin 0 -max_buffer_percent 5
+repair_timing -hold -hold_margin 8 -setup_margin 0 -max_buffer_percent 5
 read_constraints shift
 unset_case_analysis [get_ports scan_en]
-repair_timing -hold -hold_margin 5 -setup_margin 0 -max_buffer_percent 5
+repair_timing -hold -hold_margin 8 -setup_margin 0 -max_buffer_percent 5
 read_constraints func
 
 # Only new and resized cells move
@@ -245,9 +247,9 @@ if {[llength $changed] || [llength $eco_nets]} {
     foreach inst $locked {
         $inst setPlacementStatus PLACED
     }
-    # The nets on changed cells (new, resized or moved), and the restitched scan nets, lose their
-    # wires and are routed again: the nets that the repairs split keep the old name on the driver's
-    # side and a new one on the loads' side, and both are on a changed cell.
+    # The nets on changed cells (new, resized or moved), and the restitched scan nets, are the
+    # changed nets: the nets that the repairs split keep the old name on the driver's side and a new
+    # one on the loads' side, and both are on a changed cell.
     set touched [dict create]
     foreach inst $changed {
         foreach iterm [$inst getITerms] {
@@ -260,26 +262,27 @@ if {[llength $changed] || [llength $eco_nets]} {
     foreach net $eco_nets {
         dict set touched [$net getName] $net
     }
+    global_route -end_incremental -allow_congestion
+    global_connect
+    # Every signal wire goes; a net without a guide is one that the detailed router does not route
     set destroyed 0
-    dict for {name net} $touched {
+    set unguided {}
+    foreach net [$block getNets] {
+        if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
+            continue
+        }
         if {[$net getWire] ne "NULL"} {
             odb::dbWire_destroy [$net getWire]
             incr destroyed
         }
-    }
-    global_route -end_incremental -allow_congestion
-    global_connect
-    # A net without a guide is one that the detailed router does not route
-    set unguided {}
-    dict for {name net} $touched {
         if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1 && ![llength [$net getGuides]]} {
-            lappend unguided $name
+            lappend unguided [$net getName]
         }
     }
     if {[llength $unguided]} {
-        fail "[llength $unguided] changed nets have no route guide: [lrange $unguided 0 9]"
+        fail "[llength $unguided] nets have no route guide: [lrange $unguided 0 9]"
     }
-    puts "flow: eco [dict size $touched] nets changed, $destroyed wires removed, every changed net has guides"
+    puts "flow: eco [dict size $touched] nets changed; all $destroyed signal wires removed; every net has guides"
     # The router can stop with DRT-1231 (a pin without an access point) on a net that the round did
     # not touch. That pin is connected again, so that both routers take its net up, and the route
     # runs again, three times at most.
@@ -311,7 +314,7 @@ if {[llength $changed] || [llength $eco_nets]} {
         }
         global_route -end_incremental -allow_congestion
     }
-    puts "flow: eco routed [dict size $touched] nets again, [drt::detailed_route_num_drvs] violations left"
+    puts "flow: eco routed the block again, [drt::detailed_route_num_drvs] violations left"
 } else {
     foreach inst $locked {
         $inst setPlacementStatus PLACED
