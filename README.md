@@ -37,7 +37,7 @@ The RTL was frozen a second time at commit dc1d3c8 (doc/plan.rst, RTL freeze), a
 - The core tree's routed insertion is over its limit: run G's routed block reads the latest register at 373.8 ps against 350 ps, where the tree stage's placement estimates read 332.7 ps. The tree is built and balanced on those estimates; global route now splits the clock nets that come out slow, but the whole tree still reads later routed (design review R25, open).
 - The ECO round's own clock split made its hold repair miss: it split an upper core_clk net, which took one line-buffer macro's clock 12.1 ps later once routed, and the hold repair that followed timed the split's new nets without wires (the timer's `EST-0027`). Hold reads -16.3 ps at FF after the round (32 endpoints in each mode; -5.0 ps on that path before it), and 8 slew misses are left at SS. Placement estimates for the changed nets and a split only over 60 ps at SS are in the flow since commit ac5c693, and have not yet run through a routed ECO.
 - The ECO round's route leaves nets open: 148 outputs of its hold buffers do not reach their loads in run G, with no violation counted by the router and none seen by the flow's own checks; sign-off's lvs and parasitics checks found them. The wires of the nets that the round changes are not removed before its route, and the flow has no connectivity check after it.
-- The ECO round runs inside the detail_route stage, where its route takes about 55 minutes after the router's 103 and peaks at 18.8 GB, so a change to `flow/srg/eco.tcl` reruns the whole detailed route.
+- The ECO round routes the whole block again after its edits, on the full route's guides, which takes about as long as the full route itself. The router served no smaller route: in the full route's own session (run G) it took up the whole die and left V1 enclosure markers on M2 and nets open, and in a session of its own with only the changed nets' wires removed (run H's first attempt) it laid new wires over the kept ones.
 - The loop now holds the integrator alone through vertical blanking (design review R23). It pulls in from a NCO_NOMINAL error only by its integral gain, so in formats with long blanking the error it can pull in from is small (0.52% in the `vblank` formats); the plan gives the rule. Three runs (`vblank`, `lock`, `stall`) were set inside the rule, and at their old settings they fail.
 - No bench run catches the mixed-shift case of R26 by itself, because the `live_writes` run drives the result to a window limit.
 - The surviving-mutant test in the `axi` run relies on the source timing repeating exactly; its evidence that the condition occurs comes from a scratch probe.
@@ -74,4 +74,4 @@ The test command, which CI runs through `.ci/run`:
 
 It runs `signoff run signoff/srg.toml --only lock,design,bench,coverage,mutants`, the flow through global placement, `signoff run --early` on the placed database, the floorplan, port-register and scan check with its failing cases, every own check on the input it must fail on, the four-state reset simulation of the synthesized netlist, and the scan shift simulation through all eight chains of the placed netlist. It took 19.5 minutes at 8 threads on a clean clone.
 
-Stage targets, each saving a database under `build/srg/`: `make synth`, `floorplan`, `scan`, `global_place`, `repair`, `place`, `cts`, `global_route`, `detail_route` (which ends with the ECO round and saves `detail_route.odb` and `eco.odb`; `make eco` is the same target), `finish` and `gds`. `make signoff` builds everything to the GDS and runs the sign-off command and the own checks (`make own-checks`). `make handoff` builds the hand-off views (GDS, netlists, LEF abstract, Liberty at SS and FF, SPEF, SDC by mode) from the routed database into `build/srg/handoff/`. `make synth-units` counts cells and flip-flops by unit, `make STREAM_SYMBOLS=8 synth` builds another width in its own folder, and `make images` and `make routed-image` redraw the pictures. A stage reruns when the content of its inputs changes, not their dates. Point `build/` at a folder under `/var/cache` before the first run.
+Stage targets, each saving a database under `build/srg/`: `make synth`, `floorplan`, `scan`, `global_place`, `repair`, `place`, `cts`, `global_route`, `detail_route`, `eco` (the ECO round on the saved `detail_route.odb`, which saves `eco.odb`), `finish` and `gds`. `make signoff` builds everything to the GDS and runs the sign-off command and the own checks (`make own-checks`). `make handoff` builds the hand-off views (GDS, netlists, LEF abstract, Liberty at SS and FF, SPEF, SDC by mode) from the routed database into `build/srg/handoff/`. `make synth-units` counts cells and flip-flops by unit, `make STREAM_SYMBOLS=8 synth` builds another width in its own folder, and `make images` and `make routed-image` redraw the pictures. A stage reruns when the content of its inputs changes, not their dates. Point `build/` at a folder under `/var/cache` before the first run.
