@@ -160,7 +160,7 @@ $(BUILD_DIR)/final.odb: $(BUILD_DIR)/final.stamp | $(BUILD_DIR)/eco.odb
 finish: $(BUILD_DIR)/final.odb
 
 # GDS with the kit's cells
-$(BUILD_DIR)/gds.stamp: $(BUILD_DIR)/final.stamp flow/stages/gds.sh FORCE
+$(BUILD_DIR)/gds.stamp: $(BUILD_DIR)/final.stamp flow/stages/gds.sh flow/def_split_paths.py FORCE
 	$(stamp)
 $(BUILD_DIR)/final.gds: $(BUILD_DIR)/gds.stamp | $(BUILD_DIR)/final.odb
 	$(call run,bash flow/stages/gds.sh,gds)

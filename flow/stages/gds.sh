@@ -18,9 +18,13 @@ python=${PYTHON_EXE:-python3}
         "$kit_dir/fakeregfile_128x64.lef" \
     --reference-dir "$build_dir"
 
+# KLayout's DEF reader joins a path whose end segment is shorter than half its width, and loses the
+# inner end's extension there (flow/def_split_paths.py); the copy that it reads has two-point paths
+"$python" flow/def_split_paths.py "$kit_dir/asap7_tech_m7.lef" "$build_dir/final.def" "$build_dir/final_split.def"
+
 # The fake macros have no layout, so their cells stay empty
 GDS_ALLOW_EMPTY="fake.*" klayout -zz -rd design_name=srg \
-    -rd in_def="$build_dir/final.def" \
+    -rd in_def="$build_dir/final_split.def" \
     -rd in_files="$platform_dir/gds/asap7sc7p5t_28_L_220121a.gds $platform_dir/gds/asap7sc7p5t_28_SL_220121a.gds" \
     -rd seal_file="" \
     -rd out_file="$build_dir/final.gds" \
