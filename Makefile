@@ -27,7 +27,7 @@ LOG := $(BUILD_DIR)/logs
 
 .PHONY: all setup synth synth-units floorplan scan global_place repair place cts global_route detail_route eco finish gds \
 	signoff own-checks check-layers check-vt-mix check-clock-tree check-reset-x check-scan-shift \
-	check-cases images routed-image ci check-floorplan \
+	check-cases images routed-image ci check-floorplan check-floorplan-routed \
 	check-floorplan-case check-port-flops-case clean FORCE
 all: place
 
@@ -178,8 +178,11 @@ check-reset-x: $(BUILD_DIR)/synth.v
 SCAN_ODB ?= $(BUILD_DIR)/final.odb
 check-scan-shift: $(SCAN_ODB)
 	ODB=$(SCAN_ODB) $(OPENROAD) scripts/check_scan_shift.tcl
-own-checks: check-layers check-vt-mix check-clock-tree check-reset-x check-scan-shift
+# Each own check is a target of its own, so that make -k runs the others when one fails (run H's
+# floorplan check did not run after the clock tree check had failed)
+check-floorplan-routed: $(BUILD_DIR)/final.odb
 	$(CHECK_FLOORPLAN) $(BUILD_DIR)/final.odb
+own-checks: check-layers check-vt-mix check-clock-tree check-reset-x check-scan-shift check-floorplan-routed
 
 # Each own check on the input it must fail on
 check-cases: $(KIT_DIR)/kit.done

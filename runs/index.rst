@@ -186,3 +186,12 @@ Each row is one run of the flow on the full ``srg`` block, at W = 8 up to run D 
      - 0 markers, 0 antenna violations before the ECO
      -
      - run_g.rst
+   * - H: ECO round as a stage of its own, routing the whole block again, on run G's routed block
+     - GDS and ``make signoff``: SIGNOFF FAIL on drc and routing (the ECO route wrote no patch wires); 26 checks pass, slack, electrical, clocks and lvs among them
+     - +14.6 (sign-off)
+     - 0
+     - +3.75 (sign-off)
+     -
+     - fail: 22,796 V1.M2.EN.2 on 107 of 532 windows; 0 router markers
+     - 14,264
+     - run_h.rst

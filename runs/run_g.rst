@@ -169,6 +169,8 @@ The clocks check passed all its items, so the clocks row was rightly removed. Th
 
 The command's hold and slew figures are the ECO round's own to the picosecond (32 endpoints, -16.3 ps at FF; 8 slew pins at SS), and setup passed at every corner. The 148 open nets are outputs of hold buffers that the ECO round inserted: ``hold19410``, ``hold19344`` and ``hold19372`` are not in ``detail_route.odb`` and are in ``eco.odb``. The likely mechanism, not examined on the layout: each such buffer took the loads of a routed net whose old wire still ran to those loads' pins, and the router, which follows the database's changes in its own session, left the new nets short of those pins and counted no violation. The flow's own checks (``fail_unless_legal``, ``fail_unless_supplied``, the router's violation count and ``check_antennas``) do not see an open. Before the round's route runs again, the wires of every net that it changes have to go, so that both routers route those nets whole, and a connectivity check of the routed nets has to fail the stage; neither was written or run.
 
+Examined later on this database (``runs/run_h.rst``): the 147 hold-buffer nets among the 148 have no wire and no route guide at all, since the round opened the global router's incremental mode only after its repairs had inserted the buffers, and the detailed router routes no net without a guide. The mechanism guessed above was not the one.
+
 A scratch session on the ECO database showed the first part of the repair fix: with ``estimate_parasitics -placement`` before the extracted SPEF is read at both corners, the hold repair gave its new nets estimates (no ``EST-0027``), found 65 endpoints and inserted 98 buffers to +5.0 ps; that repair was not routed.
 
 What was not run
