@@ -187,7 +187,7 @@ Each row is one run of the flow on the full ``srg`` block, at W = 8 up to run D 
      -
      - run_g.rst
    * - H: ECO round as a stage of its own, routing the whole block again, on run G's routed block
-     - GDS and ``make signoff``: SIGNOFF FAIL on drc and routing (the ECO route wrote no patch wires); 26 checks pass, slack, electrical, clocks and lvs among them
+     - GDS and ``make signoff``: SIGNOFF FAIL on drc and routing (the saved ECO database had lost its patch wires to the last extraction); 26 checks pass, slack, electrical, clocks and lvs among them
      - +14.6 (sign-off)
      - 0
      - +3.75 (sign-off)

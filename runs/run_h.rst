@@ -117,7 +117,7 @@ Sign-off
 
 Timing, slew, capacitance, clocks, parasitics and lvs pass: hold +3.75 ps and setup +14.6 ps at their worst corners, the same to the picosecond as the ECO round's own figures. The former pending rows (slack, electrical) pass, so the empty pending list stands. Static drop is 6.93 mV (0.99%) on VDD and 5.95 mV (0.85%) on VSS at 54.3 mW, fed over the 27 M7 straps of each rail (the ir check's logs).
 
-Why drc and routing fail. The ECO round's route wrote no patch wire. ``write_def`` of run G's routed block before the round (``detail_route.odb``, this run's input) has 138,996 ``RECT`` patches in its nets, among them the M2 end caps beside V1 cuts (``NEW M2 ( 55305 30195 ) RECT ( -23 -9 0 9 )``), and no VIA12 stacked straight on a VIA23; ``eco.odb`` has no patch, and 31,033 VIA12 cuts with a VIA23 on top and no M2 between (``( 55305 30195 ) VIA12 VIA23``, at the same pin). The three markers looked at in the drc report are such stacks: the M2 around the V1 cut is only the two vias' own 28 x 18 nm pads. The router counted no violation on its own rules, so the rules it did not patch are ones that its own count does not see, and sign-off's routing check reads 21,379 M2 minimum-area misses. Run G's round, routed in the full route's session, failed drc on the same rule (22,661 V1.M2.EN.2; its patches were not counted), while run F's block before its round, a first route, passed drc and routing. Why the second route writes none was not found. Its inputs differ from the first route's in the guides (the full route's own, written back, in place of global route's) and in a router session that has already routed the block once (run G) or has just had every wire removed (run H); which of these matters was not tested. Run F passed with a first route, so the next round should route its changed design from global route's guides, as the first route did, and compare the patch count before the whole sign-off runs.
+Why drc and routing fail. The saved ECO database has no patch wire. ``write_def`` of run G's routed block before the round (``detail_route.odb``, this run's input) has 138,996 ``RECT`` patches in its nets, among them the M2 end caps beside V1 cuts (``NEW M2 ( 55305 30195 ) RECT ( -23 -9 0 9 )``), and no VIA12 written straight under a VIA23; ``eco.odb`` has no patch, and 31,033 VIA12 cuts with a VIA23 on top and no M2 between (``( 55305 30195 ) VIA12 VIA23``, at the same pin). The three markers looked at in the drc report are such points: the M2 around the V1 cut is only the two vias' own 28 x 18 nm pads. The router counted no violation, so it most likely had patched them, and the patches went afterwards. The round saved its database after its last ``extract_parasitics``, and that command rewrites every wire without its patches. On ORFS's gcd example for ASAP7 (routed by ORFS's own flow in a scratch folder), ``write_def`` counted 507 patches and no stacked VIA12 and VIA23 before ``extract_parasitics``, and none and 141 after; ``check_placement`` and ``check_power_grid`` before it left them alone, and a second detailed route of that example kept its patches whether or not it saved its guides, ran after an extraction, ran inside the global router's incremental mode, or followed a hold repair of 39 buffers. Run G's round extracted before its route and saved after it, and failed drc on the same rule (22,661 V1.M2.EN.2). The finish stage saves before it extracts, which fits run F's block before its round passing. The round now saves ``eco.odb`` before its last extraction (``flow/srg/eco.tcl``); that has not run yet. The first attempt's 1,115,526 markers may have the same cause, since it routed on wires that the round's first extraction had rewritten; that was not tested.
 
 Own checks
 ----------
@@ -150,6 +150,6 @@ Hand-off
 What was not run
 ----------------
 
-- Why the ECO route writes no patch wires was not found, and no route from global route's guides was tried; drc and routing fail.
-- No second ``make signoff`` ran after the GDS fix on a block whose route has its patches, so no run has passed every check.
+- The fix (the round saves before its last extraction) has not run on the block; drc and routing fail on run H.
+- No ``make signoff`` ran on a block that kept its patches, so no run has passed every check.
 - CI (``.ci/run``) ran on a clean clone with an empty HOME at commit 023dbe0 and passed (27 minutes, beside the ECO route). @@CI2@@

@@ -26,7 +26,9 @@ set block [ord::get_db_block]
 set insertion_aim 330.0
 
 # extract_parasitics fills the database only; the timer sees the wires once the SPEF is read back,
-# for each corner. Without that the round timed the routed block with no wires at all (a latest
+# for each corner. It also rewrites every wire without the router's patch wires, so the round saves
+# its database before the last extraction (below); after the first, the round removes every signal
+# wire anyway. Without that the round timed the routed block with no wires at all (a latest
 # core_clk register of 216.4 ps where the finish stage's extraction reads 346.0).
 proc extract_routed {name} {
     global platform_dir build_dir
@@ -324,6 +326,13 @@ if {[llength $changed] || [llength $eco_nets]} {
 fail_unless_routed
 fail_unless_legal
 fail_unless_supplied
+# The routed database is saved before the extraction below: extract_parasitics rewrites every wire
+# without the router's patch wires. Run H saved after it, and its block lost every patch of its
+# route (sign-off: 22,796 V1.M2.EN.2 markers for the missing M2 end caps, 21,379 M2 minimum-area
+# misses; run G's routed block before its round had 138,996 patches). On ORFS's gcd example for
+# ASAP7, write_def counted 507 patches before extract_parasitics and none after. The finish stage
+# saves before it extracts, as here.
+save_stage eco
 
 extract_routed eco_after
 set after [eco_violations]

@@ -18,6 +18,6 @@ set_global_routing_layer_adjustment M4 0.25
 set_global_routing_layer_adjustment M5-M7 0.2
 set_routing_layers -signal M2-$top_routing_layer -clock M4-$top_routing_layer
 
+# The round saves eco.odb itself, before its last extraction (flow/srg/eco.tcl)
 source flow/srg/eco.tcl
-save_stage eco
 stage_end

@@ -12,7 +12,7 @@ The routed block of run H (W = 4, RTL dc1d3c8) from its GDS (`flow/picture_route
 
     SIGNOFF FAIL srg (not signed off): 26 passed; failed: routing, drc; not applicable: frozen, antenna, rebuilt, levels, faults, record
 
-Timing closes on the routed block: slack passes all 36 items (setup +14.6 ps, hold +3.75 ps at the worst corners), electrical all 13 (no slew or capacitance miss), clocks all 16, and lvs all 7 (no open net, no database shape missing from the GDS). `signoff/pending` is empty. drc and routing fail because the ECO round's route wrote none of the patch wires that the first route writes (138,996 before the round, 0 after): 22,796 V1.M2.EN.2 markers on sign-off's 107 drc windows where a VIA12 stands straight under a VIA23 with no M2 end cap, and 21,379 M2 minimum-area misses in the routing check (with 4,161 on M3 to M6 and 108 corner spacings). Why that route writes no patches was not found; run F's block, routed once, passed both. `runs/signoff.csv` holds run H's figures from `--record`.
+Timing closes on the routed block: slack passes all 36 items (setup +14.6 ps, hold +3.75 ps at the worst corners), electrical all 13 (no slew or capacitance miss), clocks all 16, and lvs all 7 (no open net, no database shape missing from the GDS). `signoff/pending` is empty. drc and routing fail because the saved ECO database has none of the router's patch wires (138,996 in the routed block before the round, 0 after): 22,796 V1.M2.EN.2 markers on sign-off's 107 drc windows where a VIA12 stands straight under a VIA23 with no M2 end cap, and 21,379 M2 minimum-area misses in the routing check (with 4,161 on M3 to M6 and 108 corner spacings). The round saved its database after its last `extract_parasitics`, which rewrites every wire without its patches (shown on ORFS's gcd example); the round now saves before it, as the finish stage does, and that has not run yet. `runs/signoff.csv` holds run H's figures from `--record`.
 
 The core tree's latest register is the open target that sign-off does not measure: `scripts/check_clock_tree.tcl` holds it to 350 ps and reads 373.3 ps on run H's routed block (run F: 393.7 ps), after three attempts (design review R25).
 
@@ -39,7 +39,7 @@ The RTL was frozen a second time at commit dc1d3c8 (doc/plan.rst, RTL freeze), a
 ## Known weaknesses
 
 - The core tree's routed insertion is over its limit: run H's routed block reads the latest register at 373.3 ps against 350 ps, where the tree stage's placement estimates read 332.7 ps. The tree is built and balanced on those estimates; global route now splits the clock nets that come out slow, but the whole tree still reads later routed (design review R25, open).
-- The ECO round's route writes no patch wires: run H's routed block has none where the first route wrote 138,996, so the V1 cuts under stacked VIA23s lack their M2 end caps (sign-off drc: 22,796 V1.M2.EN.2) and short M2 to M6 pieces miss the minimum area (sign-off routing: 25,540). The router counts no violation. The cause is not known; the next round should route from global route's guides, as the first route does, and count the patches before sign-off.
+- Run H's routed block has no patch wires, so the V1 cuts under stacked VIA23s lack their M2 end caps (sign-off drc: 22,796 V1.M2.EN.2) and short M2 to M6 pieces miss the minimum area (sign-off routing: 25,540). `extract_parasitics` rewrites every wire without its patches, and the ECO round saved after its last extraction. It now saves before it; no run has shown the fix yet, and nothing in the flow counts the patches of a saved database.
 - The ECO round routes the whole block again after its edits, on the full route's guides, which takes about as long as the full route itself (105 minutes in run H). The router served no smaller route: in the full route's own session (run G) it took up the whole die, broke the V1 enclosure rule and left 147 new nets without a wire (which the stage's own check now catches), and in a session of its own with only the changed nets' wires removed (run H's first attempt) it laid new wires over the kept ones.
 - The loop now holds the integrator alone through vertical blanking (design review R23). It pulls in from a NCO_NOMINAL error only by its integral gain, so in formats with long blanking the error it can pull in from is small (0.52% in the `vblank` formats); the plan gives the rule. Three runs (`vblank`, `lock`, `stall`) were set inside the rule, and at their old settings they fail.
 - No bench run catches the mixed-shift case of R26 by itself, because the `live_writes` run drives the result to a window limit.
