@@ -117,7 +117,7 @@ Sign-off
 
 Timing, slew, capacitance, clocks, parasitics and lvs pass: hold +3.75 ps and setup +14.6 ps at their worst corners, the same to the picosecond as the ECO round's own figures. The former pending rows (slack, electrical) pass, so the empty pending list stands. Static drop is 6.93 mV (0.99%) on VDD and 5.95 mV (0.85%) on VSS at 54.3 mW, fed over the 27 M7 straps of each rail (the ir check's logs).
 
-Why drc and routing fail. The saved ECO database has no patch wire. ``write_def`` of run G's routed block before the round (``detail_route.odb``, this run's input) has 138,996 ``RECT`` patches in its nets, among them the M2 end caps beside V1 cuts (``NEW M2 ( 55305 30195 ) RECT ( -23 -9 0 9 )``), and no VIA12 written straight under a VIA23; ``eco.odb`` has no patch, and 31,033 VIA12 cuts with a VIA23 on top and no M2 between (``( 55305 30195 ) VIA12 VIA23``, at the same pin). The three markers looked at in the drc report are such points: the M2 around the V1 cut is only the two vias' own 28 x 18 nm pads. The router counted no violation, so it most likely had patched them, and the patches went afterwards. The round saved its database after its last ``extract_parasitics``, and that command rewrites every wire without its patches. On ORFS's gcd example for ASAP7 (routed by ORFS's own flow in a scratch folder), ``write_def`` counted 507 patches and no stacked VIA12 and VIA23 before ``extract_parasitics``, and none and 141 after; ``check_placement`` and ``check_power_grid`` before it left them alone, and a second detailed route of that example kept its patches whether or not it saved its guides, ran after an extraction, ran inside the global router's incremental mode, or followed a hold repair of 39 buffers. Run G's round extracted before its route and saved after it, and failed drc on the same rule (22,661 V1.M2.EN.2). The finish stage saves before it extracts, which fits run F's block before its round passing. The round now saves ``eco.odb`` before its last extraction (``flow/srg/eco.tcl``); that has not run yet. The first attempt's 1,115,526 markers may have the same cause, since it routed on wires that the round's first extraction had rewritten; that was not tested.
+Why drc and routing fail. The saved ECO database has no patch wire. ``write_def`` of run G's routed block before the round (``detail_route.odb``, this run's input) has 138,996 ``RECT`` patches in its nets, among them the M2 end caps beside V1 cuts (``NEW M2 ( 55305 30195 ) RECT ( -23 -9 0 9 )``), and no VIA12 written straight under a VIA23; ``eco.odb`` has no patch, and 31,033 VIA12 cuts with a VIA23 on top and no M2 between (``( 55305 30195 ) VIA12 VIA23``, at the same pin). The three markers looked at in the drc report are such points: the M2 around the V1 cut is only the two vias' own 28 x 18 nm pads. The router counted no violation, so it most likely had patched them, and the patches went afterwards. The round saved its database after its last ``extract_parasitics``, and that command rewrites every wire without its patches. On ORFS's gcd example for ASAP7 (routed by ORFS's own flow in a scratch folder), ``write_def`` counted 507 patches and no stacked VIA12 and VIA23 before ``extract_parasitics``, and none and 141 after; ``check_placement`` and ``check_power_grid`` before it left them alone, and a second detailed route of that example kept its patches whether or not it saved its guides, ran after an extraction, ran inside the global router's incremental mode, or followed a hold repair of 39 buffers. Run G's round extracted before its route and saved after it, and failed drc on the same rule (22,661 V1.M2.EN.2). The finish stage saves before it extracts, which fits run F's block before its round passing. The round now saves ``eco.odb`` before its last extraction (``flow/srg/eco.tcl``); that has not run yet. The first attempt's 1,115,526 markers likely have the same cause, since it routed on wires that the round's first extraction had rewritten. Two more scratch routes of the gcd example point that way: after a hold repair of 39 buffers, with the wires of the 231 changed nets removed and the others kept, a route in a session that had read a SPEF extracted in another session ended with 0 violations, every net wired and 555 patches (102 s), while the same route after ``extract_parasitics`` in its own session reported pins not reached (``net100 4 pin not visited``) on many nets. So a round that takes its parasitics from an extraction in a session of its own could route only its changed nets; that was not tried on the block.
 
 Own checks
 ----------
@@ -152,4 +152,4 @@ What was not run
 
 - The fix (the round saves before its last extraction) has not run on the block; drc and routing fail on run H.
 - No ``make signoff`` ran on a block that kept its patches, so no run has passed every check.
-- CI (``.ci/run``) ran on a clean clone with an empty HOME at commit 023dbe0 and passed (27 minutes, beside the ECO route). @@CI2@@
+- CI (``.ci/run``) ran on a clean clone with an empty HOME at commit 023dbe0 and passed (27 minutes, beside the ECO route). It ran again at eccdc73 and passed (25 minutes); the commits after it change the records, ``flow/srg/eco.tcl`` and the own checks' targets, which ``make ci`` does not run.
