@@ -40,7 +40,7 @@ The RTL was frozen a second time at commit dc1d3c8 (doc/plan.rst, RTL freeze), a
 
 - The core tree's routed insertion is over its limit: run H's routed block reads the latest register at 373.3 ps against 350 ps, where the tree stage's placement estimates read 332.7 ps. The tree is built and balanced on those estimates; global route now splits the clock nets that come out slow, but the whole tree still reads later routed (design review R25, open).
 - Run H's routed block has no patch wires, so the V1 cuts under stacked VIA23s lack their M2 end caps (sign-off drc: 22,796 V1.M2.EN.2) and short M2 to M6 pieces miss the minimum area (sign-off routing: 25,540). `extract_parasitics` rewrites every wire without its patches, and the ECO round saved after its last extraction. It now saves before it; no run has shown the fix yet, and nothing in the flow counts the patches of a saved database.
-- The ECO round routes the whole block again after its edits, on the full route's guides, which takes about as long as the full route itself (105 minutes in run H). The router served no smaller route: in the full route's own session (run G) it took up the whole die, broke the V1 enclosure rule and left 147 new nets without a wire (which the stage's own check now catches), and in a session of its own with only the changed nets' wires removed (run H's first attempt) it laid new wires over the kept ones.
+- The ECO round routes the whole block again after its edits, on the full route's guides, which takes about as long as the full route itself (105 minutes in run H, 137 for the stage). Its smaller routes failed: in the full route's own session (run G) the router took up the whole die and left 147 new nets without a wire (which the stage's own check now catches), and in a session of its own with only the changed nets' wires removed (run H's first attempt) it laid new wires over the kept ones. Both followed an extraction in the same session, which rewrites the wires; on ORFS's gcd example a route of only the changed nets, with the parasitics from an extraction in another session, ended clean. That was not tried on the block.
 - The loop now holds the integrator alone through vertical blanking (design review R23). It pulls in from a NCO_NOMINAL error only by its integral gain, so in formats with long blanking the error it can pull in from is small (0.52% in the `vblank` formats); the plan gives the rule. Three runs (`vblank`, `lock`, `stall`) were set inside the rule, and at their old settings they fail.
 - No bench run catches the mixed-shift case of R26 by itself, because the `live_writes` run drives the result to a window limit.
 - The surviving-mutant test in the `axi` run relies on the source timing repeating exactly; its evidence that the condition occurs comes from a scratch probe.
