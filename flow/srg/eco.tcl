@@ -167,15 +167,9 @@ source flow/srg/buffers.tcl
 source flow/srg/clock_split.tcl
 source flow/srg/check_routed.tcl
 source flow/srg/slew_split.tcl
+source flow/srg/clock_cross.tcl
 set moved_gates [macro_gates_to_pins]
 puts "flow: eco $moved_gates macro clock gates beside their pins"
-
-# A clock net with a pin over the limit and more than one load is split once, on the routed
-# parasitics (flow/srg/clock_split.tcl); the global route stage has split those that its own
-# parasitics found slow.
-if {[split_slow_clock_nets $clock_slew_limit eco_clock_split]} {
-    detailed_placement
-}
 
 # cfg_clk against core_clk on the routed parasitics
 # The tree stage matches cfg_clk's mean insertion to core_clk's on its wire estimates; run E's
@@ -210,12 +204,51 @@ if {$gap > 12.0} {
             break
         }
         remove_buffer $first
-        lappend eco_nets $cfg_root
         incr cfg_removed
     }
 }
 puts [format "flow: eco cfg_clk mean %.1f ps, core_clk mean %.1f ps: %d root buffers added, %d removed" \
     $cfg_mean $core_mean $cfg_added $cfg_removed]
+
+# Clock wires across a macro column (flow/srg/clock_cross.tcl): the tree buffers whose own loads,
+# not only the sinks, see more than the limit on the routed parasitics. Run J's round split only
+# the nets with a sink pin over it and left the core_clk registers behind one such net at 350 to
+# 373 ps.
+# The moves and new connections are made in the database, which leaves the parasitics of the nets
+# concerned out of date, and the next repair stops on it (EST-0104). So every net is estimated
+# again and the routed parasitics read back, and then the changed and new nets alone are estimated
+# once more: reading a SPEF leaves a net that it does not name with no wire at all. The changed nets
+# are renamed first, so that the SPEF does not give them the wires that they no longer have. In the
+# trial round without that last estimate, the 45 changed clock nets were timed with no wire: the
+# round read the core_clk mean at 259.5 ps where its routed block gave 288.3, and left 29 hold
+# misses of up to 8 ps. Estimated this way on that routed block, the same nets give a mean of
+# 289.9 ps and a latest register of 345.2 ps against its extraction's 289.2 and 347.0.
+set crossed [fix_clock_crossings core_clk $clock_slew_limit eco_clock_copy]
+if {$cfg_removed} {
+    lappend crossed $cfg_root
+}
+if {[llength $crossed]} {
+    detailed_placement
+    foreach net $crossed {
+        $net rename "[$net getName]_eco"
+    }
+    lappend eco_nets {*}$crossed
+    estimate_parasitics -placement
+    foreach corner {ss ff} {
+        read_spef -corner $corner $build_dir/eco_before.spef
+    }
+    foreach net $crossed {
+        est::estimate_parasitic_net [get_nets [string map {\\ {}} [$net getName]]]
+    }
+}
+
+# A clock net with a pin over the limit and more than one load is split once, on the routed
+# parasitics (flow/srg/clock_split.tcl); the global route stage has split those that its own
+# parasitics found slow.
+if {[split_slow_clock_nets $clock_slew_limit eco_clock_split]} {
+    detailed_placement
+}
+
 
 # Electrical, then hold in both modes; setup keeps its margin
 # The margins are for the route that follows, which lays every wire anew: the changed nets are timed
