@@ -140,8 +140,8 @@ Testbench runs are named as the testbench selects them (``test=NAME``), and all 
    * - R25
      - Run D's core tree reached its latest register at 340.2 ps of the 350 ps limit, its registers spread from 225 to 340 ps, and 50 clock pins saw up to 171.5 ps of slew at TT against sign-off's 60. Any later buffer on a late branch could take the insertion over the limit.
      - serious
-     - The tree stage now puts every macro clock gate on an ICGx5, adds repeaters on long clock wires, drives the root from a buffer at the core_clk pin, trims delay buffers down to a latest sink of 325 ps, and delays leaf nets that arrive more than 20 ps before the mean. The ECO stage moves each macro clock gate beside its pin and splits clock nets whose pins see more than 50 ps at SS.
-     - ``scripts/check_clock_tree.tcl`` at SS without derates, and sign-off's clocks check. On run E's tree stage (``build/srg/cts.odb``, placement wire estimates) the core registers arrive from 272.8 to 322.0 ps (49.2 ps apart, from 115 in run D), the latest core sink is 322.0 ps, cfg_clk's latest 303.0 ps with its mean 18.8 ps before core_clk's, and 21 clock pins read over 60 ps at TT, the four packet-buffer read clocks (73 to 74 ps, their gates then still 34 um from the pins, which the ECO moves) and two leaf nets (up to 110 ps). On run E's global-route parasitics the same tree's latest core register is 383.4 ps and its registers spread over 100.6 ps; on its extracted routed block (without the ECO) 346.0 ps, 90.8 ps, with cfg_clk's mean 52.6 ps early, so the tree stage's wire model does not predict the routed clock. Read per register against the estimates on the same placement, nine in ten registers arrived 10 to 20 ps earlier routed; the latest ones sat behind one upper net of 224 um whose routed wire delay was 52.8 ps against 14.4 estimated, and cfg_clk's early reading came mostly from a naming fault of the flow's own SPEF (a root buffer and its net named alike). The tree stage now names buffers and nets apart (repeaters every 80 um on clock nets were tried and dropped, at 356.8 ps estimated), and the ECO round balances cfg_clk on extracted parasitics (``runs/run_e.rst``, The routed clock against the estimates). In run F the cfg_clk reading held (means 3.4 ps apart on the ECO round's extraction, 11.4 ps on the finish stage's), but the core tree's latest register read 393.7 ps routed against 332.7 ps estimated, 105 registers over 350 ps, behind two wire-bound leaf nets and across stream 3's part of the die (``runs/run_f.rst``). In run G global route splits the clock nets that its own parasitics find over 50 ps at SS, since on run F's global route they had named all 20 of the routed block's slow clock nets (``runs/run_g.rst``). On run G's routed block the ECO round's extraction reads the latest core register at 374.4 ps before the round and 373.8 ps after it, against 393.7 ps in run F, cfg_clk's mean 3.7 ps from core_clk's, and no register clock pin over 60 ps at TT (worst 46.8 ps) in a probe of the same database. Three attempts at the insertion limit (the tree stage's changes after run D, repeaters every 80 um in run F's tree stage, the split at global route in run G) leave the latest register over 350 ps; the best is run H's 373.3 ps, run G's routed block after an ECO round that routes the whole block again (``runs/run_h.rst``), against run G's 373.8 ps. Run I keeps run H's netlist, tree and route with the router's patch wires, reads the same 373.3 ps and passes sign-off, whose clocks check does not hold the insertion limit (``runs/run_i.rst``), and run J, the same flow from an empty build folder, repeats it to the picosecond (``runs/run_j.rst``). On run I's extraction, at SS without derates, 63 of 18,796 core registers arrive after 350 ps. Nearly all sit below upper nets of the core tree whose buffers legalization set against a macro column's edge, 50 to 120 um from their loads, and the leaf buffers at the far ends of those nets see 200 to 240 ps of slew and up to 67 ps of wire delay. On run J's tree (a clean build, the same tree as runs F to I), global route sends the clock nets whose loads lie across a macro column round it on M5, 1.5 to 1.8 times their Steiner length, and their far loads see three to four times the estimated wire delay. Six tree changes that copy, move or reassign the branch and leaf buffers across the columns removed those nets but raised the register mean by 4 to 9 ps and did not bring the latest register in on global route (``runs/clock_crossings.rst``), so none went into the flow. A fourth attempt would cluster and place the upper levels of the tree by side of each column as well as the leaves, judged on a detailed route. Its latest registers are still the two behind run F's slowest leaf (``excess[0]`` of stream 2's packer and ``flush`` of stream 3's unpacker), about 20 ps earlier than in run F, then stream 3's rate-loop accumulator; the tree reads later routed than the placement estimates that it was built and balanced on. R25 stays open on the insertion limit until a routed block passes
+     - The tree stage now puts every macro clock gate on an ICGx5, adds repeaters on long clock wires, drives the root from a buffer at the core_clk pin, trims delay buffers down to a latest sink of 325 ps, and delays leaf nets that arrive more than 20 ps before the mean. The ECO stage moves each macro clock gate beside its pin and splits clock nets whose pins see more than 50 ps at SS. It also moves each core_clk tree buffer whose loads over 60 ps lie across a macro column to those loads, or copies it there when it has near loads too, judged on the routed block's extraction (run K).
+     - ``scripts/check_clock_tree.tcl`` at SS without derates, and sign-off's clocks check. On run E's tree stage (``build/srg/cts.odb``, placement wire estimates) the core registers arrive from 272.8 to 322.0 ps (49.2 ps apart, from 115 in run D), the latest core sink is 322.0 ps, cfg_clk's latest 303.0 ps with its mean 18.8 ps before core_clk's, and 21 clock pins read over 60 ps at TT, the four packet-buffer read clocks (73 to 74 ps, their gates then still 34 um from the pins, which the ECO moves) and two leaf nets (up to 110 ps). On run E's global-route parasitics the same tree's latest core register is 383.4 ps and its registers spread over 100.6 ps; on its extracted routed block (without the ECO) 346.0 ps, 90.8 ps, with cfg_clk's mean 52.6 ps early, so the tree stage's wire model does not predict the routed clock. Read per register against the estimates on the same placement, nine in ten registers arrived 10 to 20 ps earlier routed; the latest ones sat behind one upper net of 224 um whose routed wire delay was 52.8 ps against 14.4 estimated, and cfg_clk's early reading came mostly from a naming fault of the flow's own SPEF (a root buffer and its net named alike). The tree stage now names buffers and nets apart (repeaters every 80 um on clock nets were tried and dropped, at 356.8 ps estimated), and the ECO round balances cfg_clk on extracted parasitics (``runs/run_e.rst``, The routed clock against the estimates). In run F the cfg_clk reading held (means 3.4 ps apart on the ECO round's extraction, 11.4 ps on the finish stage's), but the core tree's latest register read 393.7 ps routed against 332.7 ps estimated, 105 registers over 350 ps, behind two wire-bound leaf nets and across stream 3's part of the die (``runs/run_f.rst``). In run G global route splits the clock nets that its own parasitics find over 50 ps at SS, since on run F's global route they had named all 20 of the routed block's slow clock nets (``runs/run_g.rst``). On run G's routed block the ECO round's extraction reads the latest core register at 374.4 ps before the round and 373.8 ps after it, against 393.7 ps in run F, cfg_clk's mean 3.7 ps from core_clk's, and no register clock pin over 60 ps at TT (worst 46.8 ps) in a probe of the same database. Three attempts at the insertion limit (the tree stage's changes after run D, repeaters every 80 um in run F's tree stage, the split at global route in run G) leave the latest register over 350 ps; the best is run H's 373.3 ps, run G's routed block after an ECO round that routes the whole block again (``runs/run_h.rst``), against run G's 373.8 ps. Run I keeps run H's netlist, tree and route with the router's patch wires, reads the same 373.3 ps and passes sign-off, whose clocks check does not hold the insertion limit (``runs/run_i.rst``), and run J, the same flow from an empty build folder, repeats it to the picosecond (``runs/run_j.rst``). On run I's extraction, at SS without derates, 63 of 18,796 core registers arrive after 350 ps. Nearly all sit below upper nets of the core tree whose buffers legalization set against a macro column's edge, 50 to 120 um from their loads, and the leaf buffers at the far ends of those nets see 200 to 240 ps of slew and up to 67 ps of wire delay. On run J's tree (a clean build, the same tree as runs F to I), global route sends the clock nets whose loads lie across a macro column round it on M5, 1.5 to 1.8 times their Steiner length, and their far loads see three to four times the estimated wire delay. Six tree changes that copy, move or reassign the branch and leaf buffers across the columns removed those nets but raised the register mean by 4 to 9 ps and did not bring the latest register in on global route (``runs/clock_crossings.rst``), so none went into the flow. The fourth attempt fixed the crossings where they can be measured, in the ECO round on the routed block's extraction (``flow/srg/clock_cross.tcl``): every load pin of core_clk's tree, not only the sinks, is read, and a buffer whose loads over 60 ps lie across a column moves to them, or is copied there when it has near loads too; the whole block is then routed again. On run J's routed block all 63 late registers sat below two such nets (``clknet_5_6__leaf_core_clk_regs`` and ``clknet_3_1_0_core_clk``). Two trial rounds on run J's routed database read 349.9 and 347.0 ps but left 3 and 29 hold misses, because the changed clock nets were timed with no wire after the SPEF was read back; the round now estimates them after it (``runs/clock_crossings.rst``, On the routed block: the ECO round). Run K, ``make signoff`` from an empty build folder with that round (``runs/run_k.rst``), reads the latest core register at 347.6 ps against the 350 ps limit, cfg_clk's latest at 324.7 ps with its mean 6.0 ps before core_clk's, and no hold, slew or capacitance miss, and passes sign-off. R25 is closed on the limit. The review's aim of 330 ps is not met (347.6 ps, 2.4 ps inside the limit), and the core registers still spread from 250.6 to 347.6 ps against the aim of about 30 ps of skew
    * - R26
      - Software writes the nominal increment, a gain or the setpoint of a running stream in the cycle in which a line sample updates the integrator. The PI pass read the shifts from the register on every cycle while its two adder halves took their terms a cycle apart, so a write between them gave one sample two different shifts.
      - minor

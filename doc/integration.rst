@@ -3,7 +3,7 @@ SRG integration notes
 
 This page tells the chip's top level what it needs to place, connect, feed and time the ``srg`` block. What the block does, its clocking scheme and its reset phases are in :doc:`plan`, the ports and registers in :doc:`interface`, and the floorplan and grid in :doc:`floorplan`. This page does not repeat them.
 
-The figures on this page are run J's (``runs/run_j.rst``), the block that passes sign-off, from ``make handoff`` and ``make signoff`` on its ``build/srg/final.odb`` and ``final.gds`` (commit 0236080). Each figure names the command that gives it. Runs H and I, the same netlist and route, gave the same figures. The core tree's insertion is over its limit (README), so the clock figures may move on a later block.
+The figures on this page are run K's (``runs/run_k.rst``), the block that passes sign-off with every measured target met, from ``make handoff`` and ``make signoff`` on its ``build/srg/final.odb`` and ``final.gds`` (commit 799a9d5). Each figure names the command that gives it.
 
 Hand-off views
 --------------
@@ -73,22 +73,22 @@ The port budgets count from each clock's mean arrival at the block's registers. 
      - Earliest and latest register
    * - ``core_clk``
      - SS
-     - 275.9 ps
-     - 212.6 and 380.8 ps
+     - 271.4 ps
+     - 216.6 and 354.0 ps
    * - ``core_clk``
      - FF
-     - 199.7 ps
-     - 155.1 and 292.0 ps
+     - 194.9 ps
+     - 155.9 and 249.4 ps
    * - ``cfg_clk``
      - SS
-     - 274.3 ps
-     - 180.2 and 334.1 ps
+     - 274.9 ps
+     - 180.6 and 334.3 ps
    * - ``cfg_clk``
      - FF
-     - 185.3 ps
-     - 122.1 and 226.6 ps
+     - 186.1 ps
+     - 122.6 and 227.4 ps
 
-The figures are run J's, from ``make handoff`` on its routed block. ``make handoff`` gives each of these with the SDC's derates, in ``build/srg/handoff/compare/clock_latency_CORNER.txt`` (earliest and latest) and the ``flow: handoff`` line of ``build/srg/logs/handoff_ports_CORNER.log`` (mean). ``make check-clock-tree`` gives the same at SS without derates, with the clock gates and macros counted apart. The specification bounds the latest register at 350 ps for core_clk and 420 ps for cfg_clk at SS.
+The figures are run K's, from ``make handoff`` on its routed block. ``make handoff`` gives each of these with the SDC's derates, in ``build/srg/handoff/compare/clock_latency_CORNER.txt`` (earliest and latest) and the ``flow: handoff`` line of ``build/srg/logs/handoff_ports_CORNER.log`` (mean). ``make check-clock-tree`` gives the same at SS without derates, with the clock gates and macros counted apart. The specification bounds the latest register at 350 ps for core_clk and 420 ps for cfg_clk at SS; ``make check-clock-tree`` reads run K's at 347.6 and 324.7 ps without the derates, which the 354.0 and 334.3 ps above include.
 
 Port budgets
 ------------
@@ -181,7 +181,7 @@ In shift mode (``srg_shift.sdc``) ``scan_en`` is 1 and both clocks run at 100 MH
      - 1,025
      - yes
 
-The lengths are run J's routed netlist (``make check-scan-shift`` in ``make signoff``, 64 bits through each chain with none wrong). ``make check-scan-shift`` traces each chain of the routed netlist from its ``scan_in`` pin and prints its length and whether it inverts, then shifts a pattern through all eight chains in simulation. The kit's scan flip-flops have only an inverted output, so whether a chain inverts depends on the number of its stages.
+The lengths are run K's routed netlist (``make check-scan-shift`` in ``make signoff``, 64 bits through each chain with none wrong). ``make check-scan-shift`` traces each chain of the routed netlist from its ``scan_in`` pin and prints its length and whether it inverts, then shifts a pattern through all eight chains in simulation. The kit's scan flip-flops have only an inverted output, so whether a chain inverts depends on the number of its stages.
 
 Power
 -----
@@ -195,19 +195,19 @@ The block's supply pins are its M7 straps, VDD and VSS, each 0.544 um wide and r
      - Value
      - Command
    * - Power on the workload, at TT
-     - 54.3 mW
+     - 53.7 mW
      - ``signoff run signoff/srg.toml --only power,ir --out build/signoff/handoff``, figure ``power_mw``
    * - Current per rail, VDD and VSS
-     - 77.5 mA
+     - 76.7 mA
      - ``power_mw`` divided by the typical supply of 0.7 V
    * - Block's static drop, VDD and VSS
-     - 6.93 mV (0.99%) and 5.95 mV (0.85%)
+     - 4.30 mV (0.61%) and 4.44 mV (0.63%)
      - the same run, figures ``ir_drop_mv`` and ``ir_drop_pct``
    * - Drop left to the top of the 3% (21 mV)
-     - 14.1 mV
+     - 16.6 mV
      - 21 mV less the block's larger drop
 
-The figures are run J's ``make signoff`` (the power and ir checks of the whole run, with the same settings as the command given). The grid was sized for the block to take 1% (7 mV) and leave 2% (14 mV) to the top (``doc/floorplan.rst``, Drop budget). Sign-off feeds each rail over the whole length of every M7 strap, and counts the macros' power only as their Liberty views and ``power.macro_mw`` in ``signoff/srg.limits.toml`` state it, so the power and the drop are estimates for the macros' part.
+The figures are run K's ``make signoff`` (the power and ir checks of the whole run, with the same settings as the command given). The grid was sized for the block to take 1% (7 mV) and leave 2% (14 mV) to the top (``doc/floorplan.rst``, Drop budget). Sign-off feeds each rail over the whole length of every M7 strap, and counts the macros' power only as their Liberty views and ``power.macro_mw`` in ``signoff/srg.limits.toml`` state it, so the power and the drop are estimates for the macros' part.
 
 Liberty read-back
 -----------------
@@ -220,16 +220,16 @@ Liberty read-back
    * - Corner
      - Largest difference, model against block
    * - SS
-     - 58.3 ps, the earliest clock-to-output of ``dn3_valid`` (block 429.8 ps, model 488.1 ps)
+     - 55.7 ps, the earliest clock-to-output of ``dn3_valid`` (block 406.4 ps, model 462.1 ps)
    * - FF
-     - 35.7 ps, the earliest clock-to-output of ``dn3_valid`` (block 270.5 ps, model 306.2 ps)
+     - 34.8 ps, the earliest clock-to-output of ``dn3_valid`` (block 260.5 ps, model 295.3 ps)
 
-These are run J's, over 27 ports and with no compared path through a macro. At every compared input the model lets data arrive earlier for hold than the block does (by up to 24.4 ps at SS and 15.5 ps at FF), and at every output its earliest clock-to-output is 31 to 58 ps later than the block's: both make a top that checks hold against the models alone optimistic, as the weaknesses below say. Its latest arrivals for setup are 7.6 to 27.0 ps later and its latest clock-to-output within 13.7 ps of the block's.
+These are run K's, over 27 ports and with no compared path through a macro. At every compared input the model lets data arrive earlier for hold than the block does (by up to 24.4 ps at SS and 15.5 ps at FF), and at every output its earliest clock-to-output is 29 to 56 ps later than the block's: both make a top that checks hold against the models alone optimistic, as the weaknesses below say. Its latest arrivals for setup are 7.6 to 26.3 ps later and its latest clock-to-output within 12.0 ps of the block's.
 
 What was run and what was not
 -----------------------------
 
-``make handoff`` ran on run J's routed block and wrote every view, the GDS copy included; its layer check passed (``PASS check_layers: 0 shapes on V7/M8/V8/M9/V9, 1367 on M7; abstract srg: 425 signal pins, supply pins VDD VSS on M7, obstructions on M1 M2 M3 M4 M5 M6 M7 SLVTN LVTP SLVTP LVTN``), and so did the pin check and the read-back, whose figures are above. The early views (``HANDOFF_STAGE=place`` and ``cts``) ran on earlier databases; none of their figures stands on this page.
+``make handoff`` ran on run K's routed block and wrote every view, the GDS copy included; its layer check passed (``PASS check_layers: 0 shapes on V7/M8/V8/M9/V9, 1379 on M7; abstract srg: 425 signal pins, supply pins VDD VSS on M7, obstructions on M1 M2 M3 M4 M5 M6 M7 SLVTP LVTN LVTP SLVTN``), and so did the pin check and the read-back, whose figures are above. The early views (``HANDOFF_STAGE=place`` and ``cts``) ran on earlier databases; none of their figures stands on this page.
 
 Not run: a top-level flow on these views, so no router has read the abstract's pins inside its obstructions, and no top has read the written SDC files; a flat timing of a top with the block's netlist and parasitics; a timing model in shift mode or at TT.
 
@@ -238,7 +238,7 @@ Known weaknesses
 
 * Both macros have a typical view only. The block's SS and FF timing, and so the timing models, take the macros at typical with a 10% derate, and their power at typical.
 * The timing models cover func mode only, at SS and FF. Shift mode is timed only inside the block.
-* Each arc of a timing model has one delay table, which the top's timer takes as both the earliest and the latest delay. The model's shortest clock-to-output is therefore its longest, later than the block's own shortest, so a top that checks hold against the models is optimistic by that difference. The trials also found the models' setup and hold figures a little optimistic against the block's derated ones. Run J's read-back gives both differences (up to 58.3 ps at SS and 35.7 ps at FF, above); the top should check hold at its ports against the flat netlist and parasitics, not the models alone.
+* Each arc of a timing model has one delay table, which the top's timer takes as both the earliest and the latest delay. The model's shortest clock-to-output is therefore its longest, later than the block's own shortest, so a top that checks hold against the models is optimistic by that difference. The trials also found the models' setup and hold figures a little optimistic against the block's derated ones. Run K's read-back gives both differences (up to 55.7 ps at SS and 34.8 ps at FF, above); the top should check hold at its ports against the flat netlist and parasitics, not the models alone.
 * The abstract carries no antenna figures, so the top's antenna check cannot see the gate area behind the block's pins.
 * The abstract's obstructions cover the whole die on M1 to M7, so the top routes nothing over the block below M8.
 * ``srg_func.sdc`` and ``srg_shift.sdc`` name a register clock pin inside the block as each clock's reference, chosen on the routed block: a new route of the block can pick another register.

@@ -92,3 +92,49 @@ Not measured
 
 - Global-route parasitics read the register mean 25 to 30 ps later than run H's extraction, so no figure here is a routed one, and the counts of registers over 350 ps say nothing about the routed block.
 - The trial trees had none of the stages' setup and hold repairs, and their legality, hold, setup and congestion were not judged.
+
+On the routed block: the ECO round
+----------------------------------
+
+The trials above changed the tree before global route and were judged on global-route parasitics. The crossings were then fixed where they can be measured: in the ECO round, on the extracted parasitics of the routed block, with the whole block routed again after the edits (``flow/srg/clock_cross.tcl``, called from ``flow/srg/eco.tcl``).
+
+On run J's finished block (``build/srg/final.odb`` and ``final.spef``, read at SS without derates), 63 of 18,796 core registers arrive after 350 ps. Every one of them sits below one of two nets:
+
+- ``clknet_5_6__leaf_core_clk_regs``, driven from (77.8, 47.5) um on the west edge of stream 2's bank 0 (x = 81.1 to 97.8 um, y = 1.1 to 85.1 um), with its six leaf buffers all east of the column between x = 100.0 and 122.6 um. The net carried 53.4 fF; its leaf buffers saw 215 to 240 ps of slew and 66 to 74 ps of wire delay, and took 49 to 53 ps each against the usual 22. Below it, the six registers of ``grt_clock_split_0_315435`` (``excess[0]`` of stream 2's packer, ``flush`` of stream 3's unpacker and four bits of stream 3's rate-loop accumulator) read 367.7 to 373.3 ps, and the rest of stream 3's rate loop 350 to 356 ps.
+- ``clknet_3_1_0_core_clk`` (the gate tree), whose four loads east of the same column saw 178 to 209 ps of slew; ``bpc10`` of stream 3's reframer read 354.1 ps below it.
+
+The global route stage's split, and the ECO round's, read only sink pins, so neither had touched these nets. The round now reads every load pin of core_clk's tree: a load over the 60 ps limit and over half of its net's worst load slew is a far load. A buffer whose loads are all far, but for the tree builder's dummy loads, moves to the centre of its far loads with its dummy loads; a buffer with near loads as well gets a copy of the same cell on its own input net at the centre of its far loads, and the copy drives them. On run J's routed block that is 20 nets, 9 moves and 11 copies (21 nets, 10 and 12, when cfg_clk's tree was included).
+
+Three rounds were run on run J's routed database (``build/srg/detail_route.odb``), each with the rest of the round unchanged, through the router and the finish stage's extraction:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Round
+     - Latest core register (ps)
+     - Core register mean (ps)
+     - cfg_clk mean less core_clk mean (ps)
+     - Hold after the round
+     - Hold buffers
+   * - run J (no crossing step)
+     - 373.3
+     - 293.4
+     - -11.2
+     - met
+     - 822 (run H's round, which run J repeats)
+   * - trial 1: both trees, hold margin 8 ps
+     - 349.9
+     - 289.0
+     - +30.3 (2 cfg_clk root buffers added on the round's estimates)
+     - 3 endpoints, worst -4.77 ps
+     - 570
+   * - trial 2: core_clk's tree only, cfg_clk balanced before the step, hold margin 12 ps
+     - 347.0
+     - 288.3
+     - -5.7
+     - 29 endpoints, worst -8.05 ps
+     - 3,003
+
+Trial 2 met the insertion limit and the mean gap, and the own clock tree check passed on it, but its hold repair had worked on wrong clock arrivals. The round renames the nets that it changes, so that the SPEF read back after the step does not give them their old wires, and estimates them; but reading a SPEF leaves every net that it does not name with no wire at all, so the 45 changed and new clock nets were timed with none. The round read the core_clk mean at 259.5 ps where its routed block gave 288.3 ps, found 4,125 endpoints inside its margin (run H's round: 1,346), and the capture clocks of the 28 hold misses in the demultiplexer's pending table (from cfg_clk registers, so with no common clock path) and one unpacker scan input came out 10 to 20 ps later routed than the repair had timed them.
+
+On trial 2's routed block, with those 45 nets estimated after the SPEF (``est::estimate_parasitic_net``) and every other net extracted, the core register mean reads 289.9 ps and the latest 345.2 ps, against 289.2 and 347.0 ps on the full extraction, and the four registers probed (the latest, a demultiplexer register, an unpacker FIFO entry and ``excess[0]``) within 3 ps at SS and at FF. Scaling the clock wire model by 1.5 to 2.2 changed none of these figures, so the estimate of a single net does not read that model; it was left at the flow's. The round now estimates the changed and new nets after the SPEF, and keeps the 8 ps hold margin of run J. Run K is that round (``runs/run_k.rst``).

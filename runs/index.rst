@@ -222,3 +222,21 @@ Each row is one run of the flow on the full ``srg`` block, at W = 8 up to run D 
      -
      -
      - clock_crossings.rst
+   * - ECO round with the clock-crossing step, two trials on run J's routed block (flow not committed in either form)
+     - ECO round and finish; own clock tree check only
+     - +14.3 and +22.6 (finish stage, SS)
+     -
+     - -4.77 and -8.05 (probe, FF)
+     - 0
+     - 0 router markers after the round
+     -
+     - clock_crossings.rst
+   * - K: ``make signoff`` in an empty build folder, the ECO round's clock-crossing step in (stages to detailed route at 0d86a97, ECO onward at 799a9d5)
+     - GDS and ``make signoff``: SIGNOFF PASS (27 passed, lock not applicable in the clone); every own check passes (core insertion 347.6 ps)
+     - +19.9 (sign-off)
+     - 0
+     - +0.61 (sign-off)
+     - 0
+     - pass on 107 of 532 windows; 0 router markers
+     - 14,267
+     - run_k.rst

@@ -4,42 +4,42 @@ The SRG block is the DisplayPort MST-to-SST stream regenerator of a docking hub 
 
 ![Routed srg block](doc/images/srg_routed.png)
 
-The routed block of run J (W = 4, RTL dc1d3c8, commit 0236080) from its GDS (`flow/picture_routed.py`). Streams 0 and 1 hang their macros from the north edge, streams 2 and 3 stand theirs on the south edge, each stream's line buffer fills the channel between its two banks, the unpackers lie west of the macros and the reframers east, beside the downstream ports. M6 (red) carries the east-west crossings over the macro groups, and the M7 supply straps run the full height.
+The routed block of run K (W = 4, RTL dc1d3c8, commit 799a9d5) from its GDS (`flow/picture_routed.py`). Streams 0 and 1 hang their macros from the north edge, streams 2 and 3 stand theirs on the south edge, each stream's line buffer fills the channel between its two banks, the unpackers lie west of the macros and the reframers east, beside the downstream ports. M6 (red) carries the east-west crossings over the macro groups, and the M7 supply straps run the full height.
 
 ## Status
 
-**The block passes sign-off, with one specification target open, and is not released.** The closing run is run J (`runs/run_j.rst`): `make signoff` on commit 0236080 in an empty build folder, which builds every stage from synthesis to GDS and then runs the sign-off command and the own checks. Its verdict:
+**The block passes sign-off and meets every target of the specification that is measured; release 1.0 is not yet cut.** The closing run is run K (`runs/run_k.rst`): `make signoff` on a clean clone in a build folder that was empty when it began, which builds every stage from synthesis to GDS and then runs the sign-off command and the own checks. The stages to detailed route ran at commit 0d86a97, and the ECO round onward at commit 799a9d5, which changes no input of an earlier stage. Its verdict:
 
-    SIGNOFF PASS srg: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS srg: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
 
-Setup passes by +14.6 ps and hold by +3.75 ps at their worst corners, electrical, clocks and lvs pass every item, and drc passes on the 107 of 532 windows that the command draws by default, as does the routing check. `signoff/pending` is empty. `runs/signoff.csv` is run J's record from `--record`. Run I, the same block built on run G's routed database, had given the same verdict and figures (`runs/run_i.rst`).
+The lock item is not applicable in that clone, which has no lock to compare beside it; `signoff lock` passes in the project's own checkout. Setup passes by +19.9 ps and hold by +0.61 ps at their worst corners, electrical, clocks and lvs pass every item, and drc passes on the 107 of 532 windows that the command draws by default, as does the routing check. `signoff/pending` is empty. `runs/signoff.csv` is run K's record from `--record`.
 
-The open target is one that sign-off does not measure: the core tree's latest register, which `scripts/check_clock_tree.tcl` holds to 350 ps at SS, reads 373.3 ps on run J's routed block, after three attempts (design review R25). With that own check failing, no release run was made (`doc/release_notes.rst`). Every other own check passes.
+Every own check passes on run K, the clock tree check among them: the core tree's latest register reads 347.6 ps at SS against the 350 ps limit (design review R25, closed by the ECO round's clock-crossing step, `runs/clock_crossings.rst`). Release 1.0 needs `make handoff` and `signoff run signoff/srg.toml --release` on this block (`doc/release_notes.rst`).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Upstream throughput | 1.0 beat per cycle | 1.0, with all four streams loaded (16, 16, 16, 15 slots) | bench `test=workload`, RTL dc1d3c8 |
-| Core clock | 1.0 GHz, setup at SS with 5% OCV and 30 ps uncertainty | met, +14.6 ps | run J (0236080), `make signoff` |
-| Hold at SS and FF | no violation | met in both modes, +3.75 ps | run J (0236080), `make signoff` |
-| Insertion delay | core at most 350 ps, cfg at most 420 ps | core latest 373.3 ps (missed), cfg_clk latest 324.9 ps, cfg_clk's mean 11.2 ps before core_clk's (plan: within 30) | run J (0236080), `scripts/check_clock_tree.tcl` |
-| Slew | 0.32 ns at every pin | met at SS, TT and FF in both modes | run J (0236080), `make signoff` |
-| Clock slew | 60 ps at every clock pin at TT | met: sign-off's clocks check passes all 16 items | run J (0236080), `make signoff` |
-| Vt mix | SLVT at most 25% of cells | 5.6% of 84,518 cells | run J (0236080), `scripts/check_vt_mix.tcl` |
+| Core clock | 1.0 GHz, setup at SS with 5% OCV and 30 ps uncertainty | met, +19.9 ps | run K (799a9d5), `make signoff` |
+| Hold at SS and FF | no violation | met in both modes, +0.61 ps | run K (799a9d5), `make signoff` |
+| Insertion delay | core at most 350 ps, cfg at most 420 ps | core latest 347.6 ps, cfg_clk latest 324.7 ps, cfg_clk's mean 6.0 ps before core_clk's (plan: within 30); the review's 330 ps aim is not met | run K (799a9d5), `scripts/check_clock_tree.tcl` |
+| Slew | 0.32 ns at every pin | met at SS, TT and FF in both modes | run K (799a9d5), `make signoff` |
+| Clock slew | 60 ps at every clock pin at TT | met: sign-off's clocks check passes all 16 items | run K (799a9d5), `make signoff` |
+| Vt mix | SLVT at most 25% of cells | 5.6% of 84,532 cells | run K (799a9d5), `scripts/check_vt_mix.tcl` |
 | Utilization | 50% on a 3:2 rectangle | 49.9% at the floorplan, die 271.674 x 181.440 um (49,292 um2, goal at most 52,032) | run E floorplan (dc1d3c8), unchanged since |
-| Port budgets | upstream in 400 ps, downstream out 500 ps, AXI 1.1 ns | constrained; sign-off's sdc and constrained checks pass | run J (0236080), `make signoff` |
-| Static IR | at most 3% per rail | VDD 0.99% (6.93 mV), VSS 0.85% (5.95 mV), fed over all M7 straps, at 54.3 mW | run J (0236080), `make signoff` |
-| Layers | M1 to M7 only | no shape on V7, M8, V8, M9 or V9 in the GDS (1,367 shapes on M7) | run J (0236080), `scripts/check_layers.py` |
-| DRC, LVS | the kit's decks | pass: drc on the 107 of 532 windows drawn by default (the other windows were not checked; 48,283 markers in 15 stock rules that stock blocks break too are not judged), sign-off's routing check (7 of 7), and LVS (the kit has no LVS deck; the command traces metal to the cells' pins, 7 of 7) | run J (0236080), `make signoff` |
-| Cells | about 50,000 (estimate) | 71,558 synthesized at W = 4, 84,518 standard cells routed (without fill, taps and decaps) | run J (0236080) |
+| Port budgets | upstream in 400 ps, downstream out 500 ps, AXI 1.1 ns | constrained; sign-off's sdc and constrained checks pass | run K (799a9d5), `make signoff` |
+| Static IR | at most 3% per rail | VDD 0.61% (4.30 mV), VSS 0.63% (4.44 mV), fed over all M7 straps, at 53.7 mW | run K (799a9d5), `make signoff` |
+| Layers | M1 to M7 only | no shape on V7, M8, V8, M9 or V9 in the GDS (1,379 shapes on M7) | run K (799a9d5), `scripts/check_layers.py` |
+| DRC, LVS | the kit's decks | pass: drc on the 107 of 532 windows drawn by default (the other windows were not checked; 48,298 markers in 15 stock rules that stock blocks break too are not judged), sign-off's routing check (7 of 7), and LVS (the kit has no LVS deck; the command traces metal to the cells' pins, 7 of 7) | run K (799a9d5), `make signoff` |
+| Cells | about 50,000 (estimate) | 71,558 synthesized at W = 4, 84,532 standard cells routed (without fill, taps and decaps) | run K (799a9d5) |
 | Coverage | 90% of lines and branches | 100% of lines (1,279), 99.3% of branches (457 of 460) | sign-off coverage, `make ci` at 4ad0822 |
 | Mutants | 26 of 30, 14 of 20 in control | 30 of 30, 20 of 20 | sign-off mutants, `make ci` at 4ad0822 |
 
-The RTL was frozen a second time at commit dc1d3c8 (doc/plan.rst, RTL freeze), at W = 4, and the die was fixed from that netlist at 271.674 x 181.440 um. The run records are in `runs/` (run J: `runs/run_j.rst`, run I: `runs/run_i.rst`, run H: `runs/run_h.rst`, run G: `runs/run_g.rst`, run F: `runs/run_f.rst`, run E: `runs/run_e.rst`). `runs/signoff.csv` holds run J's figures, which `make signoff` wrote with `signoff run --record`. The hand-off views and what the top level needs are in `doc/integration.rst`, with run J's figures; `make handoff` built every view from run J's routed block.
+The RTL was frozen a second time at commit dc1d3c8 (doc/plan.rst, RTL freeze), at W = 4, and the die was fixed from that netlist at 271.674 x 181.440 um. The run records are in `runs/` (run K: `runs/run_k.rst`, run J: `runs/run_j.rst`, run I: `runs/run_i.rst`, run H: `runs/run_h.rst`, run G: `runs/run_g.rst`, run F: `runs/run_f.rst`, run E: `runs/run_e.rst`). `runs/signoff.csv` holds run K's figures, which `make signoff` wrote with `signoff run --record`. The hand-off views and what the top level needs are in `doc/integration.rst`, with run K's figures; `make handoff` built every view from run K's routed block.
 
 ## Known weaknesses
 
-- The core tree's routed insertion is over its limit: run J's routed block reads the latest register at 373.3 ps against 350 ps, where the tree stage's placement estimates read 332.7 ps. The tree is built and balanced on those estimates; global route now splits the clock nets that come out slow, but the whole tree still reads later routed (design review R25, open).
-- The global route stage's clock split reads only register, clock gate and macro clock pins, so it never sees the 243 to 321 ps of slew (on global-route parasitics) at the inputs of the leaf buffers below a clock net that detours round a macro column, and where it splits a leaf that the tree stage padded it adds a stage (`runs/clock_crossings.rst`).
+- The core tree meets its insertion limit by 2.4 ps (347.6 ps in run K), not the 330 ps aim of the design review, and its registers spread from 250.6 to 347.6 ps. The tree is built and balanced on placement estimates that know no macro; the ECO round then moves or copies the tree buffers whose wires cross a macro column, judged on the routed block (R25). The round times the changed clock nets on placement estimates until it routes again: on one routed block these matched the extraction within 3 ps at the four registers probed, and on no other.
+- The global route stage's clock split reads only register, clock gate and macro clock pins, so it never sees the slew at the inputs of tree buffers below a clock net that detours round a macro column; only the ECO round reads those, and only on core_clk's tree (`runs/clock_crossings.rst`). Hold passes by 0.61 ps at its worst corner in run K.
 - Sign-off's drc deck ran on the 107 of the die's 532 windows that the command draws by default; the other 425 were not checked. Nothing in the flow counts the patch wires of a saved database: run H lost them unnoticed until sign-off.
 - The ECO round routes the whole block again after its edits, on the full route's guides, which takes about as long as the full route itself (105 minutes in run H, 137 for the stage). Its smaller routes failed: in the full route's own session (run G) the router took up the whole die and left 147 new nets without a wire (which the stage's own check now catches), and in a session of its own with only the changed nets' wires removed (run H's first attempt) it laid new wires over the kept ones. Both followed an extraction in the same session, which rewrites the wires; on ORFS's gcd example a route of only the changed nets, with the parasitics from an extraction in another session, ended clean. That was not tried on the block.
 - The loop now holds the integrator alone through vertical blanking (design review R23). It pulls in from a NCO_NOMINAL error only by its integral gain, so in formats with long blanking the error it can pull in from is small (0.52% in the `vblank` formats); the plan gives the rule. Three runs (`vblank`, `lock`, `stall`) were set inside the rule, and at their old settings they fail.
