@@ -1,61 +1,89 @@
 Release notes
 =============
 
-Release 1.0 of the SRG block is not cut. The sign-off command passes on the closing run (run J, ``SIGNOFF PASS`` from ``make signoff`` on commit 0236080 in an empty build folder), but one target of the specification is missed: the core clock tree reaches its latest register at 373.3 ps at SS against the 350 ps limit (design review R25). With that item open, no ``signoff run signoff/srg.toml --release`` was made and no release commit exists.
+Release 1.0 of the SRG block is cut at commit 799a9d5. ``signoff run signoff/srg.toml --release`` passes on the closing run's block (run K), and every target of the specification that is measured is met; no item is open.
 
-The candidate
--------------
+Release 1.0
+-----------
 
 .. list-table::
    :header-rows: 1
 
    * - Item
      - Value
+   * - Release commit
+     - 799a9d5 (flow, constraints and RTL as built and signed off; later commits add records and documents only)
    * - RTL
      - second freeze, commit dc1d3c8, ``STREAM_SYMBOLS`` = 4
-   * - Flow and constraints
-     - commit 0236080
    * - Outline
      - 271.674 x 181.440 um (49,292 um2), M1 to M7
    * - Cells
-     - 71,558 after synthesis and scan, 84,518 standard cells routed (without fill, taps and decaps), 12 macros
+     - 71,558 after synthesis and scan, 84,532 standard cells routed (without fill, taps and decaps), 12 macros
    * - Closing run
-     - run J (``runs/run_j.rst``): every stage from synthesis to GDS in an empty build folder, the sign-off command and the own checks, at 8 threads and seed 1
-   * - Verdict
-     - ``SIGNOFF PASS srg: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record``
+     - run K (``runs/run_k.rst``): ``make signoff`` on a clean clone in a build folder that was empty when it began, at 8 threads and seed 1; the stages to detailed route at commit 0d86a97, whose inputs to those stages are the release commit's, and the ECO round onward at 799a9d5
+   * - ``make signoff`` verdict
+     - ``SIGNOFF PASS srg: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record``
+   * - ``signoff run signoff/srg.toml --release`` verdict
+     - ``SIGNOFF PASS srg: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults``
 
-Setup passes by +14.6 ps and hold by +3.75 ps at their worst corners. The drc deck passes on the 107 of 532 windows that the command draws by default, and lvs, routing, electrical and clocks pass every item.
+The release run passed the lock (2 of 2) and the record check, which compared its 16 figures with ``runs/signoff.csv`` as committed at the release commit (run J's figures, from before the clock-crossing step; every one within the command's tolerance, hold +0.61 against +3.75 ps and setup +19.9 against +14.6 ps among them); the file now holds run K's. In ``make signoff`` the lock item was not applicable, because the clone had no lock beside it to compare; for the release run the lock was put beside the clone, and it passed. Setup passes by +19.9 ps and hold by +0.61 ps at their worst corners. The drc deck passes on the 107 of 532 windows that the command draws by default, and lvs, routing, electrical and clocks pass every item. Every own check passes: layers, Vt mix (SLVT 5.6%), clock insertion (core_clk's latest register 347.6 ps against 350, cfg_clk's 324.7 ps against 420, means 6.0 ps apart), the four-state reset, scan shift through the eight chains of the routed netlist, and the routed floorplan and port registers.
 
 Views
 -----
 
-``make handoff`` builds every view into ``build/srg/handoff/`` from the routed database: the filled GDS, the Verilog netlist plain and with supply pins, the LEF abstract with VDD and VSS pins on the M7 straps, Liberty models at SS and FF in func mode, one SPEF per extraction corner, and one SDC per mode. ``doc/integration.rst`` describes each and what the top must do with it. None is committed. ``make handoff`` ran on run J's routed block and built every view, and its layer check of the GDS and the abstract, its pin check and the read-back of both timing models passed.
+``make handoff`` built every view into ``build/srg/handoff/`` from run K's routed block, in the same clone, after ``make signoff``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - File
+   * - GDS, filled and routed, no shape above M7
+     - ``srg.gds``
+   * - Verilog netlist, plain and with supply pins
+     - ``srg.v``, ``srg_pwr.v``
+   * - LEF abstract: outline, signal pins on their tracks, VDD and VSS on the M7 straps, obstructions on M1 to M7
+     - ``srg.lef``, with ``srg_pins.csv`` and ``srg_straps.csv``
+   * - Liberty, func mode, at SS and at FF, each written in a session of its own
+     - ``srg_ss.lib``, ``srg_ff.lib``
+   * - SPEF, one per extraction corner (the kit has one set of RC rules)
+     - ``srg.spef``
+   * - SDC, one per mode, as the top reads them
+     - ``srg_func.sdc``, ``srg_shift.sdc``
+
+Its layer check of the GDS and the abstract passed (``PASS check_layers: 0 shapes on V7/M8/V8/M9/V9, 1379 on M7; abstract srg: 425 signal pins, supply pins VDD VSS on M7, obstructions on M1 M2 M3 M4 M5 M6 M7 SLVTP LVTN LVTP SLVTN``), and so did the pin check and the read-back of both timing models, whose figures ``doc/integration.rst`` gives. None of the views is committed.
 
 What was run
 ------------
 
-- ``make signoff`` on commit 0236080 in an empty build folder (run J): every stage, every check of the sign-off command, and the own checks for layers, Vt mix, clock insertion, the four-state reset, scan shift through the eight chains of the routed netlist, and the routed floorplan and port registers.
-- ``make handoff`` on run J's routed block, with the layer check of the GDS and the abstract, the pin check, and the read-back of each Liberty model against the block's own timing.
-- ``make ci`` through ``.ci/run`` on a clean clone with an empty HOME at commit 7538e6a (732 s): the RTL checks of the sign-off command (lock, design, bench, coverage, mutants), the flow to global placement with ``signoff run --early``, the floorplan and port-register checks, every own check on its failing case, and the reset and scan shift simulations.
+- ``make signoff`` (run K) as above: every stage, every check of the sign-off command, and the own checks.
+- ``make handoff`` on run K's routed block.
+- ``signoff run signoff/srg.toml -j 12 --release`` on the same build, at the release commit.
+- ``make ci`` through ``.ci/run`` on a clean clone with an empty HOME at commit 799a9d5 (538 s).
 
 What was not run
 ----------------
 
 - The drc deck on the 425 windows outside the command's default draw.
-- ``signoff run --release``, because an item is open.
 - A top level built on the views.
+- A timing model in shift mode or at TT.
 
-Open items
-----------
+Open items and margins
+----------------------
+
+No target of the specification is open. The margins that are thin:
 
 .. list-table::
    :header-rows: 1
 
    * - Item
      - Figure
-     - Cause
-   * - Core clock insertion delay (R25)
-     - latest register 373.3 ps at SS, limit 350 ps; 63 of 18,796 core registers over it
-     - Upper nets of the core tree whose buffers were legalized against a macro column's edge run 50 to 120 um to their loads, and the leaf buffers at the far ends see 200 to 240 ps of slew. The tree is built and balanced on placement estimates, which read these wires far faster than routed. Three attempts missed it (``doc/design_review.rst``, R25).
+     - Why
+   * - Core clock insertion (R25)
+     - 347.6 ps at SS against 350; the design review's aim was 330 ps; registers from 250.6 to 347.6 ps
+     - The tree is built and balanced on placement estimates that know no macro, and the ECO round corrects the wires that cross a macro column only once routed (``runs/clock_crossings.rst``).
+   * - Hold
+     - +0.61 ps at the worst corner
+     - The ECO round repairs hold to an 8 ps margin on estimates of the nets that it changes, and routes the whole block again.
 
 The block's other weaknesses are listed in the README and, for the top level, in ``doc/integration.rst``.

@@ -232,7 +232,7 @@ Each row is one run of the flow on the full ``srg`` block, at W = 8 up to run D 
      -
      - clock_crossings.rst
    * - K: ``make signoff`` in an empty build folder, the ECO round's clock-crossing step in (stages to detailed route at 0d86a97, ECO onward at 799a9d5)
-     - GDS and ``make signoff``: SIGNOFF PASS (27 passed, lock not applicable in the clone); every own check passes (core insertion 347.6 ps)
+     - GDS, ``make signoff``: SIGNOFF PASS (27 passed, lock not applicable in the clone); every own check passes (core insertion 347.6 ps); ``make handoff``; ``--release``: SIGNOFF PASS (29 passed)
      - +19.9 (sign-off)
      - 0
      - +0.61 (sign-off)

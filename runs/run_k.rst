@@ -165,6 +165,17 @@ Every own check passes. The core tree's latest register reads 347.6 ps against t
 
 The routed picture in the README (``doc/images/srg_routed.png``) is redrawn from this run's GDS by ``make routed-image``.
 
+Hand-off and release
+--------------------
+
+``make handoff`` in the same clone then built every view into ``build/srg/handoff/`` (GDS, netlist plain and with supply pins, LEF abstract, Liberty at SS and FF, SPEF, SDC for both modes); its layer check passed (``PASS check_layers: 0 shapes on V7/M8/V8/M9/V9, 1379 on M7; abstract srg: 425 signal pins, supply pins VDD VSS on M7, obstructions on M1 M2 M3 M4 M5 M6 M7 SLVTP LVTN LVTP SLVTN``), and so did the pin check and the read-back of both models (``doc/integration.rst``). With the clone's tree back at commit 799a9d5 and the lock put beside it, ``signoff run signoff/srg.toml -j 12 --release`` ended in:
+
+::
+
+   SIGNOFF PASS srg: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Its lock item passed (2 of 2), and its record check compared the 16 figures with ``runs/signoff.csv`` as committed at 799a9d5 (run J's), all within the command's tolerance. The other checks gave the figures above.
+
 What was not run
 ----------------
 

@@ -8,13 +8,13 @@ The routed block of run K (W = 4, RTL dc1d3c8, commit 799a9d5) from its GDS (`fl
 
 ## Status
 
-**The block passes sign-off and meets every target of the specification that is measured; release 1.0 is not yet cut.** The closing run is run K (`runs/run_k.rst`): `make signoff` on a clean clone in a build folder that was empty when it began, which builds every stage from synthesis to GDS and then runs the sign-off command and the own checks. The stages to detailed route ran at commit 0d86a97, and the ECO round onward at commit 799a9d5, which changes no input of an earlier stage. Its verdict:
+**Release 1.0 is cut at commit 799a9d5: the block passes sign-off, its release run, and every target of the specification that is measured.** The closing run is run K (`runs/run_k.rst`): `make signoff` on a clean clone in a build folder that was empty when it began, which builds every stage from synthesis to GDS and then runs the sign-off command and the own checks. The stages to detailed route ran at commit 0d86a97, and the ECO round onward at commit 799a9d5, which changes no input of an earlier stage. Its verdict:
 
     SIGNOFF PASS srg: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
 
 The lock item is not applicable in that clone, which has no lock to compare beside it; `signoff lock` passes in the project's own checkout. Setup passes by +19.9 ps and hold by +0.61 ps at their worst corners, electrical, clocks and lvs pass every item, and drc passes on the 107 of 532 windows that the command draws by default, as does the routing check. `signoff/pending` is empty. `runs/signoff.csv` is run K's record from `--record`.
 
-Every own check passes on run K, the clock tree check among them: the core tree's latest register reads 347.6 ps at SS against the 350 ps limit (design review R25, closed by the ECO round's clock-crossing step, `runs/clock_crossings.rst`). Release 1.0 needs `make handoff` and `signoff run signoff/srg.toml --release` on this block (`doc/release_notes.rst`).
+Every own check passes on run K, the clock tree check among them: the core tree's latest register reads 347.6 ps at SS against the 350 ps limit (design review R25, closed by the ECO round's clock-crossing step, `runs/clock_crossings.rst`). `make handoff` built every view from run K's routed block, and `signoff run signoff/srg.toml --release` on the same build ended in `SIGNOFF PASS srg: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults` (`doc/release_notes.rst`).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
