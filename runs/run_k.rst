@@ -68,14 +68,13 @@ The ECO round's clock-crossing step, as its log gives it (the nets whose load pi
 Sign-off
 --------
 
-``signoff run signoff/srg.toml -j 12 --record`` ran its last check to 1,067 s. Its lines, notes left out but those on the drc and routing checks:
+``signoff run signoff/srg.toml -j 12 --record`` ran its last check to 1,067 s. Its lines, notes left out but those on the drc and routing checks, and the lock line left out too (not applicable: the clone had no lock beside it to compare):
 
 ::
 
    signoff 1.6d: srg (block, asap7); logs in /var/cache/srg-rel-build/signoff/srg
    N/A   frozen       the configuration freezes nothing
    N/A   rebuilt      no [[rebuilt]] view is listed
-   N/A   lock         there is no ../shared/lock, so nothing was compared
    N/A   antenna      the kit has no antenna rules
    PASS  size         2 of 2 items passed, 34 s
    PASS  placement    4 of 4 items passed, 38 s
