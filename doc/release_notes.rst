@@ -59,7 +59,7 @@ What was run
 - ``make signoff`` (run K) as above: every stage, every check of the sign-off command, and the own checks.
 - ``make handoff`` on run K's routed block.
 - ``signoff run signoff/srg.toml -j 12 --release`` on the same build, at the release commit.
-- ``make ci`` through ``.ci/run`` on a clean clone with an empty HOME at commit 799a9d5 (538 s).
+- ``make ci`` through ``.ci/run`` on a clean clone with an empty HOME at commit 799a9d5 (538 s), and again at 46af686 (601 s), after which only documents changed.
 
 What was not run
 ----------------
