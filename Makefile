@@ -90,6 +90,7 @@ scan: $(BUILD_DIR)/scan.odb
 
 # Global placement and scan chains
 $(BUILD_DIR)/global_place.stamp: $(BUILD_DIR)/scan.stamp flow/stages/global_place.tcl flow/scan.tcl flow/srg/ports.tcl \
+		flow/srg/spares.tcl \
 		constraints/func.sdc $(FLOW) FORCE
 	$(stamp)
 $(BUILD_DIR)/global_place.odb: $(BUILD_DIR)/global_place.stamp | $(BUILD_DIR)/scan.odb

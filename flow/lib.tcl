@@ -103,11 +103,46 @@ proc read_constraints {mode} {
     }
 }
 
+proc spare_tied {inst} {
+    if {$inst eq "NULL"} {
+        return 0
+    }
+    set net [[$inst findITerm CLK] getNet]
+    expr {$net ne "NULL" && [string match spare_*_tie [$net getName]]}
+}
+
 # Fails on unconstrained endpoints, unclocked registers and the like
+# A spare flip-flop's clock pin is tied low (flow/srg/spares.tcl), so the timer lists it as
+# unclocked. Such a pin is left out of the list when its net is a spare tie net, and nothing else is.
 proc check_constrained {} {
     tee -variable messages -quiet {check_setup -verbose}
-    puts -nonewline $messages
-    if {[string trim $messages] ne ""} {
+    set kept {}
+    set spares 0
+    foreach line [split [string trimright $messages] \n] {
+        if {[regexp {^\s+(spare_\d+_dff\d+)/CLK$} $line -> inst_name]
+            && [spare_tied [[ord::get_db_block] findInst $inst_name]]} {
+            incr spares
+            continue
+        }
+        lappend kept $line
+    }
+    set text {}
+    foreach line $kept {
+        if {[regexp {^Warning: There are \d+ unclocked register/latch pins\.$} $line]} {
+            set header $line
+            continue
+        }
+        if {[info exists header]} {
+            if {[regexp {^\s} $line]} {
+                lappend text $header
+            }
+            unset header
+        }
+        lappend text $line
+    }
+    puts "flow: check_setup: $spares spare flip-flop clock pins tied low"
+    if {[llength $text]} {
+        puts [join $text \n]
         fail "check_setup reports problems"
     }
 }

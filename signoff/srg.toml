@@ -28,16 +28,14 @@ sdc = ["constraints/func.sdc"]
 name = "shift"
 sdc = ["constraints/shift.sdc"]
 
-# The abstracts are the flow's run-time copies, whose first VSS rail starts 72 nm later so that
-# rd_out[0] and rdata_out[0] can be reached without breaking the M4 spacing rule (flow/stages/kit.tcl)
 [[macro]]
 name = "fakeram_256x128"
-lef = "build/kit/fakeram_256x128.lef"
+lef = "$FLOW_HOME/platforms/asap7/lef/fakeram_256x128.lef"
 model = ["models/fakeram_256x128.v"]
 
 [[macro]]
 name = "fakeregfile_128x64"
-lef = "build/kit/fakeregfile_128x64.lef"
+lef = "$FLOW_HOME/platforms/asap7/lef/fakeregfile_128x64.lef"
 model = ["models/fakeregfile_128x64.v"]
 
 [[inserted]]

@@ -58,7 +58,7 @@ set macro_masters {fakeram_256x128 fakeregfile_128x64}
 set macro_lefs {}
 set macro_libs {}
 foreach master $macro_masters {
-    lappend macro_lefs $kit_dir/$master.lef
+    lappend macro_lefs $platform_dir/lef/$master.lef
     lappend macro_libs $platform_dir/lib/NLDM/$master.lib
 }
 

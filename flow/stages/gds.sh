@@ -14,8 +14,8 @@ python=${PYTHON_EXE:-python3}
     --lef-files "$kit_dir/asap7_tech_m7.lef" \
         "$platform_dir/lef/asap7sc7p5t_28_L_1x_220121a.lef" \
         "$platform_dir/lef/asap7sc7p5t_28_SL_1x_220121a.lef" \
-        "$kit_dir/fakeram_256x128.lef" \
-        "$kit_dir/fakeregfile_128x64.lef" \
+        "$platform_dir/lef/fakeram_256x128.lef" \
+        "$platform_dir/lef/fakeregfile_128x64.lef" \
     --reference-dir "$build_dir"
 
 # KLayout's DEF reader joins a path whose end segment is shorter than half its width, and loses the

@@ -4,6 +4,7 @@ source flow/srg/setup.tcl
 source flow/lib.tcl
 source flow/scan.tcl
 source flow/srg/ports.tcl
+source flow/srg/spares.tcl
 stage_begin global_place
 
 load_stage scan
@@ -30,6 +31,9 @@ guide_nets_remove
 set moved [place_port_registers 30 5]
 puts "flow: [llength $moved] port registers moved beside their pins"
 scan_stitch [port_flops]
+
+# Spare cells, fixed from here on, so that detailed placement legalizes the logic around them
+place_spares
 global_connect
 estimate_parasitics -placement
 check_constrained

@@ -46,25 +46,6 @@ close $out
 file rename -force $tech_lef.tmp $tech_lef
 puts "kit: removed [join $removed {, }]"
 
-# Macro abstracts with the first VSS rail shortened
-# Each macro's first VSS rail ends 24 nm from the rd_out[0] (rdata_out[0]) pin, where the kit's M4
-# rule asks 72 nm beside metal wider than 25 nm, so a wire or via on that pin would break it. The
-# copies start that one rail 72 nm later; every pin and every other shape is unchanged.
-foreach master $macro_masters {
-    set in [open $platform_dir/lef/$master.lef]
-    set text [read $in]
-    close $in
-    set count [regsub -line {^(\s*RECT) 0\.048 0\.000 (\S+) 0\.096 ;} $text {\1 0.120 0.000 \2 0.096 ;} text]
-    if {$count != 1} {
-        error "expected one first VSS rail in $master.lef, found $count"
-    }
-    set out [open $kit_dir/$master.lef.tmp w]
-    puts -nonewline $out $text
-    close $out
-    file rename -force $kit_dir/$master.lef.tmp $kit_dir/$master.lef
-}
-puts "kit: first VSS rail shortened in [join $macro_masters {, }]"
-
 # Liberty files unpacked for yosys, abc and openroad
 foreach corner $corners {
     foreach file [corner_libs $corner] {
