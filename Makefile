@@ -220,7 +220,8 @@ CHECK_FLOORPLAN := openroad -python -exit scripts/check_floorplan.py
 # The routed picture, from the GDS
 routed-image: $(BUILD_DIR)/final.gds
 	@mkdir -p doc/images
-	PICTURE_WIDTH=800 $(PYTHON) flow/picture_routed.py $(BUILD_DIR)/final.gds doc/images/srg_routed.png
+	PICTURE_WIDTH=800 $(PYTHON) flow/picture_routed.py $(BUILD_DIR)/final.gds doc/images/srg_routed.png \
+		$(BUILD_DIR)/final.def $(BUILD_DIR)/synth.scopes $(KIT_DIR)/fakeram_256x128.lef $(KIT_DIR)/fakeregfile_128x64.lef
 
 check-floorplan: $(BUILD_DIR)/global_place.odb
 	$(CHECK_FLOORPLAN) $(BUILD_DIR)/global_place.odb
