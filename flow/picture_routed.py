@@ -65,7 +65,7 @@ def unit_scopes(scopes_file):
 
 
 def read_def(def_file, sizes):
-    """Die, macros, cell origins and supply wires; stops at the signal nets."""
+    """Reads the die, guides, macros, cell origins and supply wires, up to the signal nets."""
     units = 1000
     die = None
     macros = []
@@ -184,17 +184,19 @@ class Picture:
     def outline(self, region, colour, alpha=1.0):
         self.paint(region - region.sized(-SUB), colour, alpha)
 
-    def text(self, string, size, x, y, vertical=False, halo=None):
-        """Writes text with its lower left corner at pixel (x, y), y counted up from the die bottom."""
+    def text(self, string, size, x, y, vertical=False):
+        """Text with its lower left corner at pixel (x, y), y counted up from the die bottom."""
         region = db.TextGenerator.default_generator().text(string, 1.0 / SUB, size)
         if vertical:
             region.transform(db.ICplxTrans(1.0, 90, False, 0, 0))
         box = region.bbox()
         region.move(int(x * SUB) - box.left, int(y * SUB) - box.bottom)
-        region = region.sized(int(0.03 * size * SUB))
-        if halo is not None:
-            self.paint(region.sized(int(1.5 * SUB)), halo)
-        self.paint(region, TEXT)
+        return region.sized(int(0.03 * size * SUB))
+
+    def label(self, text, background=None):
+        if background is not None:
+            self.paint(db.Region(text.bbox()).sized(2 * SUB), background)
+        self.paint(text, TEXT)
 
     def save(self, out):
         data = numpy.clip(self.pixels, 0, 255).astype(numpy.uint8)
@@ -239,7 +241,9 @@ def main():
     width = int(os.environ.get("PICTURE_WIDTH", "800"))
     picture = Picture(die, width, LEGEND_HEIGHT)
 
-    # Units, by the placed cells that keep their scope
+    # Units
+    # Combinational cells lose their scope in flat synthesis, so each unit is drawn from its flip-flops and
+    # clock gates, spread over 4 um so that it reads as an area.
     counts = {module: numpy.zeros((picture.height, width)) for _, module in scopes}
     for name, x, y in cells:
         for prefix, module in scopes:
@@ -300,7 +304,7 @@ def main():
             y = (box.top - die[1]) * picture.scale - size - 4
         else:
             y = (box.bottom - die[1]) * picture.scale + 6
-        picture.text("channel", size, x, y, halo=HALO)
+        picture.label(picture.text("channel", size, x, y), HALO)
 
     # Macro names
     common = set.intersection(*(set(name.split(".")) for name, _ in macros)) if len(macros) > 1 else set()
@@ -311,11 +315,13 @@ def main():
         along = box.height() * picture.scale
         size = min(11, (along - 8) / max(text_width(line, 1) for line in lines), (across - 4) / (0.8 * len(lines)))
         x = (box.left - die[0]) * picture.scale + (across - size * 0.8 * len(lines) + size * 0.1) / 2
+        text = db.Region()
         for line in lines:
             along = text_width(line, size)
             y = (box.center().y - die[1]) * picture.scale - along / 2
-            picture.text(line, size, x, y, vertical=True, halo=MACRO_FILL)
+            text += picture.text(line, size, x, y, vertical=True)
             x += size * 0.8
+        picture.label(text, MACRO_FILL)
 
     picture.outline(picture.grid(db.DBox(*die)), 0x000000)
 
@@ -337,7 +343,7 @@ def main():
             picture.outline(swatch, 0x000000, 0.5)
         else:
             picture.paint(swatch, colour, alpha)
-        picture.text(label, 10, x + 18, y + 1)
+        picture.label(picture.text(label, 10, x + 18, y + 1))
         x += 18 + text_width(label, 10) + 16
 
     picture.save(out)
