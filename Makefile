@@ -222,7 +222,8 @@ CHECK_FLOORPLAN := openroad -python -exit scripts/check_floorplan.py
 routed-image: $(BUILD_DIR)/final.gds
 	@mkdir -p doc/images
 	PICTURE_WIDTH=800 $(PYTHON) flow/picture_routed.py $(BUILD_DIR)/final.gds doc/images/srg_routed.png \
-		$(BUILD_DIR)/final.def $(BUILD_DIR)/synth.scopes $(KIT_DIR)/fakeram_256x128.lef $(KIT_DIR)/fakeregfile_128x64.lef
+		$(BUILD_DIR)/final.def $(BUILD_DIR)/synth.scopes $(FLOW_HOME)/platforms/asap7/lef/fakeram_256x128.lef \
+		$(FLOW_HOME)/platforms/asap7/lef/fakeregfile_128x64.lef
 
 check-floorplan: $(BUILD_DIR)/global_place.odb
 	$(CHECK_FLOORPLAN) $(BUILD_DIR)/global_place.odb
