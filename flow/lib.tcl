@@ -119,7 +119,7 @@ proc check_constrained {} {
     set kept {}
     set spares 0
     foreach line [split [string trimright $messages] \n] {
-        if {[regexp {^\s+(spare_\d+_dff\d+)/CLK$} $line -> inst_name]
+        if {[regexp {^\s+(spare_\d+_dff_\d+)/CLK$} $line -> inst_name]
             && [spare_tied [[ord::get_db_block] findInst $inst_name]]} {
             incr spares
             continue

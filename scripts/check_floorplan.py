@@ -4,6 +4,7 @@ Run as: openroad -python -exit scripts/check_floorplan.py DATABASE [SCOPES]
 SCOPES is the instance scope list that synthesis writes, by default synth.scopes beside DATABASE.
 """
 
+import math
 import os
 import re
 import sys
@@ -30,6 +31,19 @@ TIED_PORTS = ("s_axi_bresp[0]", "s_axi_bresp[1]", "s_axi_rresp[0]", "s_axi_rresp
 # global placement puts the farthest downstream port flip-flop 38 um from its pin (dn3_data[29]) and
 # every AXI and upstream one within 23 um.
 PORT_DISTANCE = 50.0
+# Spare clusters (flow/srg/spares.tcl): the cells of one cluster, and how far any point of the rows
+# may lie from the nearest cluster. The lattice puts clusters 24 um apart across and two to a
+# stripe, so a row point lies at most about 17 um from one inside the logic, and about 23 um at the
+# east edge of the core, whose last lattice column stands 20 um short of it.
+SPARE_KINDS = {"tie": "TIELOx1_ASAP7_75t_L", "nand2": "NAND2x1_ASAP7_75t_L", "nor2": "NOR2x1_ASAP7_75t_L",
+               "aoi22": "AOI22x1_ASAP7_75t_L", "oai22": "OAI22x1_ASAP7_75t_L", "inv": "INVx2_ASAP7_75t_L",
+               "buf": "BUFx4f_ASAP7_75t_L", "dff": "DFFHQNx1_ASAP7_75t_L"}
+SPARE_COUNTS = {"tie": 1, "nand2": 2, "nor2": 2, "aoi22": 1, "oai22": 1, "inv": 1, "buf": 1, "dff": 2}
+SPARE_REACH = 25.0
+SPARE_NAME = re.compile(r"spare_(\d+)_(tie|([a-z0-9]+)_\d+)")
+SPARE_PER_STRIPE = 12
+SPARE_PORT_REACH = 15.0
+SPARE_INTERFACES = ("up_", "dn0_", "dn1_", "dn2_", "dn3_", "s_axi_")
 
 failures = []
 
@@ -141,6 +155,82 @@ def check_keepouts(block, dbu, boxes):
         fail(message)
     if len(crowded) > 5:
         fail(f"{len(crowded) - 5} more cells in macro halos")
+
+
+def check_spares(block, dbu, core):
+    clusters = {}
+    for inst in block.getInsts():
+        found = SPARE_NAME.fullmatch(inst.getName())
+        if found:
+            clusters.setdefault(int(found.group(1)), []).append((found.group(3) or "tie", inst))
+    if not clusters:
+        fail("spares: no spare cells")
+        return
+    area = 0.0
+    centres = []
+    for number, members in sorted(clusters.items()):
+        counts = {}
+        tie_net = block.findNet(f"spare_{number}_tie")
+        for kind, inst in members:
+            counts[kind] = counts.get(kind, 0) + 1
+            master = inst.getMaster()
+            area += master.getWidth() * master.getHeight() / dbu / dbu
+            if SPARE_KINDS.get(kind) != master.getName():
+                fail(f"spares: {inst.getName()} is a {master.getName()}")
+            if not inst.isFixed() or not inst.isDoNotTouch():
+                fail(f"spares: {inst.getName()} is not fixed and kept from repair")
+            for iterm in inst.getITerms():
+                mterm = iterm.getMTerm()
+                if mterm.getSigType() not in ("SIGNAL", "CLOCK"):
+                    continue
+                net = iterm.getNet()
+                if mterm.getIoType() == "INPUT" and net != tie_net:
+                    fail(f"spares: {inst.getName()}/{mterm.getName()} is not on {tie_net and tie_net.getName()}")
+                if mterm.getIoType() == "OUTPUT" and kind != "tie" and net is not None:
+                    fail(f"spares: {inst.getName()}/{mterm.getName()} drives {net.getName()}")
+        if counts != SPARE_COUNTS:
+            fail(f"spares: cluster {number} holds {counts}")
+        boxes = [box_um(inst.getBBox(), dbu) for kind, inst in members]
+        centres.append(((min(b[0] for b in boxes) + max(b[2] for b in boxes)) / 2,
+                        (min(b[1] for b in boxes) + max(b[3] for b in boxes)) / 2))
+
+    def nearest(x, y):
+        return min(math.hypot(x - cx, y - cy) for cx, cy in centres)
+
+    # Spread over the rows, every stripe and every interface
+    worst = (0.0, 0.0, 0.0)
+    for row in block.getRows()[::10]:
+        box = box_um(row.getBBox(), dbu)
+        x = box[0]
+        while x <= box[2]:
+            distance = nearest(x, box[1])
+            if distance > worst[0]:
+                worst = (distance, x, box[1])
+            x += 2.0
+    if worst[0] > SPARE_REACH:
+        fail(f"spares: the row point ({worst[1]:.1f}, {worst[2]:.1f}) um lies {worst[0]:.1f} um from the "
+             f"nearest cluster, over {SPARE_REACH:.0f}")
+    core_box = box_um(core, dbu)
+    stripe = (core_box[3] - core_box[1]) / 4
+    per_stripe = [sum(1 for cx, cy in centres if core_box[1] + k * stripe <= cy < core_box[1] + (k + 1) * stripe)
+                  for k in range(4)]
+    for k, count in enumerate(per_stripe):
+        if count < SPARE_PER_STRIPE:
+            fail(f"spares: stream {3 - k}'s stripe holds {count} clusters, fewer than {SPARE_PER_STRIPE}")
+    for prefix in SPARE_INTERFACES:
+        pins = [centre(box_um(bterm.getBBox(), dbu)) for bterm in block.getBTerms()
+                if bterm.getName().startswith(prefix)]
+        if not pins:
+            fail(f"spares: no {prefix}* ports")
+            continue
+        x = sum(p[0] for p in pins) / len(pins)
+        y = sum(p[1] for p in pins) / len(pins)
+        distance = nearest(x, y)
+        if distance > SPARE_PORT_REACH:
+            fail(f"spares: the nearest cluster lies {distance:.1f} um from the {prefix}* pins, over {SPARE_PORT_REACH:.0f}")
+    cells = sum(len(members) for members in clusters.values())
+    print(f"check_floorplan: {len(clusters)} spare clusters, {cells} cells, {area:.1f} um2, per stripe "
+          f"{per_stripe[::-1]} from stream 0, every row point within {worst[0]:.1f} um of one")
 
 
 def pin_side(bterm, die, dbu):
@@ -282,7 +372,8 @@ def check_scan(block, synchronizers):
         fail("no reset synchronizer found")
     plain_flops = [plain(inst.getName()) for inst in block.getInsts()
                    if inst.getMaster().getName().startswith("DFF")
-                   and not any(plain(inst.getName()).startswith(scope) for scope in synchronizers)]
+                   and not any(plain(inst.getName()).startswith(scope) for scope in synchronizers)
+                   and not SPARE_NAME.fullmatch(inst.getName())]
     if plain_flops:
         fail(f"{len(plain_flops)} plain flip-flops outside the reset synchronizers, for example {plain_flops[0]}")
 
@@ -410,11 +501,12 @@ def main():
     check_pins(block, die, dbu, macros)
     check_scan(block, synchronizer_scopes(scopes))
     check_output_ports(block, dbu)
+    check_spares(block, dbu, block.getCoreArea())
     check_layers(db, block)
     if failures:
         print(f"check_floorplan: {len(failures)} failed")
         sys.exit(1)
-    print("check_floorplan: floorplan, pins, macros, chains, output port flip-flops and layers as specified")
+    print("check_floorplan: floorplan, pins, macros, chains, output port flip-flops, spares and layers as specified")
 
 
 if __name__ == "__main__":

@@ -56,7 +56,7 @@ proc spare_targets {} {
 
 
 # The free slot of the given width nearest to (x, y), searched over nearby rows and a few um
-# either way, in dbu, clear of the fixed boxes given; empty if there is none
+# either way, in dbu, clear of the fixed spans given by row; empty if there is none
 proc spare_slot {x y width fixed} {
     set block [ord::get_db_block]
     set dbu [$block getDbUnitsPerMicron]
@@ -66,18 +66,12 @@ proc spare_slot {x y width fixed} {
     foreach row [$block getRows] {
         set box [$row getBBox]
         set row_distance [expr {abs(([$box yMin] + [$box yMax]) / 2 - $y)}]
-        if {$row_distance > 4 * $dbu} {
+        if {$row_distance > 8 * $dbu} {
             continue
         }
         set site [$row getSpacing]
         set origin [lindex [$row getOrigin] 0]
-        set spans {}
-        foreach other $fixed {
-            lassign $other x0 y0 x1 y1
-            if {$y0 < [$box yMax] && [$box yMin] < $y1} {
-                lappend spans [list $x0 $x1]
-            }
-        }
+        set spans [expr {[dict exists $fixed [$box yMin]] ? [dict get $fixed [$box yMin]] : {}}]
         for {set step 0} {$step < 200} {incr step} {
             set shift [expr {($step % 2 ? -1 : 1) * (($step + 1) / 2) * $site}]
             set left [expr {$origin + (($x - $origin) / $site) * $site + $shift}]
@@ -116,11 +110,17 @@ proc place_spares {} {
     foreach {kind master count} $spare_kinds {
         set width [expr {$width + $count * [[$db findMaster $master] getWidth]}]
     }
-    set fixed {}
+    set fixed [dict create]
+    set row_height [[lindex [$block getRows] 0] getBBox]
+    set row_height [expr {[$row_height yMax] - [$row_height yMin]}]
+    set core_bottom [[$block getCoreArea] yMin]
     foreach inst [$block getInsts] {
         if {[$inst isFixed]} {
             set box [$inst getBBox]
-            lappend fixed [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+            for {set y [expr {$core_bottom + (([$box yMin] - $core_bottom) / $row_height) * $row_height}]} \
+                {$y < [$box yMax]} {incr y $row_height} {
+                dict lappend fixed $y [list [$box xMin] [$box xMax]]
+            }
         }
     }
     set out [open $build_dir/spares.csv w]
@@ -144,7 +144,7 @@ proc place_spares {} {
         set members [list $tie]
         foreach {kind master count} $spare_kinds {
             for {set index 0} {$index < $count} {incr index} {
-                set inst [odb::dbInst_create $block [$db findMaster $master] ${prefix}_$kind$index]
+                set inst [odb::dbInst_create $block [$db findMaster $master] ${prefix}_${kind}_$index]
                 foreach iterm [$inst getITerms] {
                     set mterm [$iterm getMTerm]
                     if {[$mterm getSigType] in {SIGNAL CLOCK} && [$mterm getIoType] eq "INPUT"} {
@@ -166,7 +166,7 @@ proc place_spares {} {
             incr cells
         }
         $tie_net setDoNotTouch 1
-        lappend fixed [list $left $bottom $position [[$row getBBox] yMax]]
+        dict lappend fixed $bottom [list $left $position]
         puts $out [format "%d,%s,%.3f,%.3f" $cluster $name [expr {$left / double($dbu)}] \
             [expr {$bottom / double($dbu)}]]
         incr cluster
