@@ -28,7 +28,7 @@ LOG := $(BUILD_DIR)/logs
 .PHONY: all setup synth synth-units floorplan scan global_place repair place cts global_route detail_route eco finish gds \
 	signoff own-checks check-layers check-vt-mix check-clock-tree check-reset-x check-scan-shift \
 	check-cases images routed-image ci check-floorplan check-floorplan-routed \
-	check-floorplan-case check-port-flops-case clean FORCE
+	check-floorplan-case check-spares-case check-port-flops-case drc-draws clean FORCE
 all: place
 
 # Stamps
@@ -197,6 +197,7 @@ check-cases: $(KIT_DIR)/kit.done
 		sh tests/cases/expect_fail.sh check_clock_tree $(OPENROAD) scripts/check_clock_tree.tcl
 	sh tests/cases/expect_fail.sh check_reset_x sh scripts/check_reset_x.sh tests/cases/reset_x_unreset.v
 	NETLIST=tests/cases/scan_shift_se_low.v sh tests/cases/expect_fail.sh check_scan_shift $(OPENROAD) scripts/check_scan_shift.tcl
+	sh tests/cases/expect_fail.sh drc_windows $(PYTHON) scripts/drc_windows.py tests/cases/drc_draw_not_run
 
 # The whole sign-off: every stage to GDS, the sign-off command and the own checks. It runs for hours.
 # The sign-off command writes its figures to runs/signoff.csv (--record) on SIGNOFF_CORES cores.
@@ -205,6 +206,22 @@ signoff: $(BUILD_DIR)/final.gds
 	status=0; \
 	signoff run signoff/$(DESIGN).toml -j $(SIGNOFF_CORES) --record | tee $(BUILD_DIR)/signoff.txt || status=1; \
 	$(MAKE) -k own-checks 2>&1 | tee $(BUILD_DIR)/own_checks.txt || status=1; \
+	exit $$status
+
+# Further draws of sign-off's drc windows on the routed block, then the list of the windows that each
+# drew and their union. Seed 0 is the draw that make signoff ran. The target has no prerequisite, so
+# that no stage is rebuilt under the GDS that is being checked.
+SEEDS ?= 1 2 3 4
+drc-draws:
+	status=0; \
+	for seed in $(SEEDS); do \
+		signoff run signoff/$(DESIGN).toml --only drc --seed $$seed --out build/signoff/drc_seed$$seed \
+			-j $(SIGNOFF_CORES) > build/signoff/drc_seed$$seed.txt 2>&1 || status=1; \
+		tail -n 1 build/signoff/drc_seed$$seed.txt; \
+	done; \
+	$(PYTHON) scripts/drc_windows.py build/signoff/$(DESIGN) \
+		$(foreach seed,$(SEEDS),build/signoff/drc_seed$(seed)) > build/signoff/drc_draws.txt || status=1; \
+	cat build/signoff/drc_draws.txt; \
 	exit $$status
 
 # The small layout picture of the README, drawn from the placed DEF
@@ -234,6 +251,12 @@ check-floorplan-case: $(BUILD_DIR)/global_place.odb
 	sh tests/cases/expect_fail.sh check_floorplan $(CHECK_FLOORPLAN) $(BUILD_DIR)/cases/floorplan_r90.odb \
 		$(BUILD_DIR)/synth.scopes
 
+# And on a database with every spare cluster packed into one corner
+check-spares-case: $(BUILD_DIR)/global_place.odb
+	$(OPENROAD) tests/cases/spares_corner.tcl
+	sh tests/cases/expect_fail.sh "check_floorplan: spares" $(CHECK_FLOORPLAN) \
+		$(BUILD_DIR)/cases/spares_corner.odb $(BUILD_DIR)/synth.scopes
+
 # And on a port flip-flop moved far from its pin, and on two ports driven by one flip-flop
 check-port-flops-case: $(BUILD_DIR)/global_place.odb
 	$(OPENROAD) tests/cases/port_flops.tcl
@@ -254,7 +277,7 @@ ci:
 	cat $(LOG)/ci_rtl.txt; \
 	if [ $$status -ne 0 ]; then echo "make: ci failed"; fi; exit $$status
 	signoff run signoff/$(DESIGN).toml --early $(BUILD_DIR)/global_place.odb --out build/signoff/ci_early
-	$(MAKE) check-floorplan check-floorplan-case check-port-flops-case check-cases check-reset-x
+	$(MAKE) check-floorplan check-floorplan-case check-spares-case check-port-flops-case check-cases check-reset-x
 	$(MAKE) check-scan-shift SCAN_ODB=$(BUILD_DIR)/global_place.odb
 
 include flow/handoff.mk
