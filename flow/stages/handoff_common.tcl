@@ -56,14 +56,25 @@ proc handoff_read_parasitics {corner_names} {
     }
 }
 
-# Liberty read-back: the ports compared between the block and its timing models, a few of each
-# interface, and the figures taken at each
-set compare_ports {up_valid up_data[0] up_data[127] up_ready}
-foreach n {0 1 2 3} {
-    lappend compare_ports dn${n}_ready dn${n}_valid dn${n}_data[0] dn${n}_k[3]
+# Every port that the read-back compares: all but the clocks, which the models take as references
+proc compared_ports {} {
+    set names {}
+    foreach port [concat [all_inputs -no_clocks] [all_outputs]] {
+        lappend names [get_full_name $port]
+    }
+    return [lsort -dictionary $names]
 }
-lappend compare_ports s_axi_awvalid s_axi_wdata[0] s_axi_araddr[11] s_axi_rready \
-    s_axi_awready s_axi_rdata[0] s_axi_rvalid
+
+proc port_interface {name} {
+    switch -regexp -matchvar match -- $name {
+        {^up_} { return upstream }
+        {^(dn[0-9])_} { return "downstream [string index [lindex $match 1] 2]" }
+        {^s_axi_} { return AXI }
+        {^scan_} { return scan }
+        {_rst_n$} { return reset }
+    }
+    return other
+}
 
 # The constraints of an SDC as a list of {command args}, read by a stub interpreter in which
 # get_ports returns its patterns and at_mean_arrival its clock, so that the file's own figures
@@ -77,7 +88,7 @@ proc sdc_commands {file} {
         proc get_ports {patterns} { return $patterns }
         proc at_mean_arrival {clock} { return [list -clock $clock] }
         foreach command {create_clock set_clock_uncertainty set_driving_cell set_load set_input_delay
-                set_output_delay set_case_analysis} {
+                set_output_delay set_case_analysis set_timing_derate} {
             proc $command {args} "lappend ::recorded \[list $command {*}\$args\]"
         }
     }
@@ -90,43 +101,49 @@ proc sdc_commands {file} {
     return $recorded
 }
 
-# Figures at one port, in the session's time unit: for an input the latest arrival that meets
-# setup and the earliest that meets hold, counted from the clock edge at the block's clock pin,
-# and for an output the latest and earliest arrival at the pin; with the slack of each and
-# whether the path passes a macro (typical view only, so an estimate)
+# Figures at one port for each side (max, min) and transition at the pin (rise, fall), in the
+# session's time unit. An input has the latest arrival that meets setup and the earliest that meets
+# hold, an output its latest and earliest clock to output, all counted from the clock edge at the
+# block's clock pin. Input arrivals are taken at the input of the driving cell that the constraints
+# set, as the input delay is. Each figure comes with its slack, its clock and whether the path passes
+# a macro (typical view only, so an estimate); a transition without a path has no figure.
 proc port_figures {port_name} {
     global macro_masters
     set port [get_ports $port_name]
     set direction [get_property $port direction]
     set figures [dict create direction $direction]
     foreach side {max min} {
-        if {$direction eq "input"} {
-            set path_ends [find_timing_paths -from $port -path_delay $side -sort_by_slack]
-        } else {
-            set path_ends [find_timing_paths -to $port -path_delay $side -sort_by_slack]
-        }
-        if {![llength $path_ends]} {
-            dict set figures $side {}
-            continue
-        }
-        set path_end [lindex $path_ends 0]
-        set points [get_property $path_end points]
-        set slack [get_property $path_end slack]
-        set macro 0
-        foreach point $points {
-            set pin [get_property $point pin]
-            if {[string first / [get_full_name $pin]] >= 0 && [get_property [get_cells -of_objects $pin] ref_name] in $macro_masters} {
-                set macro 1
+        foreach edge {rise fall} {
+            if {$direction eq "input"} {
+                set path_ends [find_timing_paths -${edge}_from $port -path_delay $side -sort_by_slack]
+            } else {
+                set path_ends [find_timing_paths -${edge}_to $port -path_delay $side -sort_by_slack]
             }
+            if {![llength $path_ends]} {
+                dict set figures $side $edge {}
+                continue
+            }
+            set path_end [lindex $path_ends 0]
+            set points [get_property $path_end points]
+            set slack [get_property $path_end slack]
+            set macro 0
+            foreach point $points {
+                set pin [get_property $point pin]
+                if {[string first / [get_full_name $pin]] >= 0
+                        && [get_property [get_cells -of_objects $pin] ref_name] in $macro_masters} {
+                    set macro 1
+                }
+            }
+            if {$direction eq "input"} {
+                # arrival plus setup slack is the latest arrival; arrival less hold slack the earliest
+                set arrival [get_property [lindex $points 0] arrival]
+                set value [expr {$side eq "max" ? $arrival + $slack : $arrival - $slack}]
+            } else {
+                set value [get_property [lindex $points end] arrival]
+            }
+            dict set figures $side $edge [list $value $slack $macro \
+                [get_full_name [get_property $path_end endpoint_clock]]]
         }
-        if {$direction eq "input"} {
-            # arrival plus setup slack is the latest arrival; arrival less hold slack the earliest
-            set arrival [get_property [lindex $points 0] arrival]
-            set value [expr {$side eq "max" ? $arrival + $slack : $arrival - $slack}]
-        } else {
-            set value [get_property [lindex $points end] arrival]
-        }
-        dict set figures $side [list $value $slack $macro [get_full_name [get_property $path_end endpoint_clock]]]
     }
     return $figures
 }
@@ -145,4 +162,80 @@ proc handoff_load_views {corner} {
     if {$handoff_tree_built} {
         set_propagated_clock [all_clocks]
     }
+}
+
+# A top with the block alone in sta, its ports wired to top ports of the same names, read with a
+# timing model in place of the netlist: the late view for max paths and the early view, when
+# given, for min paths. The constraints are those that the model was written from, less derates
+# and exceptions, with each port delay moved by its clock's mean register arrival in the block
+# (block_means), and the clocks propagated. The top's Verilog is written to top_file.
+proc model_top {corner late early block_means top_file} {
+    global design handoff_dir handoff_views_sdc
+    foreach file [list $late $early $handoff_dir/$design.v] {
+        if {$file ne "" && ![file isfile $file]} {
+            fail "$file not found"
+        }
+    }
+
+    foreach file [corner_libs $corner] {
+        if {[string match *INVBUF* $file]} {
+            read_liberty $file
+        }
+    }
+    if {$early eq ""} {
+        read_liberty $late
+    } else {
+        read_liberty -max $late
+        read_liberty -min $early
+    }
+
+    set in [open $handoff_dir/$design.v]
+    set declarations {}
+    set names {}
+    while {[gets $in line] >= 0} {
+        if {[regexp {^\s*(input|output|inout)\s+(\[\d+:\d+\]\s+)?(\S+);} $line -> direction range name]} {
+            lappend declarations "  $direction $range$name;"
+            lappend names $name
+        } elseif {[regexp {^\s*(wire|assign|[A-Za-z_][A-Za-z0-9_]*\s+\S+\s*\()} $line] && [llength $names]} {
+            break
+        }
+    }
+    close $in
+    if {![llength $names]} {
+        fail "no ports read from $handoff_dir/$design.v"
+    }
+    file mkdir [file dirname $top_file]
+    set out [open $top_file w]
+    puts $out "// Written by flow/stages/handoff_common.tcl: the block alone in a top"
+    puts $out "module ${design}_top ([join $names {, }]);"
+    puts $out [join $declarations \n]
+    puts $out "  $design u_$design ([join [lmap name $names {format ".%s(%s)" $name $name}] {, }]);"
+    puts $out "endmodule"
+    close $out
+    read_verilog $top_file
+    link_design ${design}_top
+
+    set_units -time ps -capacitance fF
+    foreach command [sdc_commands $handoff_views_sdc] {
+        set name [lindex $command 0]
+        set words [lrange $command 1 end-1]
+        set objects [lindex $command end]
+        switch $name {
+            create_clock - set_driving_cell - set_load - set_case_analysis {
+                $name {*}$words [get_ports $objects]
+            }
+            set_clock_uncertainty {
+                $name {*}$words [all_clocks]
+            }
+            set_input_delay - set_output_delay {
+                set clock [lindex $words [expr {[lsearch $words -clock] + 1}]]
+                set at [expr {[lsearch $words -max] >= 0 ? [lsearch $words -max] : [lsearch $words -min]}]
+                set budget [lindex $words $at+1]
+                set mean [dict get $block_means $clock]
+                lset words $at+1 [expr {$name eq "set_input_delay" ? $budget + $mean : $budget - $mean}]
+                $name {*}$words [get_ports $objects]
+            }
+        }
+    }
+    set_propagated_clock [all_clocks]
 }

@@ -1,119 +1,157 @@
-# Liberty read-back (run in sta, CORNER=ss or ff): the timing model of one corner in a top of its
-# own, with the block's port budgets as the top sets them, beside the block's own figures at the
-# same ports (compare/block_CORNER.tcl from handoff_ports.tcl). Writes compare/compare_CORNER.txt.
-#
-# The top's clocks are propagated and reach the block's pins with no delay, as after a top's
-# clock tree; with ideal clocks sta moves every arc by the model's clock tree path instead. The
-# top's own registers are clocked at the block's mean register arrival L, so a budget that counts
-# from the block's mean arrival becomes an input delay of budget + L and an output delay of
-# budget - L. The top adds no derate to the model, so the differences show how far the model's
-# arcs stand from the block's own derated figures. A model arc has one delay table, which serves
-# as both its earliest and its latest delay.
+# Liberty read-back at one corner (sta, CORNER=ss or ff): both model views against the block at every port
 
 source flow/stages/handoff_common.tcl
 set corner $::env(CORNER)
 set compare_dir $handoff_dir/compare
+
+# Other models and another output only for the check's test case
+set late [expr {[info exists ::env(MODEL_LATE)] ? $::env(MODEL_LATE) : "$handoff_dir/${design}_$corner.lib"}]
+set early [expr {[info exists ::env(MODEL_EARLY)] ? $::env(MODEL_EARLY) : "$handoff_dir/${design}_${corner}_early.lib"}]
+set out_base [expr {[info exists ::env(COMPARE_OUT)] ? $::env(COMPARE_OUT) : "$compare_dir/compare_$corner"}]
+
+# A model figure counts as better than the block's only beyond this margin. The models are set to
+# the block's figures, so what remains is the rounding of the Liberty values to 1e-5 ps and of
+# the timer, which keeps times in single precision (under 1e-3 ps at 2 ns).
+set tolerance 0.01
+
+proc check_fail {message} {
+    puts "FAIL handoff_compare: $message"
+    exit 1
+}
+
+foreach file [list $late $early $compare_dir/block_$corner.tcl $handoff_dir/$design.v] {
+    if {![file isfile $file]} {
+        check_fail "$file not found"
+    }
+}
 source $compare_dir/block_$corner.tcl
+model_top $corner $late $early $block_means [file dirname $out_base]/${design}_top_$corner.v
 
-# The kit's buffers for the drivers at the inputs, then the model
-foreach file [corner_libs $corner] {
-    if {[string match *INVBUF* $file]} {
-        read_liberty $file
+set ports [dict keys $block_figures]
+if {![llength $ports]} {
+    check_fail "no block figures in $compare_dir/block_$corner.tcl"
+}
+if {[lsort $ports] ne [lsort [compared_ports]]} {
+    check_fail "the block's figures and the model's top have different ports"
+}
+
+proc compare_keys {order first second} {
+    set difference [expr {[lsearch -exact $order [lindex $first 0]] - [lsearch -exact $order [lindex $second 0]]}]
+    return [expr {$difference ? $difference : [string compare [lindex $first 1] [lindex $second 1]]}]
+}
+
+proc ps {value {digits 2}} {
+    if {$value eq ""} {
+        return -
     }
-}
-read_liberty $handoff_dir/${design}_$corner.lib
-
-# A top with the block alone, its ports wired to top ports of the same names, from the netlist
-set in [open $handoff_dir/$design.v]
-set declarations {}
-set names {}
-while {[gets $in line] >= 0} {
-    if {[regexp {^\s*(input|output|inout)\s+(\[\d+:\d+\]\s+)?(\S+);} $line -> direction range name]} {
-        lappend declarations "  $direction $range$name;"
-        lappend names $name
-    } elseif {[regexp {^\s*(wire|assign|[A-Za-z_][A-Za-z0-9_]*\s+\S+\s*\()} $line] && [llength $names]} {
-        break
-    }
-}
-close $in
-if {![llength $names]} {
-    fail "no ports read from $handoff_dir/$design.v"
-}
-set out [open $compare_dir/${design}_top.v w]
-puts $out "// Written by flow/stages/handoff_compare.tcl: the block alone in a top"
-puts $out "module ${design}_top ([join $names {, }]);"
-puts $out [join $declarations \n]
-puts $out "  $design u_$design ([join [lmap name $names {format ".%s(%s)" $name $name}] {, }]);"
-puts $out "endmodule"
-close $out
-read_verilog $compare_dir/${design}_top.v
-link_design ${design}_top
-
-# The constraints that the model was written from, less derates and exceptions, with the port
-# delays moved by each clock's mean arrival
-set_units -time ps -capacitance fF
-foreach command [sdc_commands $handoff_views_sdc] {
-    set name [lindex $command 0]
-    set words [lrange $command 1 end-1]
-    set objects [lindex $command end]
-    switch $name {
-        create_clock - set_driving_cell - set_load - set_case_analysis {
-            $name {*}$words [get_ports $objects]
-        }
-        set_clock_uncertainty {
-            $name {*}$words [all_clocks]
-        }
-        set_input_delay - set_output_delay {
-            set clock [lindex $words [expr {[lsearch $words -clock] + 1}]]
-            set at [expr {[lsearch $words -max] >= 0 ? [lsearch $words -max] : [lsearch $words -min]}]
-            set budget [lindex $words $at+1]
-            set mean [dict get $block_means $clock]
-            lset words $at+1 [expr {$name eq "set_input_delay" ? $budget + $mean : $budget - $mean}]
-            $name {*}$words [get_ports $objects]
-        }
-    }
+    return [format %.${digits}f $value]
 }
 
-set_propagated_clock [all_clocks]
-
-proc ps {value} {
-    return [expr {$value eq "" ? "-" : [format %.1f $value]}]
+# Each figure of each port and transition, with how much better the model is than the block
+# (positive is optimistic: a later latest arrival, an earlier earliest arrival, an earlier maximum
+# or a later minimum clock to output)
+set names {
+    input,max "setup, latest arrival" input,min "hold, earliest arrival"
+    output,max "clock to output, max" output,min "clock to output, min"
 }
-set lines {}
-lappend lines "Timing model ${design}_$corner.lib against the block at $corner (ps; inputs: latest and earliest"
-lappend lines "arrival at the pin that meets setup and hold, outputs: latest and earliest clock to output,"
-lappend lines "both from the clock edge at the block's clock pin; mean register arrival core_clk\
-    [ps [dict get $block_means core_clk]], cfg_clk [ps [dict get $block_means cfg_clk]])"
-lappend lines [format "%-16s %-6s %-22s %9s %9s %8s %9s %9s  %s" port dir figure block model diff \
-    "slack blk" "slack mdl" note]
-set worst 0.0
-set estimates 0
-foreach port $compare_ports {
+set rows {}
+set optimistic {}
+set worst {}
+set counts {compared 0 "no path" 0 "model only" 0}
+set largest {}
+foreach port $ports {
     set block [dict get $block_figures $port]
     set model [port_figures $port]
     set direction [dict get $block direction]
+    if {[dict get $model direction] ne $direction} {
+        check_fail "$port is an $direction of the block and an [dict get $model direction] of the model"
+    }
     foreach side {max min} {
-        set figure [expr {$direction eq "input" ? ($side eq "max" ? "setup: latest arrival" : "hold: earliest arrival")
-            : ($side eq "max" ? "clock to output, max" : "clock to output, min")}]
-        lassign [dict get $block $side] block_value block_slack block_macro
-        lassign [dict get $model $side] model_value model_slack
-        set diff ""
-        if {$block_value ne "" && $model_value ne ""} {
-            set diff [expr {$model_value - $block_value}]
-            set worst [expr {max($worst, abs($diff))}]
+        set figure [dict get $names $direction,$side]
+        set row [list $port $figure]
+        set port_worst ""
+        set note ""
+        foreach edge {rise fall} {
+            lassign [dict get $block $side $edge] block_value - block_macro
+            lassign [dict get $model $side $edge] model_value
+            lappend row [ps $block_value] [ps $model_value]
+            if {$block_value eq "" && $model_value eq ""} {
+                dict incr counts "no path"
+                continue
+            }
+            if {$model_value eq ""} {
+                dict incr counts compared
+                lappend optimistic "$port $figure $edge: no path in the model"
+                continue
+            }
+            if {$block_value eq ""} {
+                dict incr counts "model only"
+                continue
+            }
+            dict incr counts compared
+            set sign [expr {($direction eq "input") == ($side eq "max") ? 1 : -1}]
+            set better [expr {$sign * ($model_value - $block_value)}]
+            if {$better > $tolerance} {
+                lappend optimistic [format "%s %s %s: model %.2f, block %.2f ps" $port $figure $edge \
+                    $model_value $block_value]
+            }
+            if {![dict exists $largest $figure] || $better > [lindex [dict get $largest $figure] 0]} {
+                dict set largest $figure [list $better $port $edge]
+            }
+            if {$port_worst eq "" || $better > $port_worst} {
+                set port_worst $better
+            }
+            if {$block_macro} {
+                set note "estimate, through a macro"
+            }
+            set key [list [port_interface $port] $figure]
+            if {![dict exists $worst $key] || $better > [lindex [dict get $worst $key] 0]} {
+                dict set worst $key [list $better $port $edge $block_value $model_value]
+            }
         }
-        set note [expr {$block_value eq "" || $model_value eq "" ? "no path" : ""}]
-        if {$block_macro ne "" && $block_macro} {
-            set note "estimate: through a macro's typical view"
-            incr estimates
-        }
-        lappend lines [format "%-16s %-6s %-22s %9s %9s %8s %9s %9s  %s" $port $direction $figure \
-            [ps $block_value] [ps $model_value] [ps $diff] [ps $block_slack] [ps $model_slack] $note]
+        lappend rows [concat [linsert $row 2 [ps $port_worst 4]] [list $note]]
     }
 }
-lappend lines [format "largest difference %.1f ps over %d ports; %d figures through a macro" $worst \
-    [llength $compare_ports] $estimates]
-set out [open $compare_dir/compare_$corner.txt w]
+if {![dict get $counts compared]} {
+    check_fail "no figure compared"
+}
+
+# Full table, and the worst figure of each interface
+set out [open $out_base.csv w]
+puts $out "Port,Figure,Model better by,Rise block,Rise model,Fall block,Fall model,Note"
+foreach row $rows {
+    puts $out [join [lmap field $row {if {[string match *,* $field]} {string cat \" $field \"} else {set field}}] ,]
+}
+close $out
+set lines {}
+lappend lines "Timing models [file tail $late] (late) and [file tail $early] (early) against the block at $corner (ps)"
+lappend lines "Inputs: latest and earliest arrival that meet setup and hold; outputs: latest and earliest clock to output;"
+lappend lines "from the clock edge at the block's clock pin. Mean register arrival core_clk\
+    [ps [dict get $block_means core_clk]], cfg_clk [ps [dict get $block_means cfg_clk]]."
+lappend lines [format "%-14s %-24s %-18s %-5s %9s %9s %12s" interface figure "worst port" edge block model "model better"]
+set order {upstream {downstream 0} {downstream 1} {downstream 2} {downstream 3} AXI scan reset other}
+foreach key [lsort -command [list compare_keys $order] [dict keys $worst]] {
+    lassign [dict get $worst $key] better port edge block_value model_value
+    lappend lines [format "%-14s %-24s %-18s %-5s %9.2f %9.2f %12.2f" {*}$key $port $edge $block_value $model_value $better]
+}
+lappend lines [format "%d ports, %d figures compared, %d with no path in block or model, %d in the model only" \
+    [llength $ports] [dict get $counts compared] [dict get $counts "no path"] [dict get $counts "model only"]]
+foreach figure [dict values $names] {
+    if {[dict exists $largest $figure]} {
+        lappend lines [format "%-24s model better by at most %.4f ps (%s, %s)" $figure {*}[dict get $largest $figure]]
+    }
+}
+if {[llength $optimistic]} {
+    lappend lines [format "FAIL handoff_compare: model optimistic: %d of %d figures better than the block by more than %.2f ps at %s, first %s" \
+        [llength $optimistic] [dict get $counts compared] $tolerance $corner [lindex $optimistic 0]]
+} else {
+    lappend lines [format "PASS handoff_compare: no model figure better than the block's by more than %.2f ps at %s" \
+        $tolerance $corner]
+}
+set out [open $out_base.txt w]
 puts $out [join $lines \n]
 close $out
 puts [join $lines \n]
+if {[llength $optimistic]} {
+    exit 1
+}

@@ -1,6 +1,4 @@
-# The block's own figures at the compared ports (CORNER=ss or ff), for the Liberty read-back:
-# the hand-off database and parasitics with the constraints that the timing model was written
-# from, so that the two differ only by the model. Writes compare/block_CORNER.tcl.
+# The block's own figures at every port but the clocks (CORNER=ss or ff), which the models are set to
 
 source flow/stages/handoff_common.tcl
 set corner $::env(CORNER)
@@ -16,8 +14,11 @@ foreach clock {core_clk cfg_clk} {
 file mkdir $handoff_dir/compare
 report_clock_latency -clocks [all_clocks] -digits 1 > $handoff_dir/compare/clock_latency_$corner.txt
 set figures {}
-foreach port $compare_ports {
+foreach port [compared_ports] {
     dict set figures $port [port_figures $port]
+}
+if {![dict size $figures]} {
+    fail "no ports to take figures at"
 }
 set out [open $handoff_dir/compare/block_$corner.tcl w]
 puts $out "# Written by flow/stages/handoff_ports.tcl: the block's own figures at $corner, in ps"
@@ -27,4 +28,5 @@ close $out
 dict for {clock mean} $means {
     puts [format "flow: handoff: %s mean register arrival %.1f ps at %s" $clock $mean $corner]
 }
+puts "flow: handoff: block figures at [dict size $figures] ports at $corner"
 stage_end
