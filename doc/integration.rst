@@ -26,8 +26,8 @@ Hand-off views
      - ``srg.lef``
      - the outline, every signal pin as placed, the VDD and VSS pins on the M7 straps, and obstructions over the whole die on M1 to M7 and on the threshold implant layers that the cells use (LVTN, LVTP, SLVTN, SLVTP). The M7 obstruction is cut open over the straps.
    * - Liberty
-     - ``srg_ss.lib``, ``srg_ff.lib``
-     - timing models in func mode at SS (0.63 V, 100 C) and FF (0.77 V, 0 C), each written in a session of its own with only its corner loaded
+     - ``srg_ss.lib``, ``srg_ss_early.lib``, ``srg_ff.lib``, ``srg_ff_early.lib``
+     - timing models in func mode at SS (0.63 V, 100 C) and FF (0.77 V, 0 C), a late view for max paths and an early view for min paths at each corner (Timing models, below)
    * - SPEF
      - ``srg.spef``
      - parasitics extracted with the flow's rules (``rcx_patterns.rules`` of the kit). The kit's rules hold one RC set, which sign-off uses at every corner, so one file serves SS, TT and FF
@@ -48,7 +48,7 @@ The written SDC files name their objects as the block sees them, flat: ports, an
 
 * ``scripts/check_layers.py`` on the abstract and the GDS: no shape or obstruction on V7, M8, V8, M9, V9 or Pad, and the supply pins on M7 alone. It must fail on ``tests/cases/layers_abstract_supply_m6.lef`` and ``layers_abstract_obs_m8.lef``, which ``make check-cases`` runs.
 * ``flow/stages/handoff_pins.tcl``: every signal pin on the die edge and on a routing track of its layer.
-* The Liberty read-back (``make handoff-compare``), below.
+* The Liberty read-back (``make handoff-compare``), below. It fails when a model is better than the block at any port.
 
 Pins
 ----
@@ -209,36 +209,156 @@ The block's supply pins are its M7 straps, VDD and VSS, each 0.544 um wide and r
 
 The figures are run K's ``make signoff`` (the power and ir checks of the whole run, with the same settings as the command given). The grid was sized for the block to take 1% (7 mV) and leave 2% (14 mV) to the top (``doc/floorplan.rst``, Drop budget). Sign-off feeds each rail over the whole length of every M7 strap, and counts the macros' power only as their Liberty views and ``power.macro_mw`` in ``signoff/srg.limits.toml`` state it, so the power and the drop are estimates for the macros' part.
 
+Timing models
+-------------
+
+Each corner has two Liberty views of the one cell ``srg``, with the same pins and arcs. The late view (``srg_ss.lib``, ``srg_ff.lib``) gives each output its latest clock-to-output, and the early view (``srg_ss_early.lib``, ``srg_ff_early.lib``) its earliest. Both views give each input the same setup and hold constraints. Every arc is set to the block's own figure at that corner, timed flat on the routed netlist and its parasitics with the SDC's derates (5% on cells and nets, 10% on the macros). ``flow/stages/handoff_liberty.tcl`` first writes a model with ``write_timing_model`` (kept as ``model/srg_CORNER_written.lib``), then times that model in a top of its own in ``sta`` and moves each of its arcs onto the block's figure. The writer's own model is not handed over. It leaves out the derates, takes the latest delay for the earliest clock-to-output as well, and turns the reset pins' max-delay bound into a setup arc that credits the synchronizer's clock insertion (``runs/timing_models.rst``).
+
+A clock-to-output table gives the block's figure at the load that the SDC sets (4 fF on the upstream and downstream outputs, 10 fF on the AXI and scan outputs, plus the pin), and its slope on load is the driver's, scaled by 1.05 in the late view and 0.95 in the early view. The setup and hold arcs are single values that do not change with the slew at the pin. They hold for the SDC's drivers (``BUFx2_ASAP7_75t_L`` at the data inputs, ``BUFx4_ASAP7_75t_L`` at scan and reset). The reset pins have a setup arc alone, from their one-period bound, and no hold arc.
+
+The top reads the late view for max paths and the early view for min paths. In OpenSTA, beside the kit's libraries of each corner:
+
+::
+
+   define_corners ss ff
+   read_liberty -corner ss -max srg_ss.lib
+   read_liberty -corner ss -min srg_ss_early.lib
+   read_liberty -corner ff -max srg_ff.lib
+   read_liberty -corner ff -min srg_ff_early.lib
+
+A top that reads only the late view takes the latest clock-to-output for hold as well, which is optimistic by up to 88.4 ps at SS (``scan_out[4]``). The models already hold the block's derates, so a top that derates every cell counts them twice at the block's arcs, which is pessimistic but safe. The top must still add its own clock tree to the block's clock pins, propagated (with ideal clocks ``sta`` moves every arc of the model by the model's clock tree path), its own clock uncertainty (the models hold none), and its own derates on its own cells and wires. It should also time the block's inputs with the slews that its drivers really give, where they are slower than the SDC's drivers.
+
 Liberty read-back
 -----------------
 
-``make handoff-compare`` (part of ``make handoff``) reads each timing model into ``sta`` in a top of its own, with the block's port budgets from ``constraints/func.sdc`` set as the top sets them: each clock propagated to the block's pin with no tree of its own, inputs delayed by the budget plus the clock's mean register arrival, and outputs by the budget less it. (With ideal clocks ``sta`` moves every arc of the model by the model's clock tree path, so a top times the models with its clocks propagated.) Beside it, ``flow/stages/handoff_ports.tcl`` takes the block's own figures from the same database and parasitics at the same corner. At a few ports of each interface (upstream, each downstream port, AXI) it prints the latest and earliest arrival that meet setup and hold at an input, and the latest and earliest clock-to-output at an output, both from the clock edge at the block's pin, and the difference. The full tables are ``build/srg/handoff/compare/compare_ss.txt`` and ``compare_ff.txt``. A figure whose path passes a macro rests on the macro's typical view and is marked as an estimate. Every port is registered at its pin (``doc/floorplan.rst``, Timing budgets), so no compared path is expected to pass one.
+``make handoff-compare`` (part of ``make handoff``) reads both views of each corner into ``sta`` in a top of its own, with ``-max`` and ``-min`` as above, and sets the block's port budgets from ``constraints/func.sdc`` as the top sets them: each clock propagated to the block's pin with no tree of its own and 30 ps and 10 ps of uncertainty, inputs delayed by the budget plus the clock's mean register arrival, and outputs by the budget less it. ``flow/stages/handoff_ports.tcl`` takes the block's own figures from the same database and parasitics at the same corner. At every port but the two clocks (423 ports) and for a rising and a falling transition at the pin, the read-back compares the latest and earliest arrival that meet setup and hold at an input, and the latest and earliest clock-to-output at an output. All of them count from the clock edge at the block's clock pin, an input arrival being taken at the input of the SDC's driving cell.
+
+The read-back fails when any model figure is better than the block's by more than 0.01 ps: a later latest arrival, an earlier earliest arrival, an earlier latest clock-to-output or a later earliest clock-to-output. The views are set to the block's figures, so the difference left is rounding alone, of the Liberty values to 1e-5 ps and of the timer's single-precision times, and 0.01 ps is some fifty times the largest seen. It also fails when a file is missing, when the block has a path that the model lacks, when the ports differ between block and top, or when nothing was compared. ``make check-models-case`` shows it failing on SS views whose ``dn2_ready`` hold constraint is 5 ps lower. That case needs the hand-off models, so it is not part of ``make check-cases``, which CI runs without a routed block.
+
+On run K's routed block both corners pass. Over 1,604 compared figures at each corner, the worst model-minus-block hold difference is 0.0000 ps at SS and at FF (the early views never let data arrive earlier than the block), and no setup, maximum or minimum clock-to-output figure of a model is better than the block's by more than 0.0002 ps. The other 88 figures have no path in either (``scan_en`` and the unused ``up_k[15:13]`` in func mode, and no hold check on the resets). No compared path passes a macro. The block's figures, which are the models' too, are at their tightest on each interface as below (ps, from the clock edge at the block's pin, the capturing edge one period later).
 
 .. list-table::
    :header-rows: 1
 
-   * - Corner
-     - Largest difference, model against block
-   * - SS
-     - 55.7 ps, the earliest clock-to-output of ``dn3_valid`` (block 406.4 ps, model 462.1 ps)
-   * - FF
-     - 34.8 ps, the earliest clock-to-output of ``dn3_valid`` (block 260.5 ps, model 295.3 ps)
+   * - Interface
+     - Corner
+     - Latest arrival (setup)
+     - Earliest arrival (hold)
+     - Clock to output, max
+     - Clock to output, min
+   * - upstream (``up_*``)
+     - SS
+     - 1,031.8
+     - 201.5
+     - 481.5
+     - 416.5
+   * - upstream (``up_*``)
+     - FF
+     - 1,052.8
+     - 166.1
+     - 302.0
+     - 262.0
+   * - downstream 0
+     - SS
+     - 842.4
+     - 169.0
+     - 502.1
+     - 351.9
+   * - downstream 0
+     - FF
+     - 939.6
+     - 157.4
+     - 323.6
+     - 236.5
+   * - downstream 1
+     - SS
+     - 880.9
+     - 189.1
+     - 422.9
+     - 339.7
+   * - downstream 1
+     - FF
+     - 959.5
+     - 159.3
+     - 276.6
+     - 225.3
+   * - downstream 2
+     - SS
+     - 886.1
+     - 184.7
+     - 454.8
+     - 337.5
+   * - downstream 2
+     - FF
+     - 953.0
+     - 161.2
+     - 289.9
+     - 222.0
+   * - downstream 3
+     - SS
+     - 931.6
+     - 189.8
+     - 478.6
+     - 341.9
+   * - downstream 3
+     - FF
+     - 979.7
+     - 162.1
+     - 305.4
+     - 226.4
+   * - AXI (``s_axi_*``)
+     - SS
+     - 1,972.8
+     - 150.1
+     - 417.8
+     - 307.4
+   * - AXI (``s_axi_*``)
+     - FF
+     - 2,000.6
+     - 119.7
+     - 254.1
+     - 194.2
+   * - scan
+     - SS
+     - 1,019.5
+     - 218.1
+     - 662.1
+     - 438.4
+   * - scan
+     - FF
+     - 1,012.7
+     - 160.7
+     - 432.1
+     - 280.5
+   * - resets
+     - SS
+     - 939.9
+     -
+     -
+     -
+   * - resets
+     - FF
+     - 969.7
+     -
+     -
+     -
 
-These are run K's, over 27 ports and with no compared path through a macro. At every compared input the model lets data arrive earlier for hold than the block does (by up to 24.4 ps at SS and 15.5 ps at FF), and at every output its earliest clock-to-output is 29 to 56 ps later than the block's: both make a top that checks hold against the models alone optimistic, as the weaknesses below say. Its latest arrivals for setup are 7.6 to 26.3 ps later and its latest clock-to-output within 12.0 ps of the block's.
+Every port's figures, with the block's and the model's value for each transition and how much better the model is, are in ``doc/integration_readback_ss.csv`` and ``doc/integration_readback_ff.csv``. ``make integration-readback`` generates both files from the read-back (``flow/stages/handoff_compare.tcl``). The figures are run K's, from ``make handoff`` on its routed block with the hand-off scripts of this page. A top whose input drivers or output loads differ from the SDC's should time the block's ports against the flat netlist and parasitics as well.
 
 What was run and what was not
 -----------------------------
 
-``make handoff`` ran on run K's routed block and wrote every view, the GDS copy included; its layer check passed (``PASS check_layers: 0 shapes on V7/M8/V8/M9/V9, 1379 on M7; abstract srg: 425 signal pins, supply pins VDD VSS on M7, obstructions on M1 M2 M3 M4 M5 M6 M7 SLVTP LVTN LVTP SLVTN``), and so did the pin check and the read-back, whose figures are above. The early views (``HANDOFF_STAGE=place`` and ``cts``) ran on earlier databases; none of their figures stands on this page.
+``make handoff`` ran on run K's routed block and wrote every view, the GDS copy included; its layer check passed (``PASS check_layers: 0 shapes on V7/M8/V8/M9/V9, 1379 on M7; abstract srg: 425 signal pins, supply pins VDD VSS on M7, obstructions on M1 M2 M3 M4 M5 M6 M7 SLVTP LVTN LVTP SLVTN``), and so did the pin check and the read-back, whose figures are above. It ran again on the same block with the timing models and read-back of this page, which changed no other view, and both corners of the read-back passed. The early views (``HANDOFF_STAGE=place`` and ``cts``) ran on earlier databases; none of their figures stands on this page.
 
-Not run: a top-level flow on these views, so no router has read the abstract's pins inside its obstructions, and no top has read the written SDC files; a flat timing of a top with the block's netlist and parasitics; a timing model in shift mode or at TT.
+Not run: a top-level flow on these views, so no router has read the abstract's pins inside its obstructions, and no top has read the written SDC files; a flat timing of a top with the block's netlist and parasitics; a timing model in shift mode or at TT; a timer other than OpenSTA on the timing models; a read-back at loads or input slews other than the SDC's.
 
 Known weaknesses
 ----------------
 
 * Both macros have a typical view only. The block's SS and FF timing, and so the timing models, take the macros at typical with a 10% derate, and their power at typical.
 * The timing models cover func mode only, at SS and FF. Shift mode is timed only inside the block.
-* Each arc of a timing model has one delay table, which the top's timer takes as both the earliest and the latest delay. The model's shortest clock-to-output is therefore its longest, later than the block's own shortest, so a top that checks hold against the models is optimistic by that difference. The trials also found the models' setup and hold figures a little optimistic against the block's derated ones. Run K's read-back gives both differences (up to 55.7 ps at SS and 34.8 ps at FF, above); the top should check hold at its ports against the flat netlist and parasitics, not the models alone.
+* The setup and hold arcs of the timing models are single values, and their clock-to-output tables equal the block's figures at the SDC's loads only. A top whose drivers are slower than the SDC's, or whose loads are far from 4 fF and 10 fF, should also time the block's ports against the flat netlist and parasitics.
+* The timing models are safe for hold only when the top reads the early view for min paths. The late view alone is optimistic by up to 88.4 ps at SS at the outputs.
 * The abstract carries no antenna figures, so the top's antenna check cannot see the gate area behind the block's pins.
 * The abstract's obstructions cover the whole die on M1 to M7, so the top routes nothing over the block below M8.
 * ``srg_func.sdc`` and ``srg_shift.sdc`` name a register clock pin inside the block as each clock's reference, chosen on the routed block: a new route of the block can pick another register.
