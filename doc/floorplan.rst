@@ -178,7 +178,7 @@ Both banks of a stream thus put their pins on the channel between them. The line
 
 The M4 tracks (east-west) and the M5 tracks (north-south) both lie at 0.012 + 0.048n um. Every pin of a macro lies a whole number of 0.048 um steps from its ``rd_out[0]`` (``rdata_out[0]`` in a packet buffer), so the script moves each macro until that one pin sits on tracks, and every other pin then does too. The move is less than one step east, which puts the pin on an M5 track in x, and less than one step toward the middle of the core, which puts it on an M4 track in y. For example, stream 0's bank 0 would hang from y = 96.36 um. It is moved 24 nm down to 96.336 um, which puts ``rd_out[0]`` at (97.788, 96.396) um, on M5 track 2,037 and M4 track 2,008 (run E's floorplan database). In x it is already on a track.
 
-Each macro's first VSS rail ends 24 nm from ``rd_out[0]`` (``rdata_out[0]``), where the kit's M4 rule asks 72 nm beside metal wider than 25 nm, so a wire or via on that pin would break it. The flow's copies of the macro abstracts start that one rail 72 nm later (``flow/stages/kit.tcl``), with every pin and every other shape unchanged. Pin access in run E's global route found an access point for every macro pin (``macroNoAp = 0`` in ``global_route.log``), as it did in run C's.
+The flow reads both macro abstracts exactly as the kit ships them. In each, the first VSS rail on M4 ends 24 nm east of ``rd_out[0]`` (``rdata_out[0]``), closer than the 72 nm that the M4 rule asks beside metal wider than 25 nm. Up to release 1.0 the flow read run-time copies in which that rail started 72 nm later, a change made when the macros were still turned by 90 degrees and only a via could reach the pin (``runs/global_route_pin_access.rst``). Upright, M4 reaches the pin from the west in its preferred direction, and the wire faces the rail's end rather than running beside it. With the stock abstracts, pin access on run K's placement found an access point for every macro pin (``macroNoAp = 0``), and the router's checker, run on run K's routed wires with the stock abstracts in 3 um boxes around all twelve pins, found no marker (``runs/stock_abstracts.rst``). Sign-off's ``lef`` entries for both macros name the kit's files, so its routing and drc checks see the full rail.
 
 The floorplan stage fails if a macro is not upright or its ``rd_out[0]`` is not on the edge that faces its logic, east for bank 0 and the packet buffer and west for bank 1. ``scripts/check_floorplan.py`` checks the placed database again in ``make ci``. It fails a macro that is not upright, whose ``rd_out[0]`` is on the wrong edge or off its M5 or M4 track, or that overlaps another macro, leaves the core or is not fixed. Its failing case (``tests/cases/floorplan_r90.tcl``, run by ``make check-floorplan-case``) turns stream 0's bank 0 R90 in place on a copy of the global placement database, and the check must fail on it. On run E's global placement database its macro, row, pin-side and scan-chain checks pass (the check as a whole fails there on four output ports, see the pins below). On the R90 copy of that database it reports eight failures more, among them these:
 
@@ -345,6 +345,52 @@ Run C's global route converged after ten extra rounds, with M6 at 25.2% of its d
    Total          6085673       1271738           20.90%             0 /  0 /  0
 
 The total wire is 896,761 um. Run C's detailed route stopped in track assignment with a segmentation fault (signal 11 in ``FlexTAWorker::initFixedObjs``, ``detail_route.log``). Run D, with V9 and Pad removed from the technology, routed on the W = 8 floorplan (``runs/upright_floorplan.rst``, ``runs/signoff_first.rst``). Run E has no routed figures yet.
+
+Spare cells
+-----------
+
+The block carries spare cells, so that a logic fix found after the base layers are made needs new metal only. They stand in clusters, each with one tie cell that holds every input of the cluster low:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Kind
+     - Cell
+     - Per cluster
+   * - 2-input NAND
+     - NAND2x1_ASAP7_75t_L
+     - 2
+   * - 2-input NOR
+     - NOR2x1_ASAP7_75t_L
+     - 2
+   * - AND-OR-invert 2-2
+     - AOI22x1_ASAP7_75t_L
+     - 1
+   * - OR-AND-invert 2-2
+     - OAI22x1_ASAP7_75t_L
+     - 1
+   * - inverter
+     - INVx2_ASAP7_75t_L
+     - 1
+   * - buffer
+     - BUFx4f_ASAP7_75t_L
+     - 1
+   * - flip-flop
+     - DFFHQNx1_ASAP7_75t_L
+     - 2
+   * - tie low
+     - TIELOx1_ASAP7_75t_L
+     - 1
+
+A cluster is 11 cells on 6.1 um of one row. The two NAND and NOR gates and the complex gates make most small fixes, the inverter and buffer fix polarity and drive, and the two flip-flops can add a pipeline stage or a state bit. The flip-flops are plain ones. A scan flip-flop would have to sit on a chain, and a spare that joins a chain later changes the chain order that the test patterns assume, so a fix that uses a spare flip-flop leaves it off the chains. Its clock pin is tied low with the other inputs, so no spare loads a clock tree or moves its balance, and an ECO connects it to the nearest leaf of its clock.
+
+The clusters are laid on a lattice over the core: columns 24 um apart from 9 um inside the west edge, and two rows to a stripe, a quarter and three quarters of the way up, plus one row along the middle band. Each interface gets one more cluster at the mean position of its pins, held 6 um inside the edge (``up``, ``dn0`` to ``dn3`` and ``s_axi``), beside its port registers. A lattice point that falls over a macro takes the nearest free slot within 8 um up or down and about 5 um across, or is dropped, so the channels and the gaps between the packet buffers get clusters of their own and the macro columns none. The global placement stage places them (``flow/srg/spares.tcl``), after the scan chains and before detailed placement, repair and the clock tree. Each cell is fixed (FIRM) and marked dont_touch, and so is each tie net, so legalization moves the logic around them and no repair moves, resizes or buffers them. Their names are ``spare_N_KIND_I`` for cluster N, with the tie cell and its net ``spare_N_tie``, so an ECO script finds a kind near a point with one query on the names. ``build/srg/spares.csv`` lists each cluster's position.
+
+Because the spare flip-flops' clock pins are tied, the timer's ``check_setup`` calls them unclocked. The flow's own check (``check_constrained`` in ``flow/lib.tcl``) leaves such a pin out of its list only when it is on its cluster's tie net, and fails on any other. Sign-off's constrained check passes a constant clock pin unaided.
+
+@SPARE_FIGURES@
+
+``scripts/check_floorplan.py`` holds the spares on every database from global placement on. Each cluster must hold exactly the kinds above, every cell fixed and dont_touch, every input on its cluster's tie net and no output connected. Every tenth row is sampled every 2 um, and each point must lie within 25 um of a cluster, which the lattice meets with a few um to spare at the east edge of the core. Each stripe must hold at least 12 clusters, and each interface's pins must have one within 15 um of their mean position. Its failing case (``tests/cases/spares_corner.tcl``, run by ``make check-spares-case`` in ``make ci``) packs every cluster into the south-west corner of a copy of the global placement database, and the check must fail on it.
 
 Power grid
 ----------
