@@ -181,6 +181,11 @@ def check_spares(block, dbu, core):
                 fail(f"spares: {inst.getName()} is not fixed and kept from repair")
             for iterm in inst.getITerms():
                 mterm = iterm.getMTerm()
+                if mterm.getSigType() in ("POWER", "GROUND"):
+                    supply = iterm.getNet()
+                    if supply is None or supply.getSigType() != mterm.getSigType():
+                        fail(f"spares: {inst.getName()}/{mterm.getName()} is not on a {mterm.getSigType().lower()} net")
+                    continue
                 if mterm.getSigType() not in ("SIGNAL", "CLOCK"):
                     continue
                 net = iterm.getNet()

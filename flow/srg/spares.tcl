@@ -127,6 +127,8 @@ proc place_spares {} {
     puts $out "cluster,target,x_um,y_um"
     set cluster 0
     set cells 0
+    set spares {}
+    set tie_nets {}
     set area 0.0
     foreach target [spare_targets] {
         lassign $target name x y
@@ -159,19 +161,33 @@ proc place_spares {} {
             $inst setOrient $orient
             $inst setLocation $position $bottom
             $inst setPlacementStatus FIRM
-            $inst setDoNotTouch 1
             set master [$inst getMaster]
             set position [expr {$position + [$master getWidth]}]
             set area [expr {$area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
             incr cells
         }
-        $tie_net setDoNotTouch 1
+        lappend spares {*}$members
+        lappend tie_nets $tie_net
         dict lappend fixed $bottom [list $left $position]
         puts $out [format "%d,%s,%.3f,%.3f" $cluster $name [expr {$left / double($dbu)}] \
             [expr {$bottom / double($dbu)}]]
         incr cluster
     }
     close $out
+
+    # global_connect passes over dont_touch cells, so the supplies are joined first
+    global_connect
+    foreach inst $spares {
+        foreach iterm [$inst getITerms] {
+            if {[[$iterm getMTerm] getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+                fail "spares: [$inst getName]/[[$iterm getMTerm] getName] has no supply"
+            }
+        }
+        $inst setDoNotTouch 1
+    }
+    foreach net $tie_nets {
+        $net setDoNotTouch 1
+    }
     puts [format "flow: %d spare clusters, %d cells with their ties, %.1f um2" $cluster $cells $area]
     return $cluster
 }
