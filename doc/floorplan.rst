@@ -384,7 +384,7 @@ The block carries spare cells, so that a logic fix found after the base layers a
 
 A cluster is 11 cells on 6.1 um of one row. The two NAND and NOR gates and the complex gates make most small fixes, the inverter and buffer fix polarity and drive, and the two flip-flops can add a pipeline stage or a state bit. The flip-flops are plain ones. A scan flip-flop would have to sit on a chain, and a spare that joins a chain later changes the chain order that the test patterns assume, so a fix that uses a spare flip-flop leaves it off the chains. Its clock pin is tied low with the other inputs, so no spare loads a clock tree or moves its balance, and an ECO connects it to the nearest leaf of its clock.
 
-The clusters are laid on a lattice over the core: columns 24 um apart from 9 um inside the west edge, and two rows to a stripe, a quarter and three quarters of the way up, plus one row along the middle band. Each interface gets one more cluster at the mean position of its pins, held 6 um inside the edge (``up``, ``dn0`` to ``dn3`` and ``s_axi``), beside its port registers. A lattice point that falls over a macro takes the nearest free slot within 8 um up or down and about 5 um across, or is dropped, so the channels and the gaps between the packet buffers get clusters of their own and the macro columns none. The global placement stage places them (``flow/srg/spares.tcl``), after the scan chains and before detailed placement, repair and the clock tree. Each cell is fixed (FIRM) and, once its supply pins are joined to VDD and VSS, marked dont_touch, and so is each tie net, so legalization moves the logic around them and no repair moves, resizes or buffers them. The order matters, because ``global_connect`` passes over dont_touch cells. The first build of the spares marked them first and left every spare's supply pins open. Their names are ``spare_N_KIND_I`` for cluster N, with the tie cell and its net ``spare_N_tie``, so an ECO script finds a kind near a point with one query on the names. ``build/srg/spares.csv`` lists each cluster's position.
+The clusters are laid on a lattice over the core: columns 24 um apart from 9 um inside the west edge, and two rows to a stripe, a quarter and three quarters of the way up, plus one row along the middle band. Each interface gets one more cluster at the mean position of its pins, held 6 um inside the edge (``up``, ``dn0`` to ``dn3`` and ``s_axi``), beside its port registers. A lattice point that falls over a macro takes the nearest free slot within 8 um up or down and about 5 um across, or is dropped, so the channels and the gaps between the packet buffers get clusters of their own and the macro columns none. The global placement stage places them (``flow/srg/spares.tcl``), after the scan chains and before detailed placement, repair and the clock tree. Each cell is fixed (FIRM) and, once its supply pins are joined to VDD and VSS, marked dont_touch, and so is each tie net, so legalization moves the logic around them and no repair moves, resizes or buffers them. The order matters, because ``global_connect`` passes over dont_touch cells. The first build of the spares marked them first and left every spare's supply pins open. Their names are ``spare_N_KIND_I`` for cluster N, with the tie cell ``spare_N_tie`` and its net ``spare_N_low``, so an ECO script finds a kind near a point with one query on the names. A net may not share an instance's name, because a Verilog module gives both one name space. ``build/srg/spares.csv`` lists each cluster's position.
 
 Because the spare flip-flops' clock pins are tied, the timer's ``check_setup`` calls them unclocked. The flow's own check (``check_constrained`` in ``flow/lib.tcl``) leaves such a pin out of its list only when it is on its cluster's tie net, and fails on any other. Sign-off's constrained check passes a constant clock pin unaided.
 

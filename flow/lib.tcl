@@ -108,7 +108,7 @@ proc spare_tied {inst} {
         return 0
     }
     set net [[$inst findITerm CLK] getNet]
-    expr {$net ne "NULL" && [string match spare_*_tie [$net getName]]}
+    expr {$net ne "NULL" && [string match spare_*_low [$net getName]]}
 }
 
 # Fails on unconstrained endpoints, unclocked registers and the like

@@ -170,7 +170,7 @@ def check_spares(block, dbu, core):
     centres = []
     for number, members in sorted(clusters.items()):
         counts = {}
-        tie_net = block.findNet(f"spare_{number}_tie")
+        tie_net = block.findNet(f"spare_{number}_low")
         for kind, inst in members:
             counts[kind] = counts.get(kind, 0) + 1
             master = inst.getMaster()

@@ -140,7 +140,7 @@ proc place_spares {} {
         set bottom [[$row getBBox] yMin]
         set orient [$row getOrient]
         set prefix spare_$cluster
-        set tie_net [odb::dbNet_create $block ${prefix}_tie]
+        set tie_net [odb::dbNet_create $block ${prefix}_low]
         set tie [odb::dbInst_create $block $tie_master ${prefix}_tie]
         [$tie findITerm [lindex $tie_lo 1]] connect $tie_net
         set members [list $tie]
