@@ -22,6 +22,7 @@ UNITS = {
     "srg_regs": ("registers", 0xf28e2b),
 }
 MACRO_FILL = 0x8c8c8c
+SPARE_MARK = 0x000000
 MACRO_EDGE = 0x202020
 STRAPS = {"VDD": 0xc62828, "VSS": 0x1f3fbf}
 SIGNAL_LAYERS = [40, 50, 60, 70]
@@ -295,6 +296,12 @@ def main():
         wires = picture.grid(*[box for name, box in straps if name == net])
         picture.paint(wires, STRAPS.get(net, 0x000000))
 
+    # Spare clusters, one mark at each tie cell
+    spares = [(x, y) for name, x, y in cells if re.fullmatch(r"spare_\d+_tie", name)]
+    marks = [db.DBox(x - 1.0, y - 0.6, x + 5.0, y + 2.4) for x, y in spares]
+    if marks:
+        picture.paint(picture.grid(*marks), SPARE_MARK)
+
     # Channels between macro columns
     for box in channels(macros):
         size = 10
@@ -329,6 +336,8 @@ def main():
     entries = [(UNITS[module][0], UNITS[module][1], UNIT_ALPHA) for module in modules]
     entries += [None, ("macro", MACRO_FILL, 1.0)] + [(f"M7 {net} strap", colour, 1.0) for net, colour in STRAPS.items()]
     entries += [("signal M4-M7", 0x000000, SIGNAL_ALPHA), ("placement guide", None, 1.0)]
+    if marks:
+        entries.append(("spare cluster", SPARE_MARK, 1.0))
     x = 4
     y = -18
     for entry in entries:

@@ -12,8 +12,8 @@ set spare_kinds {
     dff DFFHQNx1_ASAP7_75t_L 2
 }
 
-# Cluster targets in um: a lattice over the core, two rows to a stripe, plus the middle band, plus
-# one cluster inside each interface's pin edge
+# Cluster targets in um: one inside each interface's pin edge, then a lattice over the core, two
+# rows to a stripe, plus the middle band
 proc spare_targets {} {
     set block [ord::get_db_block]
     set dbu [$block getDbUnitsPerMicron]
@@ -24,13 +24,6 @@ proc spare_targets {} {
     set y_max [expr {[$core yMax] / double($dbu)}]
     set stripe [expr {($y_max - $y_min) / 4}]
     set targets {}
-    for {set x [expr {$x_min + 9.0}]} {$x < $x_max - 5.0} {set x [expr {$x + 24.0}]} {
-        for {set row 0} {$row < 8} {incr row} {
-            set y [expr {$y_min + $stripe * ($row / 2) + $stripe * (0.25 + 0.5 * ($row % 2))}]
-            lappend targets [list lattice $x $y]
-        }
-        lappend targets [list band $x [expr {$y_min + 2 * $stripe}]]
-    }
     foreach {name pattern} {up up_* dn0 dn0_* dn1 dn1_* dn2 dn2_* dn3 dn3_* axi s_axi_*} {
         set sum_x 0.0
         set sum_y 0.0
@@ -50,6 +43,13 @@ proc spare_targets {} {
         set x [expr {min(max($sum_x / $count, $x_min + 6.0), $x_max - 12.0)}]
         set y [expr {min(max($sum_y / $count, $y_min + 6.0), $y_max - 6.0)}]
         lappend targets [list $name $x $y]
+    }
+    for {set x [expr {$x_min + 9.0}]} {$x < $x_max - 5.0} {set x [expr {$x + 24.0}]} {
+        for {set row 0} {$row < 8} {incr row} {
+            set y [expr {$y_min + $stripe * ($row / 2) + $stripe * (0.25 + 0.5 * ($row % 2))}]
+            lappend targets [list lattice $x $y]
+        }
+        lappend targets [list band $x [expr {$y_min + 2 * $stripe}]]
     }
     return $targets
 }
@@ -129,6 +129,7 @@ proc place_spares {} {
     set cells 0
     set spares {}
     set tie_nets {}
+    set placed {}
     set area 0.0
     foreach target [spare_targets] {
         lassign $target name x y
@@ -138,6 +139,19 @@ proc place_spares {} {
         }
         lassign $slot distance row left
         set bottom [[$row getBBox] yMin]
+
+        # Lattice points over a macro fall back to the same free rows, so a slot near a cluster is passed over
+        set crowded 0
+        foreach {other_x other_y} $placed {
+            if {hypot($left - $other_x, $bottom - $other_y) < 6 * $dbu} {
+                set crowded 1
+                break
+            }
+        }
+        if {$crowded} {
+            continue
+        }
+        lappend placed $left $bottom
         set orient [$row getOrient]
         set prefix spare_$cluster
         set tie_net [odb::dbNet_create $block ${prefix}_low]
