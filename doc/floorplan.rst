@@ -388,7 +388,7 @@ The clusters are laid on a lattice over the core: columns 24 um apart from 9 um 
 
 Because the spare flip-flops' clock pins are tied, the timer's ``check_setup`` calls them unclocked. The flow's own check (``check_constrained`` in ``flow/lib.tcl``) leaves such a pin out of its list only when it is on its cluster's tie net, and fails on any other. Sign-off's constrained check passes a constant clock pin unaided.
 
-@SPARE_FIGURES@
+On run L's global placement (``runs/run_l.rst``) the stage placed 76 clusters, 836 cells with their ties, 109.7 um2: 16, 20, 25 and 15 clusters in the four stripes from stream 0's, and every sampled row point within 21.0 um of a cluster. That is 1.0% of the block's 84,237 standard cells after run L's global route and 0.8% of their 14,295 um2. The spares are standard cells like any other in every area and utilization figure that the flow and ``scripts/check_floorplan.py`` report, so no figure leaves them out; the floorplan check's utilization (macros and standard cells over the die, taps, fill and decaps apart) counts them too. Only its rule that no plain flip-flop stands outside the reset synchronizers passes over the 152 spare flip-flops, by their names, since no chain holds them.
 
 ``scripts/check_floorplan.py`` holds the spares on every database from global placement on. Each cluster must hold exactly the kinds above, every cell fixed and dont_touch, its supply pins on VDD and VSS, every input on its cluster's tie net and no output connected. Every tenth row is sampled every 2 um, and each point must lie within 25 um of a cluster, which the lattice meets with a few um to spare at the east edge of the core. Each stripe must hold at least 12 clusters, and each interface's pins must have one within 15 um of their mean position. Its failing case (``tests/cases/spares_corner.tcl``, run by ``make check-spares-case`` in ``make ci``) packs every cluster into the south-west corner of a copy of the global placement database, and the check must fail on it.
 
