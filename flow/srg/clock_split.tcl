@@ -2,7 +2,15 @@
 # ECO round
 
 # Slew at every register, macro and clock gate clock pin, at the worst corner, in ps
+# The delays are calculated in full first. Read pin by pin after a split, the slews at the clock pins
+# stayed those from before it: on run L's tree-stage database (with the spare cells) the global route
+# stage's first split left the same 116 clock pins over 50 ps, its second round found 34 nets to
+# split where run K's had found 7, and the tree reached the ECO round at 406.1 ps against 374.4.
+# Neither sta::delays_invalid nor a new estimate of every net, or of the split nets, changed those
+# readings; a full delay calculation (sta::find_delays) after the split gave 7 pins and then 7 nets
+# and 1 split, as in run K (runs/run_l.rst).
 proc clock_pin_slews {} {
+    sta::find_delays
     set slews [dict create]
     set pins [concat [all_registers -clock_pins] [get_pins -quiet -hierarchical {*/clk */rclk */wclk}]]
     foreach inst [get_cells -hierarchical -filter "ref_name =~ ICG*" *] {

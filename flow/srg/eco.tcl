@@ -72,6 +72,7 @@ proc latest_core_sink {} {
 
 proc eco_violations {} {
     set counts [dict create]
+    dict set counts setup_func [llength [find_timing_paths -path_delay max -slack_max 0 -group_path_count 1000]]
     dict set counts hold_func [llength [find_timing_paths -path_delay min -slack_max 0 -group_path_count 1000]]
     dict set counts slew [sta::max_slew_violation_count]
     dict set counts capacitance [sta::max_capacitance_violation_count]
@@ -250,12 +251,16 @@ if {[split_slow_clock_nets $clock_slew_limit eco_clock_split]} {
 }
 
 
-# Electrical, then hold in both modes; setup keeps its margin
+# Electrical, setup, then hold in both modes; setup keeps its margin
 # The margins are for the route that follows, which lays every wire anew: the changed nets are timed
 # on estimates here, and the others on wires that the new route will follow closely but not exactly.
 # Hold keeps 8 ps for that.
 repair_design -slew_margin 10 -cap_margin 10
 split_slow_signal_nets BUFx4_ASAP7_75t_L eco_slew_split
+# Setup, since the tree that the round changes moves the clock arrivals: run L left one func path
+# 22.06 ps short at SS after its round (a serializer step register to its stage 26, in stream 1),
+# with no setup repair after the global route stage's.
+repair_timing -setup -setup_margin 5 -repair_tns 100 -max_buffer_percent 5
 repair_timing -hold -hold_margin 8 -setup_margin 0 -max_buffer_percent 5
 read_constraints shift
 unset_case_analysis [get_ports scan_en]
