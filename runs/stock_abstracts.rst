@@ -23,4 +23,4 @@ Two probes on release 1.0's build (run K, commit 799a9d5) came first, each in a 
 
 So the copies were no longer needed. The flow now reads ``$FLOW_HOME/platforms/asap7/lef/fakeram_256x128.lef`` and ``fakeregfile_128x64.lef`` (``flow/srg/setup.tcl``), the GDS stream reads the same files (``flow/stages/gds.sh``), and sign-off's ``[[macro]]`` tables name them. The kit step no longer writes macro copies.
 
-@RUN_L@
+Run L (``run_l.rst``, commit a0d777d) was the first full run on the stock abstracts, from an empty build folder. Its global route stage's pin access gave every macro pin an access point (``#macroNoAp = 0``), its detailed route ended with 0 violations, and so did the ECO round's route of the whole block. Sign-off's macros, routing and lvs checks passed, and its drc check passed on the command's default draw of 107 windows. Run L failed sign-off on slack and electrical for reasons of its clock tree, not of the macros. No second attempt (an access direction, a blockage or a scripted route) was needed, and none was made. Run M, the closing run, reads the same abstracts (``run_m.rst``).
