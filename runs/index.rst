@@ -240,3 +240,30 @@ Each row is one run of the flow on the full ``srg`` block, at W = 8 up to run D 
      - pass on 107 of 532 windows; 0 router markers
      - 14,267
      - run_k.rst
+   * - timing models set to the block's own figures, on run K's routed block (hand-off only, commit 89c8f76)
+     - hand-off views and their read-back over 423 ports at SS and FF
+     -
+     -
+     -
+     -
+     -
+     -
+     - timing_models.rst
+   * - the kit's macro abstracts as shipped: pin access and the router's checker on run K's databases (scratch)
+     - pin access; check of 12 pins on the routed DEF
+     -
+     -
+     -
+     -
+     - 0 markers at the 12 pins
+     -
+     - stock_abstracts.rst
+   * - L: ``make signoff`` in an empty build folder at a0d777d, with the kit's macro abstracts and 76 spare clusters
+     - GDS, ``make signoff``: SIGNOFF FAIL on slack and electrical (26 passed); own checks: the clock tree check fails (core insertion 374.8 ps)
+     - -22.06 (sign-off)
+     - -22.06
+     - -1.527 (sign-off)
+     - 0
+     - pass on 107 of 532 windows; 0 router markers
+     - 14,295 (global route)
+     - run_l.rst
