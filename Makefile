@@ -195,6 +195,9 @@ check-cases: $(KIT_DIR)/kit.done
 	$(OPENROAD) tests/cases/clock_tree_late.tcl > /dev/null
 	ODB=build/checks/cases/clock_tree_late.odb SDC=tests/cases/clock_tree_late.sdc \
 		sh tests/cases/expect_fail.sh check_clock_tree $(OPENROAD) scripts/check_clock_tree.tcl
+	$(OPENROAD) tests/cases/clock_tree_unclocked.tcl > /dev/null
+	ODB=build/checks/cases/clock_tree_unclocked.odb SDC=tests/cases/clock_tree_late.sdc \
+		sh tests/cases/expect_fail.sh check_clock_tree $(OPENROAD) scripts/check_clock_tree.tcl
 	sh tests/cases/expect_fail.sh check_reset_x sh scripts/check_reset_x.sh tests/cases/reset_x_unreset.v
 	NETLIST=tests/cases/scan_shift_se_low.v sh tests/cases/expect_fail.sh check_scan_shift $(OPENROAD) scripts/check_scan_shift.tcl
 	sh tests/cases/expect_fail.sh drc_windows $(PYTHON) scripts/drc_windows.py tests/cases/drc_draw_not_run

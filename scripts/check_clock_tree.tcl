@@ -61,6 +61,7 @@ foreach inst [[ord::get_db_block] getInsts] {
 # Late arrival of the rising clock edge at each sink
 sta::worst_slack_cmd max
 set unclocked {}
+set spare_sinks {}
 foreach pin [array names kind] {
     set found 0
     set paths [[lindex [$pin vertices] 0] path_iterator rise max]
@@ -75,7 +76,15 @@ foreach pin [array names kind] {
     }
     $paths finish
     if {!$found} {
-        lappend unclocked [get_full_name $pin]
+        # A spare flip-flop's clock pin is tied low on its cluster's tie net (flow/srg/spares.tcl), so
+        # it has no clock by design; such a pin is counted apart, and any other unclocked sink fails
+        set net [get_nets -quiet -of_objects $pin]
+        if {$net ne "" && [regexp {^spare_(\d+)_low$} [get_full_name $net] -> cluster]
+            && [string match "spare_${cluster}_dff_*" [get_full_name [get_cells -of_objects $pin]]]} {
+            lappend spare_sinks [get_full_name $pin]
+        } else {
+            lappend unclocked [get_full_name $pin]
+        }
     }
 }
 
@@ -106,6 +115,9 @@ foreach clock {core_clk cfg_clk} {
     if {$max > $limit_ps($clock)} {
         lappend errors [format "%s insertion %.1f ps over %d ps" $clock $max $limit_ps($clock)]
     }
+}
+if {[llength $spare_sinks]} {
+    puts "  [llength $spare_sinks] spare flip-flop clock pins tied low on their clusters' tie nets, left out"
 }
 if {[llength $unclocked]} {
     lappend errors "[llength $unclocked] sinks without a propagated clock, first [lindex $unclocked 0]"
