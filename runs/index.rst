@@ -267,3 +267,12 @@ Each row is one run of the flow on the full ``srg`` block, at W = 8 up to run D 
      - pass on 107 of 532 windows; 0 router markers
      - 14,295 (global route)
      - run_l.rst
+   * - M: ``make signoff`` in an empty build folder at 2468cb4, the clock split reading new slews and the ECO round repairing setup
+     - GDS, ``make signoff``: SIGNOFF FAIL on slack alone (27 passed; hold -0.056 ps at 2 endpoints); own checks: all pass but the clock tree check, which failed on the spare flip-flops' tied clock pins and passes once it leaves them out (core insertion 346.8 ps); ``make handoff`` passed its read-back
+     - +10.96 (sign-off)
+     - 0
+     - -0.056 (sign-off)
+     - 0
+     - pass on 107 of 532 windows; 0 router markers
+     - 14,313
+     - run_m.rst
