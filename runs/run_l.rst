@@ -1,5 +1,5 @@
 Run L: the first full run with the kit's macro abstracts and the spare cells
-===========================================================================
+============================================================================
 
 Run L is ``make signoff`` on a clean clone at commit a0d777d, in a build folder that was empty when it began, on this machine, at 8 threads and seed 1, with the locked limits beside the clone. RTL dc1d3c8 (STREAM_SYMBOLS = 4, die 271.674 x 181.440 um). Against run K (release 1.0) the flow reads the kit's two macro LEFs as shipped (``stock_abstracts.rst``) and places 76 spare clusters at global placement (``doc/floorplan.rst``, Spare cells). It ran from 11:56 to 14:47 UTC. The clone and its build folder were lost with the machine after the run, so the figures below are those that its log printed and that were noted from it then; its reports, ``runs/signoff.csv`` and the databases were not kept, and its power figure is not known.
 
