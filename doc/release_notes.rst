@@ -1,7 +1,40 @@
 Release notes
 =============
 
-Release 1.0 of the SRG block is cut at commit 799a9d5. ``signoff run signoff/srg.toml --release`` passes on the closing run's block (run K), and every target of the specification that is measured is met; no item is open.
+Release 1.0 of the SRG block is cut at commit 799a9d5, and it is the signed-off release; release 1.1 is not cut (below). ``signoff run signoff/srg.toml --release`` passes on the closing run's block (run K), and every target of the specification that is measured is met; no item is open.
+
+Release 1.1 (not cut)
+---------------------
+
+Release 1.1 is not cut: its closing run does not pass sign-off. What follows is the state of the attempt.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - Candidate commit
+     - 2468cb4 (flow of release 1.1; later commits change the own clock tree check and the records)
+   * - RTL
+     - second freeze, commit dc1d3c8, ``STREAM_SYMBOLS`` = 4, unchanged since release 1.0
+   * - Closing run
+     - run M (``runs/run_m.rst``): ``make signoff`` on a clean clone at 2468cb4 in a build folder that was empty when it began, at 8 threads and seed 1, with the locked limits beside the clone
+   * - ``make signoff`` verdict
+     - ``SIGNOFF FAIL srg (not signed off): 27 passed; failed: slack; not applicable: frozen, antenna, rebuilt, levels, faults, record``
+   * - ``signoff run signoff/srg.toml --release`` verdict
+     - not run
+
+Changes since 1.0, each with its finding in ``doc/design_review.rst``:
+
+- R27: the flow, the GDS stream and sign-off read the kit's two SRAM abstracts as shipped; pin access, the route and sign-off's macros, routing, lvs and drc checks pass on them in runs L and M (``runs/stock_abstracts.rst``).
+- R28: the hand-off has a late and an early Liberty view per corner, set to the block's own figures at all 423 ports, and a read-back that fails on any model figure better than the block's by over 0.01 ps; on run M's block it passed at SS and FF (``runs/timing_models.rst``, ``doc/integration.rst``).
+- R29: ``make drc-draws`` runs sign-off's drc with further seeds and lists the windows of each draw and their union (``scripts/drc_windows.py``).
+- R30: 76 spare cell clusters, 836 cells and 109.7 um2, placed at global placement and held by the floorplan check (``doc/floorplan.rst``, Spare cells); the clock split now reads its slews after a full delay calculation, without which the spares' run L missed the insertion limit (``runs/run_l.rst``).
+- R31: the README's routed picture is redrawn with the units, macros and their names, straps and spares (from run M's GDS).
+- The ECO round repairs setup before hold, and the own clock tree check leaves out the spare flip-flops' tied clock pins.
+- The locked limits bound the die at 49,293 um2 (``signoff/srg.limits.toml``).
+
+What stands open: hold misses by 0.056 ps at two endpoints at FF in both modes (``g_stream[1].u_line_buffer.g_bank_input[0].wdata[31]`` and ``[30]``), which needs a scripted ECO on the routed database and a new sign-off run; then ``make handoff`` and ``signoff run --release`` on that build, and the release notes' figures. On run M's GDS five drc draws passed and covered 300 of the 532 windows (56.4%); the draws on the release build are still to be run.
 
 Release 1.0
 -----------

@@ -4,9 +4,17 @@ The SRG block is the DisplayPort MST-to-SST stream regenerator of a docking hub 
 
 ![Routed srg block](doc/images/srg_routed.png)
 
-The routed block of run K (W = 4, RTL dc1d3c8, commit 799a9d5) from its GDS (`flow/picture_routed.py`). Streams 0 and 1 hang their macros from the north edge, streams 2 and 3 stand theirs on the south edge, each stream's line buffer fills the channel between its two banks, the unpackers lie west of the macros and the reframers east, beside the downstream ports. M6 (red) carries the east-west crossings over the macro groups, and the M7 supply straps run the full height.
+The routed block of run M (W = 4, RTL dc1d3c8, commit 2468cb4; not signed off, see Status) from its GDS (`make routed-image`, `flow/picture_routed.py`). Streams 0 and 1 hang their macros from the north edge, streams 2 and 3 stand theirs on the south edge, each stream's line buffer fills the channel between its two banks, the unpackers lie west of the macros and the reframers east, beside the downstream ports. The colours mark the units, grey the macros, red and blue the M7 VDD and VSS straps that run the full height, and black bars the 76 spare cell clusters.
 
 ## Status
+
+**Release 1.1 is not cut.** Its closing run, run M (`runs/run_m.rst`: `make signoff` on a clean clone at commit 2468cb4 in a build folder that was empty when it began, with the locked limits beside it), reads the kit's own SRAM abstracts, carries 76 spare cell clusters (836 cells, 109.7 um2) and writes hold-safe timing models, and ended in:
+
+    SIGNOFF FAIL srg (not signed off): 27 passed; failed: slack; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Hold misses by 0.056 ps at FF at two endpoints, bits 31 and 30 of stream 1's first bank input write data, in func and shift mode; setup passes by +10.96 ps and every other check passes, drc on the default draw of 107 windows. The core tree's latest register reads 346.8 ps against 350, and `make handoff` on run M's block passed its read-back (no model figure better than the block's). In the run the own clock tree check failed on the 152 spare flip-flops alone, whose clock pins are tied low by design; it now leaves those out and fails on any other unclocked sink, and run again on run M's block it passes. No scripted ECO for the two endpoints has been run, and `signoff run --release` was not run. Until a run passes, release 1.0 below is the signed-off state of the block, and the figures of the table below are release 1.0's. Release 1.0 was built by the flow of its own commit (799a9d5), with edited macro abstracts, no spare cells and the earlier timing models; the flow at the head of this repository carries the 1.1 changes and has not passed sign-off.
+
+### Release 1.0
 
 **Release 1.0 is cut at commit 799a9d5: the block passes sign-off, its release run, and every target of the specification that is measured.** The closing run is run K (`runs/run_k.rst`): `make signoff` on a clean clone in a build folder that was empty when it began, which builds every stage from synthesis to GDS and then runs the sign-off command and the own checks. The stages to detailed route ran at commit 0d86a97, and the ECO round onward at commit 799a9d5, which changes no input of an earlier stage. Its verdict:
 
@@ -34,20 +42,22 @@ Every own check passes on run K, the clock tree check among them: the core tree'
 | Coverage | 90% of lines and branches | 100% of lines (1,279), 99.3% of branches (457 of 460) | sign-off coverage, `make ci` at 4ad0822 |
 | Mutants | 26 of 30, 14 of 20 in control | 30 of 30, 20 of 20 | sign-off mutants, `make ci` at 4ad0822 |
 
-The RTL was frozen a second time at commit dc1d3c8 (doc/plan.rst, RTL freeze), at W = 4, and the die was fixed from that netlist at 271.674 x 181.440 um. The run records are in `runs/` (run K: `runs/run_k.rst`, run J: `runs/run_j.rst`, run I: `runs/run_i.rst`, run H: `runs/run_h.rst`, run G: `runs/run_g.rst`, run F: `runs/run_f.rst`, run E: `runs/run_e.rst`). `runs/signoff.csv` holds run K's figures, which `make signoff` wrote with `signoff run --record`. The hand-off views and what the top level needs are in `doc/integration.rst`, with run K's figures; `make handoff` built every view from run K's routed block.
+The RTL was frozen a second time at commit dc1d3c8 (doc/plan.rst, RTL freeze), at W = 4, and the die was fixed from that netlist at 271.674 x 181.440 um. The run records are in `runs/` (run M: `runs/run_m.rst`, run L: `runs/run_l.rst`, run K: `runs/run_k.rst`, run J: `runs/run_j.rst`, run I: `runs/run_i.rst`, run H: `runs/run_h.rst`, run G: `runs/run_g.rst`, run F: `runs/run_f.rst`, run E: `runs/run_e.rst`). `runs/signoff.csv` holds run K's figures, which `make signoff` wrote with `signoff run --record`. The hand-off views and what the top level needs are in `doc/integration.rst`, with run K's figures; `make handoff` built every view from run K's routed block.
 
 ## Known weaknesses
 
 - The core tree meets its insertion limit by 2.4 ps (347.6 ps in run K), not the 330 ps aim of the design review, and its registers spread from 250.6 to 347.6 ps. The tree is built and balanced on placement estimates that know no macro; the ECO round then moves or copies the tree buffers whose wires cross a macro column, judged on the routed block (R25). The round times the changed clock nets on placement estimates until it routes again: on one routed block these matched the extraction within 3 ps at the four registers probed, and on no other.
 - The global route stage's clock split reads only register, clock gate and macro clock pins, so it never sees the slew at the inputs of tree buffers below a clock net that detours round a macro column; only the ECO round reads those, and only on core_clk's tree (`runs/clock_crossings.rst`). Hold passes by 0.61 ps at its worst corner in run K.
-- Sign-off's drc deck ran on the 107 of the die's 532 windows that the command draws by default; the other 425 were not checked. Nothing in the flow counts the patch wires of a saved database: run H lost them unnoticed until sign-off.
+- Release 1.1 is not signed off: run M misses hold by 0.056 ps at two endpoints after the ECO round, whose hold repair meets an 8 ps margin on estimates and then routes the whole block again. The flow has no scripted fix on the routed database for such last misses yet.
+- Sign-off's drc deck checks 107 of the die's 532 windows a draw. On run M's GDS five draws (the default and seeds 1 to 4) passed and together covered 300 windows (56.4%); the other 232 were not checked, and release 1.0's build was checked on its default 107 only. Nothing in the flow counts the patch wires of a saved database: run H lost them unnoticed until sign-off.
+- With the spare cells in, the clock split at global route read the slews of its clock pins from before the split (run L); the flow now calculates every delay before it reads them (`runs/run_l.rst`), but why the reading pin by pin stayed old only with the spares in was not found.
 - The ECO round routes the whole block again after its edits, on the full route's guides, which takes about as long as the full route itself (105 minutes in run H, 137 for the stage). Its smaller routes failed: in the full route's own session (run G) the router took up the whole die and left 147 new nets without a wire (which the stage's own check now catches), and in a session of its own with only the changed nets' wires removed (run H's first attempt) it laid new wires over the kept ones. Both followed an extraction in the same session, which rewrites the wires; on ORFS's gcd example a route of only the changed nets, with the parasitics from an extraction in another session, ended clean. That was not tried on the block.
 - The loop now holds the integrator alone through vertical blanking (design review R23). It pulls in from a NCO_NOMINAL error only by its integral gain, so in formats with long blanking the error it can pull in from is small (0.52% in the `vblank` formats); the plan gives the rule. Three runs (`vblank`, `lock`, `stall`) were set inside the rule, and at their old settings they fail.
 - No bench run catches the mixed-shift case of R26 by itself, because the `live_writes` run drives the result to a window limit.
 - The surviving-mutant test in the `axi` run relies on the source timing repeating exactly; its evidence that the condition occurs comes from a scratch probe.
 - The design has 19,812 flip-flops against the 14,000 of the plan, so the synthesized block has 71,570 cells against the estimate of 50,000 (doc/plan.rst, Size by unit).
 - The rate loops settle outside their guides, and the guides act only through temporary nets.
-- The timing models give one delay table per arc, so a top that checks hold against them alone is optimistic (doc/integration.rst).
+- The timing models are set to the block's own figures at the loads and transitions that the SDC sets, with single setup and hold values; they are safe for hold only when the top reads the early view for min paths, and they cover func mode at SS and FF only (doc/integration.rst, Known weaknesses).
 - A W1C write meeting its status event, and a pending-table write meeting an ACT load, cannot be placed on one cycle from the pins. The bench sweeps each across the event and requires one clean boundary.
 
 ## Layout of the repository
@@ -76,6 +86,6 @@ The test command, which CI runs through `.ci/run`:
 
     make ci
 
-It runs `signoff run signoff/srg.toml --only lock,design,bench,coverage,mutants`, the flow through global placement, `signoff run --early` on the placed database, the floorplan, port-register and scan check with its failing cases, every own check on the input it must fail on, the four-state reset simulation of the synthesized netlist, and the scan shift simulation through all eight chains of the placed netlist. The sign-off command's RTL checks run beside the flow. `.ci/run` took 13 minutes (779 s) at 8 threads on a clean clone with an empty HOME, at commit 4ad0822, beside a flow run's tree stage.
+It runs `signoff run signoff/srg.toml --only lock,design,bench,coverage,mutants`, the flow through global placement, `signoff run --early` on the placed database, the floorplan, port-register and scan check with its failing cases, every own check on the input it must fail on, the four-state reset simulation of the synthesized netlist, and the scan shift simulation through all eight chains of the placed netlist. The sign-off command's RTL checks run beside the flow. `.ci/run` took 13 minutes (773 s) at 8 threads on a clean clone with an empty HOME, at commit 55454e0, beside two sign-off drc draws.
 
 Stage targets, each saving a database under `build/srg/`: `make synth`, `floorplan`, `scan`, `global_place`, `repair`, `place`, `cts`, `global_route`, `detail_route`, `eco` (the ECO round on the saved `detail_route.odb`, which saves `eco.odb`), `finish` and `gds`. `make signoff` builds everything to the GDS and runs the sign-off command and the own checks (`make own-checks`). `make handoff` builds the hand-off views (GDS, netlists, LEF abstract, Liberty at SS and FF, SPEF, SDC by mode) from the routed database into `build/srg/handoff/`. `make synth-units` counts cells and flip-flops by unit, `make STREAM_SYMBOLS=8 synth` builds another width in its own folder, and `make images` and `make routed-image` redraw the pictures. A stage reruns when the content of its inputs changes, not their dates. Point `build/` at a folder under `/var/cache` before the first run.
