@@ -25,7 +25,7 @@ export RTL_FILES
 FLOW := flow/lib.tcl flow/srg/setup.tcl
 LOG := $(BUILD_DIR)/logs
 
-.PHONY: all setup synth synth-units floorplan scan global_place repair place cts global_route detail_route eco finish gds \
+.PHONY: all setup synth synth-units floorplan scan global_place repair place cts global_route detail_route eco eco_hold finish gds \
 	signoff own-checks check-layers check-vt-mix check-clock-tree check-reset-x check-scan-shift \
 	check-cases images routed-image ci check-floorplan check-floorplan-routed \
 	check-floorplan-case check-spares-case check-port-flops-case drc-draws clean FORCE
@@ -147,16 +147,26 @@ detail_route: $(BUILD_DIR)/detail_route.odb
 # session of its own that restarts from detail_route.odb
 $(BUILD_DIR)/eco.stamp: $(BUILD_DIR)/detail_route.stamp flow/stages/eco.tcl flow/srg/eco.tcl \
 		flow/srg/ports.tcl flow/srg/macro_gates.tcl flow/srg/buffers.tcl flow/srg/clock_split.tcl flow/srg/clock_cross.tcl flow/srg/check_routed.tcl flow/srg/slew_split.tcl \
+		flow/srg/eco_route.tcl \
 		constraints/func.sdc constraints/shift.sdc $(FLOW) FORCE
 	$(stamp)
 $(BUILD_DIR)/eco.odb: $(BUILD_DIR)/eco.stamp | $(BUILD_DIR)/detail_route.odb
 	$(call run,$(OPENROAD) flow/stages/eco.tcl,eco)
 eco: $(BUILD_DIR)/eco.odb
 
-# Fill, final database, netlist and parasitics
-$(BUILD_DIR)/final.stamp: $(BUILD_DIR)/eco.stamp flow/stages/finish.tcl $(FLOW) FORCE
+# The hold round on the ECO round's database and parasitics: hold repair with a route of the
+# changed nets only, in a session of its own that restarts from eco.odb
+$(BUILD_DIR)/eco_hold.stamp: $(BUILD_DIR)/eco.stamp flow/stages/eco_hold.tcl flow/srg/eco_hold.tcl \
+		flow/srg/eco_route.tcl flow/srg/check_routed.tcl constraints/func.sdc constraints/shift.sdc $(FLOW) FORCE
 	$(stamp)
-$(BUILD_DIR)/final.odb: $(BUILD_DIR)/final.stamp | $(BUILD_DIR)/eco.odb
+$(BUILD_DIR)/eco_hold.odb: $(BUILD_DIR)/eco_hold.stamp | $(BUILD_DIR)/eco.odb
+	$(call run,$(OPENROAD) flow/stages/eco_hold.tcl,eco_hold)
+eco_hold: $(BUILD_DIR)/eco_hold.odb
+
+# Fill, final database, netlist and parasitics
+$(BUILD_DIR)/final.stamp: $(BUILD_DIR)/eco_hold.stamp flow/stages/finish.tcl $(FLOW) FORCE
+	$(stamp)
+$(BUILD_DIR)/final.odb: $(BUILD_DIR)/final.stamp | $(BUILD_DIR)/eco_hold.odb
 	$(call run,$(OPENROAD) flow/stages/finish.tcl,finish)
 finish: $(BUILD_DIR)/final.odb
 

@@ -23,32 +23,8 @@
 # 1,115,526 markers at 30% of its first pass (run H's first attempt, stopped there).
 
 set block [ord::get_db_block]
+source flow/srg/eco_route.tcl
 set insertion_aim 330.0
-
-# extract_parasitics fills the database only; the timer sees the wires once the SPEF is read back,
-# for each corner. It also rewrites every wire without the router's patch wires, so the round saves
-# its database before the last extraction (below); after the first, the round removes every signal
-# wire anyway. Without that the round timed the routed block with no wires at all (a latest
-# core_clk register of 216.4 ps where the finish stage's extraction reads 346.0).
-proc extract_routed {name} {
-    global platform_dir build_dir
-    if {![info exists ::eco_process_corner]} {
-        define_process_corner -ext_model_index 0 X
-        set ::eco_process_corner 1
-    }
-    extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-    write_spef $build_dir/$name.spef
-    # Placement estimates first, so that the nets which the repairs below change get estimates
-    # when they are timed again. With the SPEF alone the timer gave them no wires (EST-0027): in
-    # run G the hold repair timed the round's own clock split that way and met +5.0 ps where the
-    # routed block then read -16.3. On run G's ECO database, with the estimates first, the same
-    # repair ran without the warning.
-    estimate_parasitics -placement
-    foreach corner {ss ff} {
-        read_spef -corner $corner $build_dir/$name.spef
-    }
-}
-
 
 # The latest arrival of the rising core_clk at a register clock pin, at SS without the derates, in ps
 proc latest_core_sink {} {
@@ -68,19 +44,6 @@ proc latest_core_sink {} {
     }
     read_constraints func
     return $latest
-}
-
-proc eco_violations {} {
-    set counts [dict create]
-    dict set counts setup_func [llength [find_timing_paths -path_delay max -slack_max 0 -group_path_count 1000]]
-    dict set counts hold_func [llength [find_timing_paths -path_delay min -slack_max 0 -group_path_count 1000]]
-    dict set counts slew [sta::max_slew_violation_count]
-    dict set counts capacitance [sta::max_capacitance_violation_count]
-    read_constraints shift
-    unset_case_analysis [get_ports scan_en]
-    dict set counts hold_shift [llength [find_timing_paths -path_delay min -slack_max 0 -group_path_count 1000]]
-    read_constraints func
-    return $counts
 }
 
 # Ports that switch, whose net reaches a cell other than a buffer
@@ -112,10 +75,7 @@ set latest_before [latest_core_sink]
 puts "flow: eco before: [join [lmap {key value} $before {string cat $key " " $value}] {, }];\
  unbuffered inputs [llength [unbuffered_inputs]]; latest core_clk sink [format %.1f $latest_before] ps"
 
-set before_insts [dict create]
-foreach inst [$block getInsts] {
-    dict set before_insts [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
-}
+set before_insts [eco_snapshot]
 
 # The global router follows the changes from here on. The legalizer's grid must exist before
 # insert_buffer places a buffer (the global_route stage gives the reason), hence a first
@@ -268,37 +228,15 @@ repair_timing -hold -hold_margin 8 -setup_margin 0 -max_buffer_percent 5
 read_constraints func
 
 # Only new and resized cells move
-set changed {}
-set locked {}
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {![dict exists $before_insts $name] || [dict get $before_insts $name] ne
-        [list [[$inst getMaster] getName] [$inst getLocation]]} {
-        lappend changed $inst
-    } elseif {[$inst getPlacementStatus] eq "PLACED"} {
-        $inst setPlacementStatus LOCKED
-        lappend locked $inst
-    }
-}
+lassign [eco_lock_unchanged $before_insts] changed locked
 puts "flow: eco [llength $changed] new, resized or moved cells"
 
 if {[llength $changed] || [llength $eco_nets]} {
     detailed_placement
-    foreach inst $locked {
-        $inst setPlacementStatus PLACED
-    }
+    eco_unlock $locked
     # The nets on changed cells (new, resized or moved), and the restitched scan nets, are the
-    # changed nets: the nets that the repairs split keep the old name on the driver's side and a new
-    # one on the loads' side, and both are on a changed cell.
-    set touched [dict create]
-    foreach inst $changed {
-        foreach iterm [$inst getITerms] {
-            set net [$iterm getNet]
-            if {$net ne "NULL" && ![$net isSpecial]} {
-                dict set touched [$net getName] $net
-            }
-        }
-    }
+    # changed nets
+    set touched [eco_nets_of $changed]
     foreach net $eco_nets {
         dict set touched [$net getName] $net
     }
@@ -323,42 +261,11 @@ if {[llength $changed] || [llength $eco_nets]} {
         fail "[llength $unguided] nets have no route guide: [lrange $unguided 0 9]"
     }
     puts "flow: eco [dict size $touched] nets changed; all $destroyed signal wires removed; every net has guides"
-    # The router can stop with DRT-1231 (a pin without an access point) on a net that the round did
-    # not touch. That pin is connected again, so that both routers take its net up, and the route
-    # runs again, three times at most.
-    for {set attempt 1} {1} {incr attempt} {
-        if {![catch {tee -variable route_messages [list detailed_route -output_drc $build_dir/eco.drc \
-                -or_seed $seed -verbose 1]} route_error]} {
-            break
-        }
-        set pins [regexp -all -inline {Pin (\S+) does not have access point} $route_messages]
-        if {$route_error ne "DRT-1231" || ![llength $pins] || $attempt == 3} {
-            fail "the ECO's detailed route stopped: $route_error"
-        }
-        global_route -start_incremental
-        foreach {match pin_name} $pins {
-            set slash [string last / $pin_name]
-            set inst [$block findInst [string range $pin_name 0 [expr {$slash - 1}]]]
-            set iterm [expr {$inst eq "NULL" ? "NULL" : [$inst findITerm [string range $pin_name [expr {$slash + 1}] end]]}]
-            if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
-                puts "flow: eco route attempt $attempt stopped at $pin_name; its net is routed again"
-                set net [$iterm getNet]
-                dict set touched [$net getName] $net
-                # Without its wire, and connected again, the net is one that both routers take up anew
-                if {[$net getWire] ne "NULL"} {
-                    odb::dbWire_destroy [$net getWire]
-                }
-                $iterm disconnect
-                $iterm connect $net
-            }
-        }
-        global_route -end_incremental -allow_congestion
-    }
+    # A pin without an access point is handled in flow/srg/eco_route.tcl
+    eco_detailed_route $build_dir/eco.drc touched
     puts "flow: eco routed the block again, [drt::detailed_route_num_drvs] violations left"
 } else {
-    foreach inst $locked {
-        $inst setPlacementStatus PLACED
-    }
+    eco_unlock $locked
     global_route -end_incremental -allow_congestion
 }
 fail_unless_routed
