@@ -156,11 +156,25 @@ eco: $(BUILD_DIR)/eco.odb
 
 # The hold round on the ECO round's database and parasitics: hold repair with a route of the
 # changed nets only, in a session of its own that restarts from eco.odb
+# The route runs in sessions of its own: one that stops on a pin without an access point exits
+# with status 3 after removing that net's wire, and the next starts afresh, three at most
+# (flow/stages/eco_hold_route.tcl).
 $(BUILD_DIR)/eco_hold.stamp: $(BUILD_DIR)/eco.stamp flow/stages/eco_hold.tcl flow/srg/eco_hold.tcl \
-		flow/srg/eco_route.tcl flow/srg/check_routed.tcl constraints/func.sdc constraints/shift.sdc $(FLOW) FORCE
+		flow/stages/eco_hold_route.tcl flow/srg/eco_route.tcl flow/srg/check_routed.tcl \
+		constraints/func.sdc constraints/shift.sdc $(FLOW) FORCE
 	$(stamp)
 $(BUILD_DIR)/eco_hold.odb: $(BUILD_DIR)/eco_hold.stamp | $(BUILD_DIR)/eco.odb
 	$(call run,$(OPENROAD) flow/stages/eco_hold.tcl,eco_hold)
+	@for attempt in 1 2 3; do \
+		echo "make: eco_hold_route, attempt $$attempt"; start=$$(date +%s); \
+		$(OPENROAD) flow/stages/eco_hold_route.tcl > $(LOG)/eco_hold_route_$$attempt.log 2>&1; status=$$?; \
+		grep -E '^(flow|FLOW)[: ]' $(LOG)/eco_hold_route_$$attempt.log || true; \
+		echo "eco_hold_route_$$attempt $$(( $$(date +%s) - start ))" >> $(BUILD_DIR)/times.txt; \
+		if [ $$status -eq 0 ]; then break; fi; \
+		if [ $$status -ne 3 ] || [ $$attempt -eq 3 ]; then \
+			tail -n 30 $(LOG)/eco_hold_route_$$attempt.log; echo "make: eco_hold_route failed"; exit 1; \
+		fi; \
+	done
 eco_hold: $(BUILD_DIR)/eco_hold.odb
 
 # Fill, final database, netlist and parasitics

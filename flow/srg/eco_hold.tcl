@@ -8,51 +8,18 @@
 # times the block on the parasitics that the ECO round extracted from that database
 # (eco_after.spef: run M's two misses read -0.06 ps there, and -0.056 ps in sign-off), repairs hold
 # with a small margin in both modes, legalizes only the new and resized cells with every other cell
-# locked, removes the wires of the nets on those cells alone, and routes them. Every other wire
-# stays as it is. Nothing is extracted in this session before the route: an extraction rewrites
-# every wire without the router's patch wires (flow/srg/eco_route.tcl).
+# locked, removes the wires of the nets on those cells alone, gives them new guides, and saves the
+# block as eco_hold_edit.odb. The route of those nets follows in another session
+# (flow/stages/eco_hold_route.tcl), where every other wire stays. Nothing is extracted before the
+# route: an extraction rewrites every wire without the router's patch wires
+# (flow/srg/eco_route.tcl).
 #
 # The margin is for the nets that the round changes, which are timed on placement estimates until
 # they are routed; every other net keeps the wire that the SPEF describes.
 
 set block [ord::get_db_block]
 source flow/srg/eco_route.tcl
-source flow/srg/check_routed.tcl
 set hold_margin 2.0
-
-# Hold endpoints at or under each of the given slacks (ps), in the functional and shift modes, and
-# the names of the missed ones
-proc hold_profile {limits} {
-    set profile {}
-    set missed {}
-    foreach mode {func shift} {
-        read_constraints $mode
-        if {$mode eq "shift"} {
-            unset_case_analysis [get_ports scan_en]
-        }
-        set slacks {}
-        foreach path [find_timing_paths -path_delay min -slack_max [lindex $limits end] -group_path_count 100000] {
-            set slack [expr {[$path slack] * 1e12}]
-            lappend slacks $slack
-            if {$slack < 0} {
-                lappend missed [format "%s %s %.3f" $mode [get_full_name [$path pin]] $slack]
-            }
-        }
-        foreach limit $limits {
-            lappend profile "$mode<$limit [llength [lmap slack $slacks {expr {$slack < $limit ? 1 : [continue]}}]]"
-        }
-    }
-    read_constraints func
-    return [list [join $profile {, }] $missed]
-}
-
-proc report_hold_profile {when} {
-    lassign [hold_profile {0 1 2 5}] profile missed
-    puts "flow: eco_hold $when: hold endpoints under each slack (ps): $profile"
-    foreach line $missed {
-        puts "flow: eco_hold $when: hold missed: $line ps"
-    }
-}
 
 read_routed_parasitics $build_dir/eco_after.spef
 report_hold_profile before
@@ -95,20 +62,11 @@ if {[llength $changed]} {
         fail "[llength $unguided] changed nets have no route guide: [lrange $unguided 0 9]"
     }
     puts "flow: eco_hold [dict size $touched] nets changed ($destroyed wires removed here, the others had none left); every other wire stays"
-    eco_detailed_route $build_dir/eco_hold.drc touched
-    puts "flow: eco_hold routed the changed nets, [drt::detailed_route_num_drvs] violations left"
 } else {
     eco_unlock $locked
     global_route -end_incremental -allow_congestion
 }
-fail_unless_routed
 fail_unless_legal
 fail_unless_supplied
-save_stage eco_hold
-
-extract_routed eco_hold_after
-set after [eco_violations]
-puts "flow: eco_hold after: [join [lmap {key value} $after {string cat $key " " $value}] {, }]"
-report_hold_profile after
-check_antennas -report_file $build_dir/eco_hold.antenna
-report_timing_summary eco_hold
+# The route runs in a session of its own (flow/stages/eco_hold_route.tcl)
+save_stage eco_hold_edit

@@ -132,3 +132,37 @@ proc eco_violations {} {
     read_constraints func
     return $counts
 }
+
+# Hold endpoints at or under each of the given slacks (ps), in the functional and shift modes, and
+# the names of the missed ones
+proc hold_profile {limits} {
+    set profile {}
+    set missed {}
+    foreach mode {func shift} {
+        read_constraints $mode
+        if {$mode eq "shift"} {
+            unset_case_analysis [get_ports scan_en]
+        }
+        set slacks {}
+        foreach path [find_timing_paths -path_delay min -slack_max [lindex $limits end] -group_path_count 100000] {
+            set slack [expr {[$path slack] * 1e12}]
+            lappend slacks $slack
+            if {$slack < 0} {
+                lappend missed [format "%s %s %.3f" $mode [get_full_name [$path pin]] $slack]
+            }
+        }
+        foreach limit $limits {
+            lappend profile "$mode<$limit [llength [lmap slack $slacks {expr {$slack < $limit ? 1 : [continue]}}]]"
+        }
+    }
+    read_constraints func
+    return [list [join $profile {, }] $missed]
+}
+
+proc report_hold_profile {when} {
+    lassign [hold_profile {0 1 2 5}] profile missed
+    puts "flow: hold round $when: hold endpoints under each slack (ps): $profile"
+    foreach line $missed {
+        puts "flow: hold round $when: hold missed: $line ps"
+    }
+}

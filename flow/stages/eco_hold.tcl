@@ -1,5 +1,5 @@
-# The hold round on the ECO round's routed database, in a session of its own
-# (flow/srg/eco_hold.tcl)
+# The hold round's repair on the ECO round's routed database, in a session of its own
+# (flow/srg/eco_hold.tcl); its route follows in flow/stages/eco_hold_route.tcl
 
 source flow/srg/setup.tcl
 source flow/lib.tcl
@@ -19,6 +19,6 @@ set_global_routing_layer_adjustment M4 0.25
 set_global_routing_layer_adjustment M5-M7 0.2
 set_routing_layers -signal M2-$top_routing_layer -clock M4-$top_routing_layer
 
-# The round saves eco_hold.odb itself, before its extraction
+# The round saves eco_hold_edit.odb itself
 source flow/srg/eco_hold.tcl
 stage_end
