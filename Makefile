@@ -25,7 +25,7 @@ export RTL_FILES
 FLOW := flow/lib.tcl flow/srg/setup.tcl
 LOG := $(BUILD_DIR)/logs
 
-.PHONY: all setup synth synth-units floorplan scan global_place repair place cts global_route detail_route eco eco_hold finish gds \
+.PHONY: all setup synth synth-units floorplan scan global_place repair place cts global_route detail_route eco finish gds \
 	signoff own-checks check-layers check-vt-mix check-clock-tree check-reset-x check-scan-shift \
 	check-cases images routed-image ci check-floorplan check-floorplan-routed \
 	check-floorplan-case check-spares-case check-port-flops-case drc-draws clean FORCE
@@ -154,33 +154,10 @@ $(BUILD_DIR)/eco.odb: $(BUILD_DIR)/eco.stamp | $(BUILD_DIR)/detail_route.odb
 	$(call run,$(OPENROAD) flow/stages/eco.tcl,eco)
 eco: $(BUILD_DIR)/eco.odb
 
-# The hold round on the ECO round's database and parasitics: hold repair with a route of the
-# changed nets only, in a session of its own that restarts from eco.odb
-# The route runs in sessions of its own: one that stops on a pin without an access point exits
-# with status 3 after removing that net's wire, and the next starts afresh, three at most
-# (flow/stages/eco_hold_route.tcl).
-$(BUILD_DIR)/eco_hold.stamp: $(BUILD_DIR)/eco.stamp flow/stages/eco_hold.tcl flow/srg/eco_hold.tcl \
-		flow/stages/eco_hold_route.tcl flow/srg/eco_route.tcl flow/srg/check_routed.tcl \
-		constraints/func.sdc constraints/shift.sdc $(FLOW) FORCE
-	$(stamp)
-$(BUILD_DIR)/eco_hold.odb: $(BUILD_DIR)/eco_hold.stamp | $(BUILD_DIR)/eco.odb
-	$(call run,$(OPENROAD) flow/stages/eco_hold.tcl,eco_hold)
-	@for attempt in 1 2 3; do \
-		echo "make: eco_hold_route, attempt $$attempt"; start=$$(date +%s); \
-		$(OPENROAD) flow/stages/eco_hold_route.tcl > $(LOG)/eco_hold_route_$$attempt.log 2>&1; status=$$?; \
-		grep -E '^(flow|FLOW)[: ]' $(LOG)/eco_hold_route_$$attempt.log || true; \
-		echo "eco_hold_route_$$attempt $$(( $$(date +%s) - start ))" >> $(BUILD_DIR)/times.txt; \
-		if [ $$status -eq 0 ]; then break; fi; \
-		if [ $$status -ne 3 ] || [ $$attempt -eq 3 ]; then \
-			tail -n 30 $(LOG)/eco_hold_route_$$attempt.log; echo "make: eco_hold_route failed"; exit 1; \
-		fi; \
-	done
-eco_hold: $(BUILD_DIR)/eco_hold.odb
-
 # Fill, final database, netlist and parasitics
-$(BUILD_DIR)/final.stamp: $(BUILD_DIR)/eco_hold.stamp flow/stages/finish.tcl $(FLOW) FORCE
+$(BUILD_DIR)/final.stamp: $(BUILD_DIR)/eco.stamp flow/stages/finish.tcl $(FLOW) FORCE
 	$(stamp)
-$(BUILD_DIR)/final.odb: $(BUILD_DIR)/final.stamp | $(BUILD_DIR)/eco_hold.odb
+$(BUILD_DIR)/final.odb: $(BUILD_DIR)/final.stamp | $(BUILD_DIR)/eco.odb
 	$(call run,$(OPENROAD) flow/stages/finish.tcl,finish)
 finish: $(BUILD_DIR)/final.odb
 

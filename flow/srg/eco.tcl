@@ -212,19 +212,24 @@ if {[split_slow_clock_nets $clock_slew_limit eco_clock_split]} {
 
 
 # Electrical, setup, then hold in both modes; setup keeps its margin
-# The margins are for the route that follows, which lays every wire anew: the changed nets are timed
-# on estimates here, and the others on wires that the new route will follow closely but not exactly.
-# Hold keeps 8 ps for that.
+# The margins are for the route that follows, which lays every wire anew, clock nets included: the
+# changed nets are timed on estimates here, and the others on wires that the new route will follow
+# closely but not exactly. Run M repaired hold to 8 ps, and its new route took two endpoints to
+# -0.056 and -0.033 ps at FF (a line buffer's write data, captured behind its clock gate), so that
+# route moved a hold slack by 8.06 ps at least. Hold now keeps 12 ps, a third more than that shift.
+# A repair of those endpoints afterwards, with only the changed nets routed again, did not converge
+# on run M's routed database (runs/hold_round.rst).
 repair_design -slew_margin 10 -cap_margin 10
 split_slow_signal_nets BUFx4_ASAP7_75t_L eco_slew_split
 # Setup, since the tree that the round changes moves the clock arrivals: run L left one func path
 # 22.06 ps short at SS after its round (a serializer step register to its stage 26, in stream 1),
 # with no setup repair after the global route stage's.
 repair_timing -setup -setup_margin 5 -repair_tns 100 -max_buffer_percent 5
-repair_timing -hold -hold_margin 8 -setup_margin 0 -max_buffer_percent 5
+set hold_margin 12
+repair_timing -hold -hold_margin $hold_margin -setup_margin 0 -max_buffer_percent 5
 read_constraints shift
 unset_case_analysis [get_ports scan_en]
-repair_timing -hold -hold_margin 8 -setup_margin 0 -max_buffer_percent 5
+repair_timing -hold -hold_margin $hold_margin -setup_margin 0 -max_buffer_percent 5
 read_constraints func
 
 # Only new and resized cells move
@@ -281,6 +286,7 @@ save_stage eco
 
 extract_routed eco_after
 set after [eco_violations]
+report_hold_profile after
 set latest_after [latest_core_sink]
 puts "flow: eco after: [join [lmap {key value} $after {string cat $key " " $value}] {, }];\
  unbuffered inputs [llength [unbuffered_inputs]]; latest core_clk sink [format %.1f $latest_after] ps"

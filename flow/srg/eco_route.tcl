@@ -1,5 +1,4 @@
-# Procedures of the rounds on the routed database, shared by the ECO round (flow/srg/eco.tcl) and
-# the hold round (flow/srg/eco_hold.tcl)
+# Procedures of the ECO round on the routed database (flow/srg/eco.tcl)
 
 # Detailed route of a round's changes
 # The router can stop with DRT-1231 (a pin without an access point) on a net that the round did not
@@ -161,8 +160,8 @@ proc hold_profile {limits} {
 
 proc report_hold_profile {when} {
     lassign [hold_profile {0 1 2 5}] profile missed
-    puts "flow: hold round $when: hold endpoints under each slack (ps): $profile"
+    puts "flow: eco $when: hold endpoints under each slack (ps): $profile"
     foreach line $missed {
-        puts "flow: hold round $when: hold missed: $line ps"
+        puts "flow: eco $when: hold missed: $line ps"
     }
 }
