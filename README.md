@@ -51,7 +51,7 @@ The RTL was frozen a second time at commit dc1d3c8 (doc/plan.rst, RTL freeze), a
 - Release 1.1 is not signed off: run M misses hold by 0.056 ps at two endpoints after the ECO round, whose hold repair meets an 8 ps margin on estimates and then routes the whole block again. The flow has no scripted fix on the routed database for such last misses yet.
 - Sign-off's drc deck checks 107 of the die's 532 windows a draw. On run M's GDS five draws (the default and seeds 1 to 4) passed and together covered 300 windows (56.4%); the other 232 were not checked, and release 1.0's build was checked on its default 107 only. Nothing in the flow counts the patch wires of a saved database: run H lost them unnoticed until sign-off.
 - With the spare cells in, the clock split at global route read the slews of its clock pins from before the split (run L); the flow now calculates every delay before it reads them (`runs/run_l.rst`), but why the reading pin by pin stayed old only with the spares in was not found.
-- The ECO round routes the whole block again after its edits, on the full route's guides, which takes about as long as the full route itself (105 minutes in run H, 137 for the stage). Its smaller routes failed: in the full route's own session (run G) the router took up the whole die and left 147 new nets without a wire (which the stage's own check now catches), and in a session of its own with only the changed nets' wires removed (run H's first attempt) it laid new wires over the kept ones. Both followed an extraction in the same session, which rewrites the wires; on ORFS's gcd example a route of only the changed nets, with the parasitics from an extraction in another session, ended clean. That was not tried on the block.
+- The ECO round routes the whole block again after its edits, on the full route's guides, which takes about as long as the full route itself (105 minutes in run H, 137 for the stage). Its smaller routes failed: in the full route's own session (run G) the router took up the whole die and left 147 new nets without a wire (which the stage's own check now catches), and in a session of its own with only the changed nets' wires removed (run H's first attempt) it laid new wires over the kept ones. Both followed an extraction in the same session, which rewrites the wires. On run M's routed block a route of only the nets of 7 hold buffers, with the parasitics from the ECO round's extraction and no extraction before it, was tried in the repair's session and in sessions of its own (`runs/hold_round.rst`): the router found about 2,400 M1 and M2 spacing markers in wires that nothing had touched, cleared almost none of them in a pass, and stopped with DRT-1231 at pins of unchanged nets in every try. The flow has no route of changed nets alone on the routed block, so a last hold miss can be fixed only by another ECO round, and its full route moves every slack again (by at least 8.06 ps in run M, hence the round's 12 ps hold margin).
 - The loop now holds the integrator alone through vertical blanking (design review R23). It pulls in from a NCO_NOMINAL error only by its integral gain, so in formats with long blanking the error it can pull in from is small (0.52% in the `vblank` formats); the plan gives the rule. Three runs (`vblank`, `lock`, `stall`) were set inside the rule, and at their old settings they fail.
 - No bench run catches the mixed-shift case of R26 by itself, because the `live_writes` run drives the result to a window limit.
 - The surviving-mutant test in the `axi` run relies on the source timing repeating exactly; its evidence that the condition occurs comes from a scratch probe.
