@@ -5,7 +5,7 @@ The plan, now written out in :doc:`plan` and :doc:`floorplan`, was reviewed agai
 
 After the RTL freeze a second reading of the plan found six more cases (R16 to R21), and a third, after the first full sign-off run, five more (R22 to R26). Nothing was run to find them. Each one then got a directed run or check on the design as it stood. Four needed a change, three in the RTL (R16, R18, R20) and one in the floorplan (R17). The design already handled the other two (R19, R21), so only their tests were added.
 
-Release 1.0 was then read as a hand-off, against its records and one ``make signoff`` on a clean checkout, and five more findings came out (R27 to R31). None needs an RTL change, so the RTL stays at the second freeze (dc1d3c8). Each was fixed in the flow or the hand-off. Release 1.1, which is to carry the fixes, is not cut: its closing run (run M) misses hold by 0.056 ps at two endpoints (``doc/release_notes.rst``).
+Release 1.0 was then read as a hand-off, against its records and one ``make signoff`` on a clean checkout, and five more findings came out (R27 to R31). None needs an RTL change, so the RTL stays at the second freeze (dc1d3c8). Each was fixed in the flow or the hand-off, and release 1.1 carries the fixes: its closing run (run N, ``runs/run_n.rst``) passes sign-off (``doc/release_notes.rst``).
 
 Testbench runs are named as the testbench selects them (``test=NAME``), and all twelve in the default list pass on the RTL in sign-off's bench check. Every run holds each downstream port to the transfer unit rule of R16 and watches the ports and AXI responses as R21 requires. The physical checks are ``check_power_grid`` at the end of ``make floorplan`` and ``make place``, ``scripts/check_floorplan.py`` and ``scripts/check_reset_x.sh`` in ``make ci``, and ``scripts/check_clock_tree.tcl``. Sign-off's power, ir and timing checks need a routed layout and have not run yet, and a row that rests on them says so.
 
@@ -153,26 +153,26 @@ Testbench runs are named as the testbench selects them (``test=NAME``), and all 
      - The kit step wrote run-time copies of both macro LEFs with the first VSS rail on M4 starting 72 nm later, made when the macros stood turned (R90) and kept after they stood upright (R17). Every check of the block then read a macro that differs from the one that will be built, and a top that merges the real macro could find the block's wire beside the full-length rail at ``rd_out[0]`` (``rdata_out[0]``).
      - serious
      - The flow, the GDS stream and sign-off's ``[[macro]]`` tables read the kit's two LEFs as shipped, and the kit step writes no macro copy. No other change was needed: upright, M4 reaches the pin along its preferred direction, and the rail's end only faces the wire's end.
-     - ``runs/stock_abstracts.rst``: on run K's placement every one of 744 macro access points is valid (``#macroNoAp = 0``) and the router's checker finds no marker at the twelve pins on run K's routed DEF; in run L (the first full run on the stock abstracts) pin access, the detailed route (0 violations) and sign-off's macros, routing, lvs and drc checks (drc on the default draw) pass. Run M, on the same abstracts, passes pin access, the route (0 markers) and the same checks (``runs/run_m.rst``).
+     - ``runs/stock_abstracts.rst``: on run K's placement every one of 744 macro access points is valid (``#macroNoAp = 0``) and the router's checker finds no marker at the twelve pins on run K's routed DEF; in run L (the first full run on the stock abstracts) pin access, the detailed route (0 violations) and sign-off's macros, routing, lvs and drc checks (drc on the default draw) pass. Runs M and N, on the same abstracts, pass pin access, the route (0 markers) and the same checks (``runs/run_m.rst``, ``runs/run_n.rst``).
    * - R28
      - The hand-off Liberty models were optimistic: the read-back let data arrive up to 24.4 ps earlier for hold than the block allows at SS, and gave the earliest clock-to-output up to 56 ps later than the block's.
      - serious
      - The model writer drops the SDC's derates, fills one table per clock-to-output arc from the latest path, and turns the reset pins' ``set_max_delay -ignore_clock_latency`` bound into a setup arc that credits the clock insertion. The hand-off now takes the block's own figures at all 423 ports at both transitions, with derates, and sets each arc of a late and an early view per corner onto them, each corner in a session of its own (``runs/timing_models.rst``).
-     - ``make handoff-compare``, in ``make handoff``, reads both views as a top would and fails when a model figure is better than the block's by more than 0.01 ps at any port and transition; ``make check-models-case`` makes a hold arc 5 ps optimistic and the read-back must fail. On run K's block the largest model-minus-block difference was 0.0002 ps at SS and FF (``doc/integration_readback_ss.csv``, ``_ff.csv``). On run M's routed block (``runs/run_m.rst``) ``make handoff`` compared 1,604 figures at each corner, and the largest was 0.0002 ps (a setup figure), 0.0001 ps for hold and minimum clock-to-output at SS.
+     - ``make handoff-compare``, in ``make handoff``, reads both views as a top would and fails when a model figure is better than the block's by more than 0.01 ps at any port and transition; ``make check-models-case`` makes a hold arc 5 ps optimistic and the read-back must fail. On run K's block the largest model-minus-block difference was 0.0002 ps at SS and FF (``doc/integration_readback_ss.csv``, ``_ff.csv``). On run M's routed block (``runs/run_m.rst``) ``make handoff`` compared 1,604 figures at each corner, and the largest was 0.0002 ps (a setup figure), 0.0001 ps for hold and minimum clock-to-output at SS. On run N's, the release build, the largest was again 0.0002 ps for setup, 0.0000 ps for hold at SS and FF, and 0.0001 ps (SS) and 0.0000 ps (FF) for the minimum clock-to-output (``runs/run_n.rst``).
    * - R29
      - Sign-off's drc deck ran on 107 of the die's 532 windows, the command's default draw, in every run up to release 1.0; the other 425 were never checked, and the ECO round rewrites every signal wire after the full route.
      - serious
      - ``make drc-draws`` runs sign-off's drc with further seeds, each in a folder of its own, and ``scripts/drc_windows.py`` lists the windows that each draw ran on, their markers and the union's share of the die (``tests/cases/drc_draw_not_run`` is a draw that did not run, on which it must fail).
-     - On run M's GDS (``runs/run_m.rst``, Drc draws) the default draw and seeds 1 to 4 each passed with 0 judged violations, and their union covered 300 of the 532 windows (56.4%); 232 were never drawn. Run M is not a release, and the draws on a release build are still to be run, so R29 stays open.
+     - On run M's GDS (``runs/run_m.rst``, Drc draws) the default draw and seeds 1 to 4 each passed with 0 judged violations, and their union covered 300 of the 532 windows (56.4%); 232 were never drawn. On run N's GDS, the release build, the default draw and seeds 1 to 9 each passed with 0 judged violations, and their union covered 357 of the 532 windows (67.1%); 175 were never drawn, most of them over the macro columns (``runs/run_n.rst``, Drc draws). The draws stopped there for time, and the record says so.
    * - R30
      - The block had no spare cells, so a logic fix found after the base layers are made would need every mask again.
      - minor
      - 76 clusters of eleven cells each (two NAND2, two NOR2, an AOI22, an OAI22, an inverter, a buffer, two plain flip-flops and a tie cell), on a lattice over every stripe and one beside each interface's pins, placed at global placement before the clock tree, fixed and dont_touch, inputs tied low, outputs open, named ``spare_N_KIND_I`` (``doc/floorplan.rst``, Spare cells). With them in, the global route stage's clock split read the slews of the clock pins from before the split and split 34 nets in its second round where run K's had split 1; the tree reached 374.8 ps in run L. The split now calculates every delay before it reads (``runs/run_l.rst``).
-     - ``scripts/check_floorplan.py`` holds their kinds, ties, open outputs, fixing and spread on every database from global placement on, and must fail on ``tests/cases/spares_corner.tcl`` (every cluster packed into one corner), in ``make ci``. On run L's global placement: 836 cells, 109.7 um2, 16, 20, 25 and 15 clusters to the stripes, every row point within 21.0 um of one. In run M the split found 23 and then 7 nets and the core tree's latest register read 346.8 ps, inside its limit, and sign-off passed every check with the spares in but slack, which missed hold by 0.056 ps at two endpoints that no spare touches. R30 stays open until a run with the spares signs off.
+     - ``scripts/check_floorplan.py`` holds their kinds, ties, open outputs, fixing and spread on every database from global placement on, and must fail on ``tests/cases/spares_corner.tcl`` (every cluster packed into one corner), in ``make ci``. On run L's global placement: 836 cells, 109.7 um2, 16, 20, 25 and 15 clusters to the stripes, every row point within 21.0 um of one. In run M the split found 23 and then 7 nets and the core tree's latest register read 346.8 ps, inside its limit, and sign-off passed every check with the spares in but slack, which missed hold by 0.056 ps at two endpoints that no spare touches. Run N, with the same spares and a 12 ps hold margin in the ECO round, passes sign-off (hold +0.363 ps) and the floorplan check, and its core tree's latest register reads 345.2 ps (``runs/run_n.rst``).
    * - R31
      - The README's routed picture drew every metal layer opaque in one hue, so the macros, channels, stripes and straps could not be told apart, and the macro names were printed over one another.
      - minor
      - ``flow/picture_routed.py`` draws the macros in grey with their names, the logic regions in one colour per unit, the signal wires of M4 to M7 faintly, the M7 VDD and VSS straps, the channels, the placement guides and the spare clusters, with a legend, at the README's width of 800 pixels.
-     - The picture in the README, drawn by ``make routed-image`` from run M's GDS (``doc/images/srg_routed.png``). Run M is not a release, so the picture is redrawn again from the release GDS when one passes.
+     - The picture in the README, drawn by ``make routed-image`` from run N's GDS, the release build (``doc/images/srg_routed.png``).
 
 Later work that changes the architecture is reviewed the same way, and its findings are added to this table.

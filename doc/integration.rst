@@ -3,7 +3,7 @@ SRG integration notes
 
 This page tells the chip's top level what it needs to place, connect, feed and time the ``srg`` block. What the block does, its clocking scheme and its reset phases are in :doc:`plan`, the ports and registers in :doc:`interface`, and the floorplan and grid in :doc:`floorplan`. This page does not repeat them.
 
-The figures on this page are run K's (``runs/run_k.rst``), the block that passes sign-off with every measured target met, from ``make handoff`` and ``make signoff`` on its ``build/srg/final.odb`` and ``final.gds`` (commit 799a9d5). Each figure names the command that gives it.
+The figures on this page are run N's (``runs/run_n.rst``), the closing run of release 1.1, whose block passes sign-off with every measured target met. They come from ``make handoff`` and ``make signoff`` on its ``build/srg/final.odb`` and ``final.gds`` (commit ec140cb). Each figure names the command that gives it.
 
 Hand-off views
 --------------
@@ -73,22 +73,22 @@ The port budgets count from each clock's mean arrival at the block's registers. 
      - Earliest and latest register
    * - ``core_clk``
      - SS
-     - 271.4 ps
-     - 216.6 and 354.0 ps
+     - 272.0 ps
+     - 219.3 and 351.4 ps
    * - ``core_clk``
      - FF
-     - 194.9 ps
-     - 155.9 and 249.4 ps
+     - 195.3 ps
+     - 159.5 and 248.4 ps
    * - ``cfg_clk``
      - SS
-     - 274.9 ps
-     - 180.6 and 334.3 ps
+     - 280.5 ps
+     - 178.5 and 366.3 ps
    * - ``cfg_clk``
      - FF
-     - 186.1 ps
-     - 122.6 and 227.4 ps
+     - 192.1 ps
+     - 120.9 and 259.6 ps
 
-The figures are run K's, from ``make handoff`` on its routed block. ``make handoff`` gives each of these with the SDC's derates, in ``build/srg/handoff/compare/clock_latency_CORNER.txt`` (earliest and latest) and the ``flow: handoff`` line of ``build/srg/logs/handoff_ports_CORNER.log`` (mean). ``make check-clock-tree`` gives the same at SS without derates, with the clock gates and macros counted apart. The specification bounds the latest register at 350 ps for core_clk and 420 ps for cfg_clk at SS; ``make check-clock-tree`` reads run K's at 347.6 and 324.7 ps without the derates, which the 354.0 and 334.3 ps above include.
+The figures are run N's, from ``make handoff`` on its routed block. ``make handoff`` gives each of these with the SDC's derates, in ``build/srg/handoff/compare/clock_latency_CORNER.txt`` (earliest and latest) and the ``flow: handoff`` line of ``build/srg/logs/handoff_ports_CORNER.log`` (mean). ``make check-clock-tree`` gives the same at SS without derates, with the clock gates and macros counted apart. The specification bounds the latest register at 350 ps for core_clk and 420 ps for cfg_clk at SS. ``make check-clock-tree`` reads run N's at 345.2 and 356.2 ps without the derates, which the 351.4 and 366.3 ps above include.
 
 Port budgets
 ------------
@@ -181,7 +181,7 @@ In shift mode (``srg_shift.sdc``) ``scan_en`` is 1 and both clocks run at 100 MH
      - 1,025
      - yes
 
-The lengths are run K's routed netlist (``make check-scan-shift`` in ``make signoff``, 64 bits through each chain with none wrong). ``make check-scan-shift`` traces each chain of the routed netlist from its ``scan_in`` pin and prints its length and whether it inverts, then shifts a pattern through all eight chains in simulation. The kit's scan flip-flops have only an inverted output, so whether a chain inverts depends on the number of its stages.
+The lengths are those of run N's routed netlist (``make check-scan-shift`` in ``make signoff``, 64 bits through each chain with none wrong). ``make check-scan-shift`` traces each chain of the routed netlist from its ``scan_in`` pin and prints its length and whether it inverts, then shifts a pattern through all eight chains in simulation. The kit's scan flip-flops have only an inverted output, so whether a chain inverts depends on the number of its stages.
 
 Power
 -----
@@ -201,13 +201,13 @@ The block's supply pins are its M7 straps, VDD and VSS, each 0.544 um wide and r
      - 76.7 mA
      - ``power_mw`` divided by the typical supply of 0.7 V
    * - Block's static drop, VDD and VSS
-     - 4.30 mV (0.61%) and 4.44 mV (0.63%)
-     - the same run, figures ``ir_drop_mv`` and ``ir_drop_pct``
+     - 4.47 mV (0.64%) and 5.07 mV (0.72%)
+     - the ir check's items ``drop/VDD`` and ``drop/VSS``
    * - Drop left to the top of the 3% (21 mV)
-     - 16.6 mV
+     - 15.9 mV
      - 21 mV less the block's larger drop
 
-The figures are run K's ``make signoff`` (the power and ir checks of the whole run, with the same settings as the command given). The grid was sized for the block to take 1% (7 mV) and leave 2% (14 mV) to the top (``doc/floorplan.rst``, Drop budget). Sign-off feeds each rail over the whole length of every M7 strap, and counts the macros' power only as their Liberty views and ``power.macro_mw`` in ``signoff/srg.limits.toml`` state it, so the power and the drop are estimates for the macros' part.
+The power is from run N's ``make signoff`` (its power check, with the same settings as the command given). The drops are from ``signoff run signoff/srg.toml --release`` on the same block, since the sign-off folder of ``make signoff`` was emptied by that run before its drop figures were copied. Both drops are highest at ``clkbuf_leaf_136_core_clk_regs`` (189.5, 122.3 um). The grid was sized for the block to take 1% (7 mV) and leave 2% (14 mV) to the top (``doc/floorplan.rst``, Drop budget). Sign-off feeds each rail over the whole length of every M7 strap, and counts the macros' power only as their Liberty views and ``power.macro_mw`` in ``signoff/srg.limits.toml`` state it, so the power and the drop are estimates for the macros' part.
 
 Timing models
 -------------
@@ -226,7 +226,7 @@ The top reads the late view for max paths and the early view for min paths. In O
    read_liberty -corner ff -max srg_ff.lib
    read_liberty -corner ff -min srg_ff_early.lib
 
-A top that reads only the late view takes the latest clock-to-output for hold as well, which is optimistic by up to 88.4 ps at SS (``scan_out[4]``). The models already hold the block's derates, so a top that derates every cell counts them twice at the block's arcs, which is pessimistic but safe. The top must still add its own clock tree to the block's clock pins, propagated (with ideal clocks ``sta`` moves every arc of the model by the model's clock tree path), its own clock uncertainty (the models hold none), and its own derates on its own cells and wires. It should also time the block's inputs with the slews that its drivers really give, where they are slower than the SDC's drivers.
+A top that reads only the late view takes the latest clock-to-output for hold as well, which is optimistic by up to 82.7 ps at SS (``scan_out[4]``). The models already hold the block's derates, so a top that derates every cell counts them twice at the block's arcs, which is pessimistic but safe. The top must still add its own clock tree to the block's clock pins, propagated (with ideal clocks ``sta`` moves every arc of the model by the model's clock tree path), its own clock uncertainty (the models hold none), and its own derates on its own cells and wires. It should also time the block's inputs with the slews that its drivers really give, where they are slower than the SDC's drivers.
 
 Liberty read-back
 -----------------
@@ -235,7 +235,7 @@ Liberty read-back
 
 The read-back fails when any model figure is better than the block's by more than 0.01 ps: a later latest arrival, an earlier earliest arrival, an earlier latest clock-to-output or a later earliest clock-to-output. The views are set to the block's figures, so the difference left is rounding alone, of the Liberty values to 1e-5 ps and of the timer's single-precision times, and 0.01 ps is some fifty times the largest seen. It also fails when a file is missing, when the block has a path that the model lacks, when the ports differ between block and top, or when nothing was compared. ``make check-models-case`` shows it failing on SS views whose ``dn2_ready`` hold constraint is 5 ps lower. That case needs the hand-off models, so it is not part of ``make check-cases``, which CI runs without a routed block.
 
-On run K's routed block both corners pass. Over 1,604 compared figures at each corner, the worst model-minus-block hold difference is 0.0000 ps at SS and at FF (the early views never let data arrive earlier than the block), and no setup, maximum or minimum clock-to-output figure of a model is better than the block's by more than 0.0002 ps. The other 88 figures have no path in either (``scan_en`` and the unused ``up_k[15:13]`` in func mode, and no hold check on the resets). No compared path passes a macro. The block's figures, which are the models' too, are at their tightest on each interface as below (ps, from the clock edge at the block's pin, the capturing edge one period later).
+On run N's routed block both corners pass. Over 1,604 compared figures at each corner, the worst model-minus-block hold difference is 0.0000 ps at SS and at FF (the early views never let data arrive earlier than the block). A model's setup figure is better than the block's by at most 0.0002 ps, its maximum clock-to-output by at most 0.0001 ps, and its minimum clock-to-output by at most 0.0001 ps at SS and 0.0000 ps at FF. The other 88 figures have no path in either. These are ``scan_en``, twelve bits of ``up_k`` and the two low bits of ``s_axi_araddr`` and ``s_axi_awaddr`` in func mode, the tied outputs ``s_axi_bresp`` and ``s_axi_rresp``, and the resets, which have no hold check. No compared path passes a macro. The block's figures, which are the models' too, are at their tightest on each interface as below (ps, from the clock edge at the block's pin, the capturing edge one period later).
 
 .. list-table::
    :header-rows: 1
@@ -248,107 +248,107 @@ On run K's routed block both corners pass. Over 1,604 compared figures at each c
      - Clock to output, min
    * - upstream (``up_*``)
      - SS
-     - 1,031.8
-     - 201.5
-     - 481.5
-     - 416.5
+     - 1,043.2
+     - 191.4
+     - 483.6
+     - 417.9
    * - upstream (``up_*``)
      - FF
-     - 1,052.8
-     - 166.1
-     - 302.0
-     - 262.0
+     - 1,056.6
+     - 164.2
+     - 304.5
+     - 263.9
    * - downstream 0
      - SS
-     - 842.4
-     - 169.0
-     - 502.1
-     - 351.9
+     - 838.1
+     - 164.2
+     - 503.9
+     - 341.8
    * - downstream 0
      - FF
-     - 939.6
-     - 157.4
-     - 323.6
-     - 236.5
+     - 936.1
+     - 152.8
+     - 322.1
+     - 227.6
    * - downstream 1
      - SS
-     - 880.9
-     - 189.1
-     - 422.9
-     - 339.7
+     - 882.8
+     - 191.3
+     - 423.0
+     - 338.8
    * - downstream 1
      - FF
-     - 959.5
-     - 159.3
-     - 276.6
-     - 225.3
+     - 960.0
+     - 160.5
+     - 277.3
+     - 225.2
    * - downstream 2
      - SS
      - 886.1
-     - 184.7
-     - 454.8
-     - 337.5
+     - 186.6
+     - 450.7
+     - 336.7
    * - downstream 2
      - FF
-     - 953.0
-     - 161.2
-     - 289.9
-     - 222.0
-   * - downstream 3
-     - SS
-     - 931.6
-     - 189.8
-     - 478.6
-     - 341.9
-   * - downstream 3
-     - FF
-     - 979.7
+     - 952.8
      - 162.1
-     - 305.4
-     - 226.4
-   * - AXI (``s_axi_*``)
+     - 288.1
+     - 221.5
+   * - downstream 3
      - SS
-     - 1,972.8
-     - 150.1
-     - 417.8
-     - 307.4
-   * - AXI (``s_axi_*``)
-     - FF
-     - 2,000.6
-     - 119.7
-     - 254.1
-     - 194.2
-   * - scan
-     - SS
-     - 1,019.5
-     - 218.1
-     - 662.1
-     - 438.4
-   * - scan
-     - FF
-     - 1,012.7
-     - 160.7
-     - 432.1
-     - 280.5
-   * - resets
-     - SS
-     - 939.9
-     -
-     -
-     -
-   * - resets
+     - 913.5
+     - 174.2
+     - 499.8
+     - 342.5
+   * - downstream 3
      - FF
      - 969.7
+     - 153.4
+     - 316.2
+     - 226.8
+   * - AXI (``s_axi_*``)
+     - SS
+     - 1,955.8
+     - 144.5
+     - 425.4
+     - 350.3
+   * - AXI (``s_axi_*``)
+     - FF
+     - 1,989.1
+     - 114.4
+     - 259.7
+     - 215.7
+   * - scan
+     - SS
+     - 1,013.3
+     - 215.3
+     - 616.5
+     - 435.0
+   * - scan
+     - FF
+     - 1,007.3
+     - 157.2
+     - 399.0
+     - 278.3
+   * - resets
+     - SS
+     - 936.8
+     -
+     -
+     -
+   * - resets
+     - FF
+     - 967.8
      -
      -
      -
 
-Every port's figures, with the block's and the model's value for each transition and how much better the model is, are in ``doc/integration_readback_ss.csv`` and ``doc/integration_readback_ff.csv``. ``make integration-readback`` generates both files from the read-back (``flow/stages/handoff_compare.tcl``). The figures are run K's, from ``make handoff`` on its routed block with the hand-off scripts of this page. A top whose input drivers or output loads differ from the SDC's should time the block's ports against the flat netlist and parasitics as well.
+Every port's figures, with the block's and the model's value for each transition and how much better the model is, are in ``doc/integration_readback_ss.csv`` and ``doc/integration_readback_ff.csv``. ``make integration-readback`` generates both files from the read-back (``flow/stages/handoff_compare.tcl``). The figures are run N's, from ``make handoff`` on its routed block with the hand-off scripts of this page. A top whose input drivers or output loads differ from the SDC's should time the block's ports against the flat netlist and parasitics as well.
 
 What was run and what was not
 -----------------------------
 
-``make handoff`` ran on run K's routed block and wrote every view, the GDS copy included; its layer check passed (``PASS check_layers: 0 shapes on V7/M8/V8/M9/V9, 1379 on M7; abstract srg: 425 signal pins, supply pins VDD VSS on M7, obstructions on M1 M2 M3 M4 M5 M6 M7 SLVTP LVTN LVTP SLVTN``), and so did the pin check and the read-back, whose figures are above. It ran again on the same block with the timing models and read-back of this page, which changed no other view, and both corners of the read-back passed. The early views (``HANDOFF_STAGE=place`` and ``cts``) ran on earlier databases; none of their figures stands on this page.
+``make handoff`` ran on run N's routed block at commit ec140cb, with the timing models and read-back of this page, and wrote every view, the GDS copy included. Its layer check passed (``PASS check_layers: 0 shapes on V7/M8/V8/M9/V9, 1211 on M7; abstract srg: 425 signal pins, supply pins VDD VSS on M7, obstructions on M1 M2 M3 M4 M5 M6 M7 SLVTN LVTP LVTN SLVTP``), and so did the pin check and both corners of the read-back, whose figures are above. The early views (``HANDOFF_STAGE=place`` and ``cts``) ran on earlier databases; none of their figures stands on this page.
 
 Not run: a top-level flow on these views, so no router has read the abstract's pins inside its obstructions, and no top has read the written SDC files; a flat timing of a top with the block's netlist and parasitics; a timing model in shift mode or at TT; a timer other than OpenSTA on the timing models; a read-back at loads or input slews other than the SDC's.
 
@@ -358,7 +358,7 @@ Known weaknesses
 * Both macros have a typical view only. The block's SS and FF timing, and so the timing models, take the macros at typical with a 10% derate, and their power at typical.
 * The timing models cover func mode only, at SS and FF. Shift mode is timed only inside the block.
 * The setup and hold arcs of the timing models are single values, and their clock-to-output tables equal the block's figures at the SDC's loads only. A top whose drivers are slower than the SDC's, or whose loads are far from 4 fF and 10 fF, should also time the block's ports against the flat netlist and parasitics.
-* The timing models are safe for hold only when the top reads the early view for min paths. The late view alone is optimistic by up to 88.4 ps at SS at the outputs.
+* The timing models are safe for hold only when the top reads the early view for min paths. The late view alone is optimistic by up to 82.7 ps at SS at the outputs.
 * The abstract carries no antenna figures, so the top's antenna check cannot see the gate area behind the block's pins.
 * The abstract's obstructions cover the whole die on M1 to M7, so the top routes nothing over the block below M8.
 * ``srg_func.sdc`` and ``srg_shift.sdc`` name a register clock pin inside the block as each clock's reference, chosen on the routed block: a new route of the block can pick another register.

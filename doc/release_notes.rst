@@ -1,40 +1,88 @@
 Release notes
 =============
 
-Release 1.0 of the SRG block is cut at commit 799a9d5, and it is the signed-off release; release 1.1 is not cut (below). ``signoff run signoff/srg.toml --release`` passes on the closing run's block (run K), and every target of the specification that is measured is met; no item is open.
+Release 1.1 of the SRG block is cut at commit ec140cb, and it is the signed-off release. It passes ``make signoff`` and ``signoff run signoff/srg.toml --release`` on its closing run's block (run N), and every target of the specification that is measured is met. Release 1.0 (below) stays buildable from its own commit.
 
-Release 1.1 (not cut)
----------------------
-
-Release 1.1 is not cut: its closing run does not pass sign-off. What follows is the state of the attempt.
+Release 1.1
+-----------
 
 .. list-table::
    :header-rows: 1
 
    * - Item
      - Value
-   * - Candidate commit
-     - 2468cb4 (flow of release 1.1; later commits change the own clock tree check and the records)
+   * - Release commit
+     - ec140cb (flow, constraints and RTL as built and signed off; later commits add records and documents only)
    * - RTL
      - second freeze, commit dc1d3c8, ``STREAM_SYMBOLS`` = 4, unchanged since release 1.0
+   * - Outline
+     - 271.674 x 181.440 um (49,292 um2), M1 to M7
+   * - Cells
+     - 71,558 after synthesis and scan, 87,192 standard cells routed (without fill, taps and decaps), 836 of them in 76 spare clusters, 12 macros
    * - Closing run
-     - run M (``runs/run_m.rst``): ``make signoff`` on a clean clone at 2468cb4 in a build folder that was empty when it began, at 8 threads and seed 1, with the locked limits beside the clone
+     - run N (``runs/run_n.rst``): ``make signoff`` on a clean clone in a build folder that was empty when it began, at 8 threads and seed 1, with the locked limits beside the clone; the stages to detailed route at commit 16f3067, whose inputs to those stages are the release commit's, and the ECO round onward at ec140cb
    * - ``make signoff`` verdict
-     - ``SIGNOFF FAIL srg (not signed off): 27 passed; failed: slack; not applicable: frozen, antenna, rebuilt, levels, faults, record``
+     - ``SIGNOFF PASS srg: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record``
    * - ``signoff run signoff/srg.toml --release`` verdict
-     - not run
+     - ``SIGNOFF PASS srg: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults``
+
+Setup passes by +10.76 ps and hold by +0.363 ps at their worst corners, at 53.700 mW and 14,507 um2 of cells. The lock passes (2 of 2). Every own check passes: layers, Vt mix (SLVT 5.4%), clock insertion (core_clk's latest register 345.2 ps against 350, cfg_clk's 356.2 ps against 420, means 0.3 ps apart), the four-state reset, scan shift through the eight chains of the routed netlist, and the routed floorplan with its port registers and spares. The release run, with the lock beside the clone, passed the lock and the record check, which compared its 16 figures with ``runs/signoff.csv`` as ``make signoff`` had written it (run N's, now committed), and read the static drop at 0.64% on VDD and 0.72% on VSS.
 
 Changes since 1.0, each with its finding in ``doc/design_review.rst``:
 
-- R27: the flow, the GDS stream and sign-off read the kit's two SRAM abstracts as shipped; pin access, the route and sign-off's macros, routing, lvs and drc checks pass on them in runs L and M (``runs/stock_abstracts.rst``).
-- R28: the hand-off has a late and an early Liberty view per corner, set to the block's own figures at all 423 ports, and a read-back that fails on any model figure better than the block's by over 0.01 ps; on run M's block it passed at SS and FF (``runs/timing_models.rst``, ``doc/integration.rst``).
-- R29: ``make drc-draws`` runs sign-off's drc with further seeds and lists the windows of each draw and their union (``scripts/drc_windows.py``).
-- R30: 76 spare cell clusters, 836 cells and 109.7 um2, placed at global placement and held by the floorplan check (``doc/floorplan.rst``, Spare cells); the clock split now reads its slews after a full delay calculation, without which the spares' run L missed the insertion limit (``runs/run_l.rst``).
-- R31: the README's routed picture is redrawn with the units, macros and their names, straps and spares (from run M's GDS).
-- The ECO round repairs setup before hold, and the own clock tree check leaves out the spare flip-flops' tied clock pins.
+- R27: the flow, the GDS stream and sign-off read the kit's two SRAM abstracts as shipped, with no edited copy. Pin access, the route and sign-off's macros, routing, lvs and drc checks pass on them in runs L, M and N (``runs/stock_abstracts.rst``).
+- R28: the hand-off has a late and an early Liberty view per corner, each written in a session of its own and set to the block's own figures at all 423 ports, and a read-back that fails on any model figure better than the block's by over 0.01 ps. On run N's block the worst model-minus-block hold difference is 0.0000 ps at SS and at FF, and no figure is better than the block's by more than 0.0002 ps (``runs/timing_models.rst``, ``doc/integration.rst``).
+- R29: sign-off's drc ran on run N's GDS with further seeds, each in a folder of its own. The default draw and seeds 1 to 9 each passed with no judged violation, and together they covered 357 of the 532 windows (67.1%) (``runs/run_n.rst``, Drc draws).
+- R30: 76 spare cell clusters, 836 cells and 109.7 um2, placed at global placement before the tree and held by the floorplan check (``doc/floorplan.rst``, Spare cells). The clock split at global route now reads its slews after a full delay calculation, without which the spares' run L missed the insertion limit (``runs/run_l.rst``).
+- R31: the README's routed picture shows the units, the macros with their names, the straps, the channels and the spares, drawn from run N's GDS.
+- The ECO round repairs setup before hold, and keeps 12 ps of hold margin for its full route, where 8 ps left two misses of 0.056 ps in run M (``runs/hold_round.rst``). The own clock tree check leaves out the spare flip-flops' tied clock pins.
 - The locked limits bound the die at 49,293 um2 (``signoff/srg.limits.toml``).
 
-What stands open: hold misses by 0.056 ps at two endpoints at FF in both modes (``g_stream[1].u_line_buffer.g_bank_input[0].wdata[31]`` and ``[30]``), which needs a scripted ECO on the routed database and a new sign-off run; then ``make handoff`` and ``signoff run --release`` on that build, and the release notes' figures. On run M's GDS five drc draws passed and covered 300 of the 532 windows (56.4%); the draws on the release build are still to be run.
+Views of 1.1
+------------
+
+``make handoff`` built every view into ``build/srg/handoff/`` from run N's routed block, in the same clone, after ``make signoff``, in 581 s:
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - File
+   * - GDS, filled and routed, no shape above M7
+     - ``srg.gds``
+   * - Verilog netlist, plain and with supply pins
+     - ``srg.v``, ``srg_pwr.v``
+   * - LEF abstract: outline, signal pins on their tracks, VDD and VSS on the M7 straps, obstructions on M1 to M7
+     - ``srg.lef``, with ``srg_pins.csv`` and ``srg_straps.csv``
+   * - Liberty, func mode, late and early view at SS and at FF, each corner written in a session of its own
+     - ``srg_ss.lib``, ``srg_ss_early.lib``, ``srg_ff.lib``, ``srg_ff_early.lib``
+   * - SPEF (the kit has one set of RC rules)
+     - ``srg.spef``
+   * - SDC, one per mode, as the top reads them
+     - ``srg_func.sdc``, ``srg_shift.sdc``
+
+Its layer check of the GDS and the abstract passed (``PASS check_layers: 0 shapes on V7/M8/V8/M9/V9, 1211 on M7; abstract srg: 425 signal pins, supply pins VDD VSS on M7, obstructions on M1 M2 M3 M4 M5 M6 M7 SLVTN LVTP LVTN SLVTP``), and so did the pin check and the read-back of both corners (1,604 figures each). None of the views is committed.
+
+What was run for 1.1
+--------------------
+
+- ``make signoff`` (run N) as above: every stage, every check of the sign-off command, and the own checks.
+- ``make handoff`` on run N's routed block.
+- ``signoff run signoff/srg.toml -j 8 --release`` on the same build, at the release commit, with the locked limits beside the clone.
+- Sign-off's drc with seeds 1 to 9 on run N's GDS, two at a time.
+- ``make ci`` through ``.ci/run`` on a clean clone with an empty HOME (CI_SENTENCE).
+
+What was not run for 1.1
+------------------------
+
+- The drc deck on the 175 windows that no draw reached.
+- A route of changed nets alone on the routed block: tried on run M's block, it did not converge (``runs/hold_round.rst``).
+- A top level built on the views, a timing model in shift mode or at TT.
+
+Open items and margins of 1.1
+-----------------------------
+
+No target of the specification is open. The thin margins are hold (+0.363 ps at FF, after the ECO round's route used 11.6 ps of its 12 ps margin on one endpoint), setup (+10.76 ps at SS), and the core tree's latest register (345.2 ps against 350; the 330 ps aim of the design review is not met).
 
 Release 1.0
 -----------

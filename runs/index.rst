@@ -276,3 +276,21 @@ Each row is one run of the flow on the full ``srg`` block, at W = 8 up to run D 
      - pass on 107 of 532 windows; 0 router markers
      - 14,313
      - run_m.rst
+   * - the hold round: hold repair at a 2 ps margin on run M's ECO database and its extraction, and a route of the changed nets only (scratch)
+     - repair: 7 hold buffers, +2.06 ps on the timer's parasitics; route: stopped with DRT-1231 at pins of unchanged nets in every try
+     -
+     -
+     - -0.056 before the repair
+     -
+     - 2,390 router markers after the first pass, 2,336 after the second
+     -
+     - hold_round.rst
+   * - N: ``make signoff`` in an empty build folder, stages to detailed route at 16f3067 and the ECO round onward at ec140cb, with a 12 ps hold margin in the ECO round (release 1.1)
+     - GDS, ``make signoff``: SIGNOFF PASS (28 passed); own checks all pass (core insertion 345.2 ps); ``make handoff`` passed its read-back; ``signoff run --release``: SIGNOFF PASS (29 passed)
+     - +10.76 (sign-off)
+     - 0
+     - +0.363 (sign-off)
+     - 0
+     - pass on 10 draws, 357 of 532 windows; 0 router markers
+     - 14,507
+     - run_n.rst

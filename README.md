@@ -4,52 +4,44 @@ The SRG block is the DisplayPort MST-to-SST stream regenerator of a docking hub 
 
 ![Routed srg block](doc/images/srg_routed.png)
 
-The routed block of run M (W = 4, RTL dc1d3c8, commit 2468cb4; not signed off, see Status) from its GDS (`make routed-image`, `flow/picture_routed.py`). Streams 0 and 1 hang their macros from the north edge, streams 2 and 3 stand theirs on the south edge, each stream's line buffer fills the channel between its two banks, the unpackers lie west of the macros and the reframers east, beside the downstream ports. The colours mark the units, grey the macros, red and blue the M7 VDD and VSS straps that run the full height, and black bars the 76 spare cell clusters.
+The routed block of run N (release 1.1: W = 4, RTL dc1d3c8, commit ec140cb) from its GDS (`make routed-image`, `flow/picture_routed.py`). Streams 0 and 1 hang their macros from the north edge, streams 2 and 3 stand theirs on the south edge, each stream's line buffer fills the channel between its two banks, the unpackers lie west of the macros and the reframers east, beside the downstream ports. The colours mark the units, grey the macros, red and blue the M7 VDD and VSS straps that run the full height, and black bars the 76 spare cell clusters.
 
 ## Status
 
-**Release 1.1 is not cut.** Its closing run, run M (`runs/run_m.rst`: `make signoff` on a clean clone at commit 2468cb4 in a build folder that was empty when it began, with the locked limits beside it), reads the kit's own SRAM abstracts, carries 76 spare cell clusters (836 cells, 109.7 um2) and writes hold-safe timing models, and ended in:
+**Release 1.1 is cut at commit ec140cb: the block passes sign-off, its release run, and every target of the specification that is measured.** The closing run is run N (`runs/run_n.rst`): `make signoff` on a clean clone in a build folder that was empty when it began, with the locked limits beside the clone. The stages to detailed route ran at commit 16f3067, and the ECO round onward at commit ec140cb, which changes no input of an earlier stage. Its verdict:
 
-    SIGNOFF FAIL srg (not signed off): 27 passed; failed: slack; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS srg: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
 
-Hold misses by 0.056 ps at FF at two endpoints, bits 31 and 30 of stream 1's first bank input write data, in func and shift mode; setup passes by +10.96 ps and every other check passes, drc on the default draw of 107 windows. The core tree's latest register reads 346.8 ps against 350, and `make handoff` on run M's block passed its read-back (no model figure better than the block's). In the run the own clock tree check failed on the 152 spare flip-flops alone, whose clock pins are tied low by design; it now leaves those out and fails on any other unclocked sink, and run again on run M's block it passes. No scripted ECO for the two endpoints has been run, and `signoff run --release` was not run. Until a run passes, release 1.0 below is the signed-off state of the block, and the figures of the table below are release 1.0's. Release 1.0 was built by the flow of its own commit (799a9d5), with edited macro abstracts, no spare cells and the earlier timing models; the flow at the head of this repository carries the 1.1 changes and has not passed sign-off.
+Setup passes by +10.76 ps and hold by +0.363 ps at their worst corners, electrical, clocks and lvs pass every item, and drc passes on the 107 of 532 windows that the command draws by default, as does the routing check. Nine further drc draws on the same GDS (seeds 1 to 9) passed too, with no judged violation, and with the default draw they covered 357 of the 532 windows (67.1%, `runs/run_n_drc_draws.txt`). `signoff/pending` is empty. `runs/signoff.csv` is run N's record from `--record`.
 
-### Release 1.0
-
-**Release 1.0 is cut at commit 799a9d5: the block passes sign-off, its release run, and every target of the specification that is measured.** The closing run is run K (`runs/run_k.rst`): `make signoff` on a clean clone in a build folder that was empty when it began, which builds every stage from synthesis to GDS and then runs the sign-off command and the own checks. The stages to detailed route ran at commit 0d86a97, and the ECO round onward at commit 799a9d5, which changes no input of an earlier stage. Its verdict:
-
-    SIGNOFF PASS srg: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
-
-The lock item is not applicable in that clone, which has no lock to compare beside it; `signoff lock` passes in the project's own checkout. Setup passes by +19.9 ps and hold by +0.61 ps at their worst corners, electrical, clocks and lvs pass every item, and drc passes on the 107 of 532 windows that the command draws by default, as does the routing check. `signoff/pending` is empty. `runs/signoff.csv` is run K's record from `--record`.
-
-Every own check passes on run K, the clock tree check among them: the core tree's latest register reads 347.6 ps at SS against the 350 ps limit (design review R25, closed by the ECO round's clock-crossing step, `runs/clock_crossings.rst`). `make handoff` built every view from run K's routed block, and `signoff run signoff/srg.toml --release` on the same build ended in `SIGNOFF PASS srg: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults` (`doc/release_notes.rst`).
+Release 1.1 reads the kit's own SRAM abstracts, carries 76 spare cell clusters (836 cells, 109.7 um2) and writes timing models that are never better than the block for hold (design review R27 to R31). Every own check passes on run N, the clock tree check among them: the core tree's latest register reads 345.2 ps at SS against the 350 ps limit. `make handoff` built every view from run N's routed block, and its read-back found no model figure better than the block's by more than 0.01 ps (the largest difference 0.0002 ps, a setup figure, and 0.0000 ps for hold). `signoff run signoff/srg.toml --release` on the same build ended in `SIGNOFF PASS srg: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults`, its lock and record items among the passes (`doc/release_notes.rst`). Release 1.0 (commit 799a9d5, run K) is described there too.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Upstream throughput | 1.0 beat per cycle | 1.0, with all four streams loaded (16, 16, 16, 15 slots) | bench `test=workload`, RTL dc1d3c8 |
-| Core clock | 1.0 GHz, setup at SS with 5% OCV and 30 ps uncertainty | met, +19.9 ps | run K (799a9d5), `make signoff` |
-| Hold at SS and FF | no violation | met in both modes, +0.61 ps | run K (799a9d5), `make signoff` |
-| Insertion delay | core at most 350 ps, cfg at most 420 ps | core latest 347.6 ps, cfg_clk latest 324.7 ps, cfg_clk's mean 6.0 ps before core_clk's (plan: within 30); the review's 330 ps aim is not met | run K (799a9d5), `scripts/check_clock_tree.tcl` |
-| Slew | 0.32 ns at every pin | met at SS, TT and FF in both modes | run K (799a9d5), `make signoff` |
-| Clock slew | 60 ps at every clock pin at TT | met: sign-off's clocks check passes all 16 items | run K (799a9d5), `make signoff` |
-| Vt mix | SLVT at most 25% of cells | 5.6% of 84,532 cells | run K (799a9d5), `scripts/check_vt_mix.tcl` |
+| Core clock | 1.0 GHz, setup at SS with 5% OCV and 30 ps uncertainty | met, +10.76 ps | run N (ec140cb), `make signoff` |
+| Hold at SS and FF | no violation | met in both modes, +0.363 ps | run N (ec140cb), `make signoff` |
+| Insertion delay | core at most 350 ps, cfg at most 420 ps | core latest 345.2 ps, cfg_clk latest 356.2 ps, cfg_clk's mean 0.3 ps after core_clk's (plan: within 30); the review's 330 ps aim is not met | run N (ec140cb), `scripts/check_clock_tree.tcl` |
+| Slew | 0.32 ns at every pin | met at SS, TT and FF in both modes | run N (ec140cb), `make signoff` |
+| Clock slew | 60 ps at every clock pin at TT | met: sign-off's clocks check passes all 16 items | run N (ec140cb), `make signoff` |
+| Vt mix | SLVT at most 25% of cells | 5.4% of 87,192 cells | run N (ec140cb), `scripts/check_vt_mix.tcl` |
 | Utilization | 50% on a 3:2 rectangle | 49.9% at the floorplan, die 271.674 x 181.440 um (49,292 um2, goal at most 52,032) | run E floorplan (dc1d3c8), unchanged since |
-| Port budgets | upstream in 400 ps, downstream out 500 ps, AXI 1.1 ns | constrained; sign-off's sdc and constrained checks pass | run K (799a9d5), `make signoff` |
-| Static IR | at most 3% per rail | VDD 0.61% (4.30 mV), VSS 0.63% (4.44 mV), fed over all M7 straps, at 53.7 mW | run K (799a9d5), `make signoff` |
-| Layers | M1 to M7 only | no shape on V7, M8, V8, M9 or V9 in the GDS (1,379 shapes on M7) | run K (799a9d5), `scripts/check_layers.py` |
-| DRC, LVS | the kit's decks | pass: drc on the 107 of 532 windows drawn by default (the other windows were not checked; 48,298 markers in 15 stock rules that stock blocks break too are not judged), sign-off's routing check (7 of 7), and LVS (the kit has no LVS deck; the command traces metal to the cells' pins, 7 of 7) | run K (799a9d5), `make signoff` |
-| Cells | about 50,000 (estimate) | 71,558 synthesized at W = 4, 84,532 standard cells routed (without fill, taps and decaps) | run K (799a9d5) |
+| Port budgets | upstream in 400 ps, downstream out 500 ps, AXI 1.1 ns | constrained; sign-off's sdc and constrained checks pass | run N (ec140cb), `make signoff` |
+| Static IR | at most 3% per rail | VDD 0.64% (4.47 mV), VSS 0.72% (5.07 mV), fed over all M7 straps, at 53.7 mW | run N (ec140cb), `signoff run --release` |
+| Layers | M1 to M7 only | no shape on V7, M8, V8, M9 or V9 in the GDS (1,211 shapes on M7) | run N (ec140cb), `scripts/check_layers.py` |
+| DRC, LVS | the kit's decks | pass: drc on the 107 of 532 windows drawn by default and 9 further draws (seeds 1 to 9), 357 of the 532 windows in all (67.1%), with no judged violation (48,419 markers in 16 rules that stock blocks break too are not judged), sign-off's routing check (7 of 7), and LVS (the kit has no LVS deck; the command traces metal to the cells' pins, 7 of 7) | run N (ec140cb), `make signoff` and drc draws |
+| Cells | about 50,000 (estimate) | 71,558 synthesized at W = 4, 87,192 standard cells routed (without fill, taps and decaps) | run N (ec140cb) |
 | Coverage | 90% of lines and branches | 100% of lines (1,279), 99.3% of branches (457 of 460) | sign-off coverage, `make ci` at 4ad0822 |
 | Mutants | 26 of 30, 14 of 20 in control | 30 of 30, 20 of 20 | sign-off mutants, `make ci` at 4ad0822 |
 
-The RTL was frozen a second time at commit dc1d3c8 (doc/plan.rst, RTL freeze), at W = 4, and the die was fixed from that netlist at 271.674 x 181.440 um. The run records are in `runs/` (run M: `runs/run_m.rst`, run L: `runs/run_l.rst`, run K: `runs/run_k.rst`, run J: `runs/run_j.rst`, run I: `runs/run_i.rst`, run H: `runs/run_h.rst`, run G: `runs/run_g.rst`, run F: `runs/run_f.rst`, run E: `runs/run_e.rst`). `runs/signoff.csv` holds run K's figures, which `make signoff` wrote with `signoff run --record`. The hand-off views and what the top level needs are in `doc/integration.rst`, with run K's figures; `make handoff` built every view from run K's routed block.
+The RTL was frozen a second time at commit dc1d3c8 (doc/plan.rst, RTL freeze), at W = 4, and the die was fixed from that netlist at 271.674 x 181.440 um. The run records are in `runs/`, listed in `runs/index.rst` (run N: `runs/run_n.rst`, run M: `runs/run_m.rst`, run K: `runs/run_k.rst`). The hand-off views and what the top level needs are in `doc/integration.rst`, with run N's figures.
 
 ## Known weaknesses
 
-- The core tree meets its insertion limit by 2.4 ps (347.6 ps in run K), not the 330 ps aim of the design review, and its registers spread from 250.6 to 347.6 ps. The tree is built and balanced on placement estimates that know no macro; the ECO round then moves or copies the tree buffers whose wires cross a macro column, judged on the routed block (R25). The round times the changed clock nets on placement estimates until it routes again: on one routed block these matched the extraction within 3 ps at the four registers probed, and on no other.
-- The global route stage's clock split reads only register, clock gate and macro clock pins, so it never sees the slew at the inputs of tree buffers below a clock net that detours round a macro column; only the ECO round reads those, and only on core_clk's tree (`runs/clock_crossings.rst`). Hold passes by 0.61 ps at its worst corner in run K.
-- Release 1.1 is not signed off: run M misses hold by 0.056 ps at two endpoints after the ECO round, whose hold repair meets an 8 ps margin on estimates and then routes the whole block again. The flow has no scripted fix on the routed database for such last misses yet.
-- Sign-off's drc deck checks 107 of the die's 532 windows a draw. On run M's GDS five draws (the default and seeds 1 to 4) passed and together covered 300 windows (56.4%); the other 232 were not checked, and release 1.0's build was checked on its default 107 only. Nothing in the flow counts the patch wires of a saved database: run H lost them unnoticed until sign-off.
+- The core tree meets its insertion limit by 4.8 ps (345.2 ps in run N), not the 330 ps aim of the design review, and its registers spread from 254.6 to 345.2 ps. The tree is built and balanced on placement estimates that know no macro; the ECO round then moves or copies the tree buffers whose wires cross a macro column, judged on the routed block (R25). The round times the changed clock nets on placement estimates until it routes again: on one routed block these matched the extraction within 3 ps at the four registers probed, and on no other.
+- The global route stage's clock split reads only register, clock gate and macro clock pins, so it never sees the slew at the inputs of tree buffers below a clock net that detours round a macro column; only the ECO round reads those, and only on core_clk's tree (`runs/clock_crossings.rst`).
+- Hold passes by 0.363 ps at FF in run N. The ECO round repairs hold to 12 ps on partly estimated parasitics and then routes the whole block again, and that route moved one hold slack by at least 11.6 ps, nearly the whole margin. A change that moves the route further can leave a hold miss that only another full ECO round can fix (`runs/hold_round.rst`). The margin cost 1,964 hold buffers, where run M's 8 ps cost 195 and left two misses of 0.056 ps.
+- Sign-off's drc deck checks 107 of the die's 532 windows a draw. On run N's GDS ten draws (the default and seeds 1 to 9) passed and together covered 357 windows (67.1%); the other 175, most of them over the macro columns, were not checked, and release 1.0's build was checked on its default 107 only. Nothing in the flow counts the patch wires of a saved database: run H lost them unnoticed until sign-off.
 - With the spare cells in, the clock split at global route read the slews of its clock pins from before the split (run L); the flow now calculates every delay before it reads them (`runs/run_l.rst`), but why the reading pin by pin stayed old only with the spares in was not found.
 - The ECO round routes the whole block again after its edits, on the full route's guides, which takes about as long as the full route itself (105 minutes in run H, 137 for the stage). Its smaller routes failed: in the full route's own session (run G) the router took up the whole die and left 147 new nets without a wire (which the stage's own check now catches), and in a session of its own with only the changed nets' wires removed (run H's first attempt) it laid new wires over the kept ones. Both followed an extraction in the same session, which rewrites the wires. On run M's routed block a route of only the nets of 7 hold buffers, with the parasitics from the ECO round's extraction and no extraction before it, was tried in the repair's session and in sessions of its own (`runs/hold_round.rst`): the router found about 2,400 M1 and M2 spacing markers in wires that nothing had touched, cleared almost none of them in a pass, and stopped with DRT-1231 at pins of unchanged nets in every try. The flow has no route of changed nets alone on the routed block, so a last hold miss can be fixed only by another ECO round, and its full route moves every slack again (by at least 8.06 ps in run M, hence the round's 12 ps hold margin).
 - The loop now holds the integrator alone through vertical blanking (design review R23). It pulls in from a NCO_NOMINAL error only by its integral gain, so in formats with long blanking the error it can pull in from is small (0.52% in the `vblank` formats); the plan gives the rule. Three runs (`vblank`, `lock`, `stall`) were set inside the rule, and at their old settings they fail.
