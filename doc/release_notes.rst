@@ -70,7 +70,7 @@ What was run for 1.1
 - ``make handoff`` on run N's routed block.
 - ``signoff run signoff/srg.toml -j 8 --release`` on the same build, at the release commit, with the locked limits beside the clone.
 - Sign-off's drc with seeds 1 to 9 on run N's GDS, two at a time.
-- ``make ci`` through ``.ci/run`` on a clean clone with an empty HOME (CI_SENTENCE).
+- ``make ci`` through ``.ci/run`` on a clean clone with an empty HOME at commit f2bd616, in 669 s, after which only documents changed.
 
 What was not run for 1.1
 ------------------------
