@@ -161,7 +161,9 @@ A read that is accepted after the write's response returns the new value.
 Registers
 ---------
 
-Addresses are byte offsets. Fields not listed read zero. Every RW field resets to zero at a cfg reset. ID and PARAM are constants, and the RO status fields show the core side, which a cfg reset does not touch.
+Addresses are byte offsets. Fields not listed read zero. Every RW field resets to zero at a cfg reset. ID and PARAM are constants, and the status fields show the core side, which a cfg reset does not touch.
+
+Two revisions of the block exist. Revision 1 is release 1.1's mask set, built from ``rtl/``. Revision 2 is the same block changed by a metal-only ECO (release 1.2, :doc:`eco`): it adds SN_STATUS bit 4 RESTART, keeps every sticky status bit through a cfg reset, and reads 0x53524702 from ID. Software tells the two apart by ID. Where this page gives the two revisions different behaviour, it says so.
 
 .. list-table::
    :header-rows: 1
@@ -173,7 +175,7 @@ Addresses are byte offsets. Fields not listed read zero. Every RW field resets t
    * - 0x000
      - ID
      - RO
-     - 0x53524701
+     - 0x53524701 in revision 1, 0x53524702 in revision 2
    * - 0x004
      - CTRL
      - WO
@@ -225,7 +227,7 @@ Addresses are byte offsets. Fields not listed read zero. Every RW field resets t
    * - 0x21C + 0x40N
      - SN_STATUS
      - RO, W1C
-     - bit 0 LOCKED (RO), bit 1 OVERFLOW (W1C), bit 2 VMISMATCH (W1C), bit 3 MSA_SEEN (W1C), bits 25:16 FILL (RO)
+     - bit 0 LOCKED (RO), bit 1 OVERFLOW (W1C), bit 2 VMISMATCH (W1C), bit 3 MSA_SEEN (W1C), bit 4 RESTART (W1C, revision 2; reads 0 in revision 1), bits 25:16 FILL (RO)
    * - 0x220 + 0x40N
      - SN_MVID
      - RO
@@ -247,6 +249,17 @@ Each line sample of a stream's rate loop is a core cycle, the one that begins at
 
 NCO_NOMINAL is taken when the stream starts. The loop starts from it and keeps the increment within NCO_NOMINAL - NCO_NOMINAL/8 and NCO_NOMINAL + NCO_NOMINAL/8 (NCO_NOMINAL/8 rounded down, the upper limit at most 2^32 - 1) until the stream stops, so SN_INCREMENT always reads within that window while the stream runs. NCO_NOMINAL must be at least 8, because below that the window holds NCO_NOMINAL alone, and 0 would never start a pace. FILL counts the words accepted into the line buffer and not yet released by the reframer, and the loop holds it near SETPOINT at the start of each active line.
 
+Sticky status bits
+------------------
+
+OVERFLOW, VMISMATCH, MSA_SEEN and, in revision 2, RESTART are sticky bits on the core side. An event sets its bit, a write of 1 to the bit's position in SN_STATUS clears it, and a write of 0 leaves it. A clear acts in the core cycle that begins at the write's register edge, the edge at which BVALID rises, and the bit reads clear from the next core edge. An event in that same core cycle wins, and the bit stays set. A core reset clears all four.
+
+* OVERFLOW is set when the stream's line buffer or packet buffer drops a word (:doc:`plan`, Stream unpacker).
+* VMISMATCH is set by an upstream MSA whose Vtotal, Vheight or Hwidth differs from the programmed V_TOTAL, V_ACTIVE or H_ACTIVE, and MSA_SEEN by every good MSA.
+* RESTART (revision 2) is set when a running stream stops because its line buffer has no word at a word pace, or the line's first word lacks line-start or carries frame-start off line 0 (:doc:`plan`, SST reframer). The bit is set at the core edge at which LOCKED falls for that stop. It is not set when the stream stops because ENABLE is cleared or because of an overflow flush (OVERFLOW records that), even where a missing or bad word meets that stop in the same cycle, and it is not set by either reset. The stream starts again at the next frame-start word, as in revision 1, and RESTART stays set until it is cleared.
+
+A cfg reset does not touch the sticky bits in revision 2: each keeps the value it had, whatever W1C writes came before. In revision 1 a cfg reset clears OVERFLOW, VMISMATCH or MSA_SEEN of a stream if an odd number of writes of 1 to that bit have been made since the last cfg reset, and leaves it otherwise. The cause is that the cfg side's clear toggles return to 0 at a cfg reset and the core side reads that change as a clear (:doc:`design_review`, R35). Software on revision 1 that resets the cfg side should read SN_STATUS first.
+
 Where requests meet
 -------------------
 
@@ -262,7 +275,9 @@ Where requests meet
    * - An AXI read and write to one register in the same cycle
      - Both are done. The read returns the old value.
    * - A W1C write in the cycle in which the status event occurs again
-     - The event wins, and the bit stays set.
+     - The event wins, and the bit stays set. For RESTART the event is a stop for a missing or bad word in the core cycle that begins at the write's register edge.
+   * - A missing or bad line-buffer word in the cycle in which ENABLE is seen cleared or a flush stops the stream (revision 2)
+     - The stream stops for the ENABLE or the flush, and RESTART is not set.
    * - A write to SN_HTOTAL, SN_HSTART, SN_VTOTAL or SN_VSTART in mid-frame
      - The reframer takes the new timing at its next frame start. A field that is half written by byte strobes is taken as it stands then.
    * - A write to SN_LOOP in mid-frame
@@ -276,9 +291,9 @@ Where requests meet
    * - A bank read against a bank write on the same bank
      - The write wins, and the read tries again on the next cycle. The reframer sees only a later word.
    * - A core reset while cfg_clk runs
-     - The core side is flushed. Registers, enables and the active table stay. AXI accesses go on, and status reads show the reset values of the core side.
+     - The core side is flushed. Registers, enables and the active table stay. AXI accesses go on, and status reads show the reset values of the core side, with every sticky bit clear.
    * - A cfg reset while core_clk runs
-     - Registers return to zero, which disables every stream and clears the active table. The streams send the idle pattern from the next beat. AXI transactions in flight are dropped.
+     - Registers return to zero, which disables every stream and clears the active table. The streams send the idle pattern from the next beat. AXI transactions in flight are dropped. In revision 2 every sticky status bit keeps its value; in revision 1 see Sticky status bits above.
 
 Reset timing
 ------------
