@@ -28,7 +28,8 @@ LOG := $(BUILD_DIR)/logs
 .PHONY: all setup synth synth-units floorplan scan global_place repair place cts global_route detail_route eco finish gds \
 	signoff own-checks check-layers check-vt-mix check-clock-tree check-reset-x check-scan-shift \
 	check-cases images routed-image ci check-floorplan check-floorplan-routed \
-	check-floorplan-case check-spares-case check-port-flops-case drc-draws clean FORCE
+	check-floorplan-case check-spares-case check-port-flops-case drc-draws clean FORCE \
+	eco-sources eco-synth
 all: place
 
 # Stamps
@@ -283,6 +284,29 @@ ci:
 	signoff run signoff/$(DESIGN).toml --early $(BUILD_DIR)/global_place.odb --out build/signoff/ci_early
 	$(MAKE) check-floorplan check-floorplan-case check-spares-case check-port-flops-case check-cases check-reset-x
 	$(MAKE) check-scan-shift SCAN_ODB=$(BUILD_DIR)/global_place.odb
+
+# Revision 2, a metal-only ECO on release 1.1's final database (doc/eco.rst)
+# The patched sources: copies of rtl/, tb/ and model/ with the patches of eco/ applied. rtl/, tb/
+# and model/ themselves stay revision 1, so that every stage above rebuilds release 1.1.
+ECO_SRC := build/eco1
+ECO_BUILD := build/srg_eco1
+ECO_PATCHES := eco/rtl.patch eco/model.patch eco/tb.patch
+$(ECO_SRC)/sources.stamp: $(sort $(wildcard rtl/*.sv tb/*.sv model/*.sv)) $(ECO_PATCHES) FORCE
+	@mkdir -p $(@D)
+	@sha1sum $(filter-out FORCE,$^) | sha1sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "make: $(@F) changed"; fi
+$(ECO_SRC)/sources.done: $(ECO_SRC)/sources.stamp
+	rm -rf $(ECO_SRC)/rtl $(ECO_SRC)/tb $(ECO_SRC)/model
+	cp -r rtl tb model $(ECO_SRC)/
+	for patch in $(ECO_PATCHES); do \
+		if [ -s $$patch ]; then patch -s -p1 --no-backup-if-mismatch -d $(ECO_SRC) < $$patch || exit 1; fi; \
+	done
+	touch $@
+eco-sources: $(ECO_SRC)/sources.done
+
+# The patched RTL through the release flow's own synthesis stage, for the ECO's equivalence check
+eco-synth: $(ECO_SRC)/sources.done
+	$(MAKE) synth BUILD_DIR=$(ECO_BUILD) RTL_FILES="$$(ls $(ECO_SRC)/rtl/*.sv | LC_ALL=C sort | tr '\n' ' ')"
 
 include flow/handoff.mk
 
