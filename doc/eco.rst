@@ -25,29 +25,29 @@ The patch adds eight flip-flops, all on core_clk, and some gates. By stream N (0
      - Logic
      - Flip-flops
    * - RESTART event
-     - ``running & halt & ~stop_request`` in the reframer, where ``stop_request = flush | ~enable_q``. In the netlist ``halt`` is not a net of its own; while ``running`` is high the running flip-flop's D input is ``~rst & ~halt``, so the event is ``running & ~D & ~stop_request`` with the core reset taken by the sticky flip-flop's own reset term. Every input is an existing net: the running, flush and enable_q flip-flops' outputs and the running flip-flop's D net.
+     - ``running & halt & ~stop_request & enable`` in the reframer, where ``stop_request = flush | ~enable_q`` and ``enable`` is the SN_CTRL register bit itself. In the netlist ``halt`` is not a net of its own; while ``running`` is high the running flip-flop's D input is ``~rst & ~halt``, so the event is ``running & ~D & ~flush & enable_q & enable`` with the core reset taken by the sticky flip-flop's own reset term. Every input is an existing net: the running, flush, enable_q and ENABLE flip-flops' outputs and the running flip-flop's D net.
      - none
    * - RESTART clear
-     - ``restart_clear[N] = status_write & (write_stream == N) & write_data[4]`` on the cfg side, from the cfg pin registers; a core copy ``restart_clear_q`` and the clear ``restart_clear_q & ~restart_clear``
+     - ``restart_clear[N] = status_write & (write_stream == N) & write_data[4]`` on the cfg side, from the cfg pin registers; a core copy ``restart_clear_q`` and the clear ``restart_clear_q & ~restart_clear & ~cfg_rst_logic``, masked like the toggles so that a write dropped by a cfg reset clears nothing
      - ``restart_clear_q``
    * - RESTART bit
      - ``restart <= ~rst & (event | (restart & ~clear))``
      - ``restart``
    * - Read
-     - SN_STATUS bit 4 of the read multiplexer: ``restart[N]`` ANDed with the existing SN_STATUS address match of stream N, ORed into ``rdata[4]``'s input
+     - SN_STATUS bit 4 of the read multiplexer: ``restart[N]`` ANDed with the existing SN_STATUS address match of stream N, ORed into ``rdata[4]``'s read value inside the read register's reset gating (each ``s_axi_rdata`` D input is a NOR2 of the cfg reset and the inverted read value, and the term goes on the read value's side, so that a cfg reset still loads 0)
      - none
    * - cfg reset mask (R35)
      - each of the three toggle clears ``clear_toggle ^ clear_seen`` ANDed with ``~cfg_rst_logic``, 12 in all
      - none
 
-and once for the block: the ID constant's bit 0 taken out of ``rdata[0]``'s input and its address match ORed into ``rdata[1]``'s.
+and once for the block: the ID constant's bit 0 taken out of ``rdata[0]``'s read value and its address match ORed into ``rdata[1]``'s, both inside the reset gating. In revision 1 one inverted ID match net serves every set bit of the constant, and bit 0 takes it through a gate input of its own, so that input alone moves.
 
 Mapping onto spares
 -------------------
 
 No tool computes a functional patch, so the ECO stage (``flow/stages/eco1.tcl``) writes each function out by hand in the spare kinds: NAND2, NOR2, AOI22, OAI22, INVx2, BUFx4f and DFFHQNx1, eleven cells a cluster with a tie-low cell, 76 clusters. The stage finds each existing net that the patch joins by query on the database (register outputs and D nets keep the RTL's register names; gate and net names of combinational logic are not relied on, and a query that finds no net, or more than one, stops the stage). For each function it takes the free spares of the cluster nearest to the pins that the function joins, and the next cluster out when that one has no free cell of the kind. The spares' own QN outputs give the inverted register values, so no inverter is spent on them. The clusters have no tie-high cell: a constant 1, where one is needed, is an inverter with its input on the cluster's tie-low net.
 
-No cell is added, removed, moved or resized. A used spare's pins leave the tie net and join the patch's nets; unused spares, and unused inputs, stay on their cluster's tie-low net. The netlist changes only in the spares used and the nets that they join.
+No cell is added, removed, moved or resized. The spares and their tie nets are dont_touch, so the stage lifts that mark on the cells it uses and on their clusters' tie nets for the edit, and sets it again on the tie nets and the unused spares afterwards. A used spare's pins leave the tie net and join the patch's nets, and unused spares stay on their cluster's tie-low net. A used cell's unused input stays tied low only where a 0 leaves its function (a NOR2 input, or one input of an OAI22 group whose other input is used); a NAND2 used as an inverter has both inputs on the one net, and an AOI22 group is either wholly used or wholly tied. The netlist changes only in the spares used and the nets that they join.
 
 Clocking the spare flip-flops
 -----------------------------
@@ -69,10 +69,12 @@ The stage writes ``eco1_spares.csv`` (each spare used, by cluster and kind, and 
 Sign-off
 --------
 
-``signoff/srg_eco1.toml`` includes the same limits file as ``signoff/srg.toml`` and reads the ECO's database, GDS and netlist, the patched RTL and bench, and the synthesized patched RTL for equivalence. Its ``[frozen]`` table starts from release 1.1's final database and keeps the base layers (the same cells in the same places, fill too), ports, pins, pin order and outline, with ``layers`` set to the metal and via layers that the route needs. Its goals: no cell added, removed, moved or resized, and ``nets_rerouted`` at most the planned count plus a stated margin.
+``signoff/srg_eco1.toml`` includes the same limits file as ``signoff/srg.toml`` and reads the ECO's database, GDS and netlist, the patched RTL and bench, and the synthesized patched RTL for equivalence. Its ``[frozen]`` table starts from release 1.1's final database and keeps the base layers (the same cells in the same places, fill too), ports, pins, pin order and outline. The route of the changed nets is confined to the fewest metal layers it needs, from M1 up, and ``layers`` names the layers above them, whose wires, vias and fill must be exactly as they were, so that only the masks of the layers used change. Its goals: no cell added, removed, moved or resized, and ``nets_rerouted`` at most the planned count plus a stated margin.
 
 The project's own checks run on the ECO's database too: the clock tree check with the new sinks (core_clk's latest register at most 350 ps at SS, cfg_clk within 420 ps and within 30 ps of core_clk's mean), the Vt mix, the layers, the floorplan check (a used spare is known as used; every unused spare is still tied, and a spare whose tie was released with nothing connected fails), scan shift through the unchanged chains, and the four-state reset check on the patched netlist.
 
 The spare flip-flops are plain DFFHQNx1 cells, so the eight new registers are not on any scan chain. The ECO leaves these eight flip-flops off the scan chains, and the chains of revision 1 are unchanged.
+
+If the stage cannot be completed (a query that finds no net, no free spare of a kind or no ungated leaf in reach, a hold miss that no spare buffer reaches, or a route of the changed nets alone that cannot be made in three well-founded attempts), the miss stays in ``signoff/pending`` with its figure and cause, release 1.2 is cut from the best routed ECO database with its open rows listed, the README and release notes say that revision 2 is not signed off and why, and release 1.1 stays the signed-off state.
 
 CI runs the ECO configuration's ``lock``, ``design``, ``bench``, ``coverage`` and ``mutants`` beside the base's (R39).

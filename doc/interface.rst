@@ -256,9 +256,9 @@ OVERFLOW, VMISMATCH, MSA_SEEN and, in revision 2, RESTART are sticky bits on the
 
 * OVERFLOW is set when the stream's line buffer or packet buffer drops a word (:doc:`plan`, Stream unpacker).
 * VMISMATCH is set by an upstream MSA whose Vtotal, Vheight or Hwidth differs from the programmed V_TOTAL, V_ACTIVE or H_ACTIVE, and MSA_SEEN by every good MSA.
-* RESTART (revision 2) is set when a running stream stops because its line buffer has no word at a word pace, or the line's first word lacks line-start or carries frame-start off line 0 (:doc:`plan`, SST reframer). The bit is set at the core edge at which LOCKED falls for that stop. It is not set when the stream stops because ENABLE is cleared or because of an overflow flush (OVERFLOW records that), even where a missing or bad word meets that stop in the same cycle, and it is not set by either reset. The stream starts again at the next frame-start word, as in revision 1, and RESTART stays set until it is cleared.
+* RESTART (revision 2) is set when a running stream stops because its line buffer has no word at a word pace, or because the line's first word lacks line-start, carries frame-start on a line other than line 0, or lacks frame-start on line 0 (:doc:`plan`, SST reframer). The bit is set at the core edge at which LOCKED falls for that stop. It is not set when the stream stops because ENABLE is cleared or because of an overflow flush (OVERFLOW records that), even where a missing or bad word meets that stop in the same cycle, and it is not set by either reset. The reframer sees a cleared ENABLE one core edge after the write's register edge, so a missing or bad word in the core cycle that begins at that edge stops the stream, and RESTART counts that stop as one for ENABLE and stays clear. The stream starts again at the next frame-start word, as in revision 1, and RESTART stays set until it is cleared.
 
-A cfg reset does not touch the sticky bits in revision 2: each keeps the value it had, whatever W1C writes came before. In revision 1 a cfg reset clears OVERFLOW, VMISMATCH or MSA_SEEN of a stream if an odd number of writes of 1 to that bit have been made since the last cfg reset, and leaves it otherwise. The cause is that the cfg side's clear toggles return to 0 at a cfg reset and the core side reads that change as a clear (:doc:`design_review`, R35). Software on revision 1 that resets the cfg side should read SN_STATUS first.
+A cfg reset does not touch the sticky bits in revision 2: each keeps the value it had, whatever W1C writes came before. A W1C write that the reset drops (one whose BVALID never rises) clears nothing. In revision 1 a cfg reset clears OVERFLOW, VMISMATCH or MSA_SEEN of a stream if an odd number of writes of 1 to that bit have been made since the last cfg reset, and leaves it otherwise. The cause is that the cfg side's clear toggles return to 0 at a cfg reset and the core side reads that change as a clear (:doc:`design_review`, R35). Software on revision 1 that resets the cfg side should read SN_STATUS first.
 
 Where requests meet
 -------------------

@@ -1,6 +1,6 @@
 diff -ru a/rtl/srg.sv b/rtl/srg.sv
 --- a/rtl/srg.sv	2026-12-23 06:10:39.844958378 +0000
-+++ b/rtl/srg.sv	2026-12-23 06:10:53.643320640 +0000
++++ b/rtl/srg.sv	2026-12-23 06:36:54.774377726 +0000
 @@ -67,6 +67,8 @@
    logic                          table_load_toggle;
    srg_pkg::stream_config_t [3:0] stream_cfg;
@@ -31,11 +31,12 @@ diff -ru a/rtl/srg.sv b/rtl/srg.sv
        .beat_valid       (st_valid[s]),
        .beat_data        (st_data[s]),
        .beat_k           (st_k[s]),
-@@ -298,6 +303,8 @@
+@@ -298,6 +303,9 @@
        .pace             (pace),
        .mvid             (mvid),
        .running          (running),
 +      .restart_clear    (restart_clear[s]),
++      .cfg_rst          (cfg_rst_logic),
 +      .restart          (restart[s]),
        .line_tick        (line_tick),
        .stalled          (stalled),
@@ -90,30 +91,34 @@ diff -ru a/rtl/srg_regs.sv b/rtl/srg_regs.sv
      assign stream_word[n][REG_INCREMENT] = status[n].increment;
 diff -ru a/rtl/srg_sst_reframer.sv b/rtl/srg_sst_reframer.sv
 --- a/rtl/srg_sst_reframer.sv	2026-12-23 06:10:39.846082905 +0000
-+++ b/rtl/srg_sst_reframer.sv	2026-12-23 06:10:40.106176869 +0000
-@@ -40,6 +40,8 @@
++++ b/rtl/srg_sst_reframer.sv	2026-12-23 06:36:54.773658874 +0000
+@@ -40,6 +40,9 @@
    input  logic [23:0]    mvid,
  
    output logic           running,
 +  input  logic           restart_clear,
++  input  logic           cfg_rst,
 +  output logic           restart,
    output logic           line_tick,
    output logic           stalled,
    output logic           pace_enable,
-@@ -134,6 +136,29 @@
+@@ -134,6 +137,32 @@
      end
    end
  
 +  // RESTART: a running stream stopped by a bad first word or a missing word,
-+  // not by stop_request (ENABLE cleared or a flush). The clear from the cfg side
-+  // is high for one cfg_clk cycle; its copy, one core cycle later, marks the
-+  // core cycle that begins at the register edge, when the decode has fallen.
-+  // The copy follows the decode through a core reset too. A stop in the cycle
-+  // of a clear wins.
++  // not by stop_request (ENABLE cleared or a flush). enable_q lags the ENABLE
++  // setting by a cycle, so the setting itself is also required, and a stop in
++  // the cycle in which ENABLE is written to 0 does not count.
++  // The clear from the cfg side is high for one cfg_clk cycle; its copy, one
++  // core cycle later, marks the core cycle that begins at the register edge,
++  // when the decode has fallen. The copy follows the decode through a core
++  // reset too. A cfg reset drops a write in flight, and its clear with it. A
++  // stop in the cycle of a clear wins.
 +  logic restart_event;
 +  logic restart_clear_q;
 +
-+  assign restart_event = running & halt & ~stop_request;
++  assign restart_event = running & halt & ~stop_request & cfg.enable;
 +
 +  always_ff @(posedge clk) begin
 +    restart_clear_q <= restart_clear;
@@ -123,7 +128,7 @@ diff -ru a/rtl/srg_sst_reframer.sv b/rtl/srg_sst_reframer.sv
 +    if (rst) begin
 +      restart <= 1'b0;
 +    end else begin
-+      restart <= restart_event | (restart & ~(restart_clear_q & ~restart_clear));
++      restart <= restart_event | (restart & ~(restart_clear_q & ~restart_clear & ~cfg_rst));
 +    end
 +  end
 +
