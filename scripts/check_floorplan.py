@@ -1,9 +1,11 @@
 """Holds a placed SRG database and the flow's settings to the floorplan and scan targets.
 
-Run as: openroad -python -exit scripts/check_floorplan.py DATABASE [SCOPES]
+Run as: openroad -python -exit scripts/check_floorplan.py DATABASE [SCOPES [SPARES]]
 SCOPES is the instance scope list that synthesis writes, by default synth.scopes beside DATABASE.
+SPARES is an ECO's list of the spare cells that it uses (cluster,kind,instance,function).
 """
 
+import csv
 import math
 import os
 import re
@@ -157,7 +159,75 @@ def check_keepouts(block, dbu, boxes):
         fail(f"{len(crowded) - 5} more cells in macro halos")
 
 
-def check_spares(block, dbu, core):
+def read_used_spares(path):
+    """The ECO's list of the spares that it uses, by instance name"""
+    try:
+        with open(path, newline="") as file:
+            reader = csv.DictReader(file)
+            rows = list(reader)
+            columns = reader.fieldnames or []
+    except OSError as error:
+        fail(f"spares: cannot read the ECO's spare list: {error}")
+        return {}
+    missing = [name for name in ("cluster", "kind", "instance", "function") if name not in columns]
+    if missing:
+        fail(f"spares: {path} has no column {', '.join(missing)}")
+        return {}
+    used = {}
+    for row in rows:
+        name = plain(row["instance"].strip())
+        if name in used:
+            fail(f"spares: {path} lists {name} twice")
+        used[name] = row
+    return used
+
+
+def clock_source(iterm):
+    """The port that clocks a pin through the tree's buffers and inverters, and whether a clock gate
+    lies on the way"""
+    gated = False
+    for _ in range(32):
+        net = iterm.getNet()
+        if net is None:
+            return None, gated
+        ports = net.getBTerms()
+        if ports:
+            return ports[0].getName(), gated
+        drivers = [candidate for candidate in net.getITerms() if candidate.isOutputSignal()]
+        if not drivers:
+            return None, gated
+        cell = drivers[0].getInst()
+        gated = gated or cell.getMaster().getName().startswith("ICG")
+        iterm = cell.findITerm("CLK") or cell.findITerm("A")
+        if iterm is None:
+            return None, gated
+    return None, gated
+
+
+def check_used_spare(inst, kind, tie_net):
+    # A used spare's inputs may stay on the tie net, where the function needs a constant 0 or the
+    # input is unused, but none may be left open. Each output drives a load.
+    for iterm in inst.getITerms():
+        mterm = iterm.getMTerm()
+        if mterm.getSigType() not in ("SIGNAL", "CLOCK"):
+            continue
+        net = iterm.getNet()
+        if mterm.getIoType() == "INPUT" and net is None:
+            fail(f"spares: {inst.getName()}/{mterm.getName()} is used and left open")
+        if mterm.getIoType() == "OUTPUT":
+            loads = [] if net is None else [other for other in net.getITerms() if other.isInputSignal()]
+            if net is None or net == tie_net or not (loads or net.getBTerms()):
+                fail(f"spares: {inst.getName()}/{mterm.getName()} is used and drives no load")
+
+    # A used flip-flop takes core_clk from a leaf of its tree with no clock gate on the way
+    if kind == "dff":
+        port, gated = clock_source(inst.findITerm("CLK"))
+        if port != "core_clk" or gated:
+            fail(f"spares: {inst.getName()}/CLK is clocked from {port or 'nothing'}"
+                 f"{' through a clock gate' if gated else ''}, not from core_clk's ungated tree")
+
+
+def check_spares(block, dbu, core, used=None):
     clusters = {}
     for inst in block.getInsts():
         found = SPARE_NAME.fullmatch(inst.getName())
@@ -166,6 +236,19 @@ def check_spares(block, dbu, core):
     if not clusters:
         fail("spares: no spare cells")
         return
+
+    # Each spare that the ECO lists stands in the cluster and is of the kind that the list gives
+    for name, row in (used or {}).items():
+        inst = block.findInst(name)
+        found = SPARE_NAME.fullmatch(name)
+        if inst is None or not found:
+            fail(f"spares: the ECO's list names {name}, which is no spare cell")
+            continue
+        master = inst.getMaster().getName()
+        if row["cluster"].strip() != found.group(1):
+            fail(f"spares: the ECO's list puts {name} in cluster {row['cluster']}")
+        if not row["kind"].strip() or not master.lower().startswith(row["kind"].strip().lower()):
+            fail(f"spares: the ECO's list gives {name} as {row['kind']}, and its cell is {master}")
     area = 0.0
     centres = []
     for number, members in sorted(clusters.items()):
@@ -186,13 +269,15 @@ def check_spares(block, dbu, core):
                     if supply is None or supply.getSigType() != mterm.getSigType():
                         fail(f"spares: {inst.getName()}/{mterm.getName()} is not on a {mterm.getSigType().lower()} net")
                     continue
-                if mterm.getSigType() not in ("SIGNAL", "CLOCK"):
+                if mterm.getSigType() not in ("SIGNAL", "CLOCK") or inst.getName() in (used or {}):
                     continue
                 net = iterm.getNet()
                 if mterm.getIoType() == "INPUT" and net != tie_net:
                     fail(f"spares: {inst.getName()}/{mterm.getName()} is not on {tie_net and tie_net.getName()}")
                 if mterm.getIoType() == "OUTPUT" and kind != "tie" and net is not None:
                     fail(f"spares: {inst.getName()}/{mterm.getName()} drives {net.getName()}")
+            if inst.getName() in (used or {}) and kind != "tie":
+                check_used_spare(inst, kind, tie_net)
         if counts != SPARE_COUNTS:
             fail(f"spares: cluster {number} holds {counts}")
         boxes = [box_um(inst.getBBox(), dbu) for kind, inst in members]
@@ -236,6 +321,14 @@ def check_spares(block, dbu, core):
     cells = sum(len(members) for members in clusters.values())
     print(f"check_floorplan: {len(clusters)} spare clusters, {cells} cells, {area:.1f} um2, per stripe "
           f"{per_stripe[::-1]} from stream 0, every row point within {worst[0]:.1f} um of one")
+    if used is not None:
+        kinds = {}
+        for found in filter(None, (SPARE_NAME.fullmatch(name) for name in used)):
+            kinds[found.group(3) or "tie"] = kinds.get(found.group(3) or "tie", 0) + 1
+        unused = sum(1 for members in clusters.values() for kind, inst in members
+                     if kind != "tie" and inst.getName() not in used)
+        print(f"check_floorplan: {len(used)} spares used by the ECO "
+              f"({', '.join(f'{count} {kind}' for kind, count in sorted(kinds.items())) or 'none'}), {unused} unused")
 
 
 def pin_side(bterm, die, dbu):
@@ -485,10 +578,11 @@ def check_layers(db, block):
 
 
 def main():
-    if len(sys.argv) not in (2, 3):
-        fail("usage: openroad -python -exit scripts/check_floorplan.py DATABASE [SCOPES]")
+    if len(sys.argv) not in (2, 3, 4):
+        fail("usage: openroad -python -exit scripts/check_floorplan.py DATABASE [SCOPES [SPARES]]")
         sys.exit(1)
-    scopes = sys.argv[2] if len(sys.argv) == 3 else os.path.join(os.path.dirname(sys.argv[1]), "synth.scopes")
+    scopes = sys.argv[2] if len(sys.argv) >= 3 else os.path.join(os.path.dirname(sys.argv[1]), "synth.scopes")
+    used = read_used_spares(sys.argv[3]) if len(sys.argv) == 4 else None
     db = odb.dbDatabase.create()
     try:
         db = odb.read_db(db, sys.argv[1])
@@ -506,7 +600,7 @@ def main():
     check_pins(block, die, dbu, macros)
     check_scan(block, synchronizer_scopes(scopes))
     check_output_ports(block, dbu)
-    check_spares(block, dbu, block.getCoreArea())
+    check_spares(block, dbu, block.getCoreArea(), used)
     check_layers(db, block)
     if failures:
         print(f"check_floorplan: {len(failures)} failed")

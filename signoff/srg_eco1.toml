@@ -69,3 +69,38 @@ reason = "word-wide registers ignore the byte address bits, and only lane 0's K 
 what = "constant_output"
 names = ["s_axi_bresp", "s_axi_rresp"]
 reason = "every AXI access gets an OKAY response (doc/interface.rst)"
+
+# Release 1.1's routed block as make rebuilds it. The ECO changes metal and vias only: the same
+# cells stand in the same places, fill included, and the ports, pins and outline stay as they are.
+# A spare that the ECO uses keeps its master and place, so it counts as neither moved nor resized.
+[frozen]
+start = "build/srg/final.odb"
+keep = ["base_layers", "ports", "pins", "pin_order", "outline"]
+# A layer named here must keep every wire, via and fill shape of the start. No layer is named until
+# the ECO stage's route is known; then each of M1 to M7 and V0 to V6 that the route leaves alone
+# is added here.
+layers = []
+
+# No cell added, removed, moved or resized
+[[goal]]
+figure = "cells_added"
+max = 0
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+# Nets rerouted: the 158 nets that the mapping changes on a copy of the release build's global
+# route database (68 new, 23 tie nets, 7 clock leaves, 60 existing signal nets), plus 16 (a tenth)
+# for the count's shift on the final database and for a neighbour that the router must move
+[[goal]]
+figure = "nets_rerouted"
+max = 174
