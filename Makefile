@@ -328,7 +328,7 @@ eco-synth: $(ECO_SRC)/sources.done
 
 .PHONY: eco1 eco1-timing eco1-finish eco1-gds eco1-build eco1-checks eco1-check-layers eco1-check-vt-mix \
 	eco1-check-clock-tree eco1-check-floorplan eco1-check-scan-shift eco1-check-reset-x \
-	eco1-check-reset-x-final eco1-check-cases
+	eco1-check-reset-x-final eco1-check-cases eco1-check-digest eco1-check-digest-case
 
 # Stages of the ECO, logged under build/srg_eco1. Each command names its own BUILD_DIR, because
 # a target-specific one would reach the release stages below it.
@@ -404,8 +404,16 @@ eco1-check-reset-x: eco-synth
 eco1-check-reset-x-final: eco-sources $(ECO_BUILD)/eco1.v
 	RESET_X_BENCH=$(ECO_SRC)/tb/srg_reset_x_tb.sv RESET_X_OUT=build/checks/reset_x/eco1_final \
 		sh scripts/check_reset_x.sh $(ECO_BUILD)/eco1.v
+# The start check on release 1.1's rebuilt database, and on a copy with one register moved a site
+eco1-check-digest: $(BUILD_DIR)/final.odb
+	ODB=$(BUILD_DIR)/final.odb EXPECT=eco/release_1_1.cells.sha1 $(OPENROAD) scripts/cell_digest.tcl
+eco1-check-digest-case: $(BUILD_DIR)/final.odb
+	ODB=$(BUILD_DIR)/final.odb $(OPENROAD) tests/cases/cell_digest_moved.tcl
+	ODB=build/checks/cases/cell_digest_moved.odb EXPECT=eco/release_1_1.cells.sha1 \
+		sh tests/cases/expect_fail.sh cell_digest $(OPENROAD) scripts/cell_digest.tcl
+
 eco1-checks: eco1-check-layers eco1-check-vt-mix eco1-check-clock-tree eco1-check-floorplan eco1-check-scan-shift \
-	eco1-check-reset-x eco1-check-reset-x-final
+	eco1-check-reset-x eco1-check-reset-x-final eco1-check-digest eco1-check-digest-case
 
 # The changed checks on inputs they must fail on: a spare input released from its tie net and left
 # open, and an unreset register under the patched bench
