@@ -1,6 +1,6 @@
 diff -ru a/model/srg_model_pkg.sv b/model/srg_model_pkg.sv
 --- a/model/srg_model_pkg.sv	2026-12-23 06:16:23.125740451 +0000
-+++ b/model/srg_model_pkg.sv	2026-12-23 06:24:37.122247993 +0000
++++ b/model/srg_model_pkg.sv	2026-12-23 10:19:13.112646867 +0000
 @@ -8,6 +8,14 @@
    localparam int FIFO_WRITE_STAGES = 2;
    localparam int WORD_STAGES = 6;
@@ -135,7 +135,7 @@ diff -ru a/model/srg_model_pkg.sv b/model/srg_model_pkg.sv
        line_groups.delete();
      endfunction
  
-@@ -659,6 +709,63 @@
+@@ -659,6 +709,71 @@
      endfunction
    endclass
  
@@ -143,6 +143,7 @@ diff -ru a/model/srg_model_pkg.sv b/model/srg_model_pkg.sv
 +  // RESTART follows the stops seen at the port. A stop sets it unless the bench has marked a stop for ENABLE,
 +  // a flush or a reset as possible (quiet). Revision 1 has no RESTART, and there a cfg reset clears each bit
 +  // whose clear toggle stands at 1, which an odd number of writes of 1 since the last cfg reset leaves.
++  // Revision 2 keeps every bit through a cfg reset.
 +  class status_reference;
 +    int revision;
 +    logic [4:0] sticky;
@@ -183,6 +184,13 @@ diff -ru a/model/srg_model_pkg.sv b/model/srg_model_pkg.sv
 +    function void write_one_clear(logic [31:0] data);
 +      sticky = sticky & ~(data[4:0] & mask());
 +      toggle = toggle ^ (data[4:0] & 5'b01110);
++    endfunction
++
++    // A W1C that a cfg reset takes and drops clears nothing in revision 2. Revision 1 clears the bits it
++    // writes, because its toggles change at the write and again at the reset.
++    function void dropped_write(logic [31:0] data);
++      if (revision == 1)
++        sticky = sticky & ~(data[4:0] & mask());
 +    endfunction
 +
 +    function void cfg_reset();

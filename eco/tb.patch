@@ -24,7 +24,7 @@ diff -ru a/tb/srg_bench_pkg.sv b/tb/srg_bench_pkg.sv
    localparam int TRANSFER_UNIT = 64;
 diff -ru a/tb/srg_tb.sv b/tb/srg_tb.sv
 --- a/tb/srg_tb.sv	2026-12-23 06:16:23.125547858 +0000
-+++ b/tb/srg_tb.sv	2026-12-23 09:23:46.751307244 +0000
++++ b/tb/srg_tb.sv	2026-12-23 10:19:13.113629702 +0000
 @@ -112,6 +112,7 @@
    stream_source    source [STREAMS];
    stream_reference reference [STREAMS];
@@ -374,7 +374,7 @@ diff -ru a/tb/srg_tb.sv b/tb/srg_tb.sv
      axi_write(stream_address(0, SN_LOOP), pinned);
      loop.start(nco_written);
      give_up = core_edge + 4 * 8 * setting[0].h_total;
-@@ -2770,6 +2882,558 @@
+@@ -2770,6 +2882,560 @@
      check_ports(4'h1, 3, "live_writes");
    endtask
  
@@ -471,6 +471,8 @@ diff -ru a/tb/srg_tb.sv b/tb/srg_tb.sv
 +                            test_name, open_edges));
 +    if (clear_stream >= 0 && !dropped)
 +      status_model[clear_stream].write_one_clear(clear_data);
++    if (dropped)
++      status_model[clear_stream].dropped_write(clear_data);
 +    value = state.read_value;
 +    s_axi_rready = 1'b0;
 +    s_axi_bready = 1'b0;
@@ -933,7 +935,7 @@ diff -ru a/tb/srg_tb.sv b/tb/srg_tb.sv
    // About twice each run's length, so a hang ends soon in gate simulation too
    function automatic longint run_limit(string name);
      case (name)
-@@ -2780,6 +3444,8 @@
+@@ -2780,6 +3446,8 @@
        "units": return 150000;
        "vblank", "vblank_burst", "no_video": return 200000;
        "live_writes": return 120000;
@@ -942,7 +944,7 @@ diff -ru a/tb/srg_tb.sv b/tb/srg_tb.sv
        default: return 40000;
      endcase
    endfunction
-@@ -2793,6 +3459,8 @@
+@@ -2793,6 +3461,8 @@
      int from;
      if (!$value$plusargs("test=%s", list))
        list = "workload";
@@ -951,7 +953,7 @@ diff -ru a/tb/srg_tb.sv b/tb/srg_tb.sv
      if ($value$plusargs("trace_port=%d", trace_port)) begin
        void'($value$plusargs("trace_from=%d", trace_from));
        if (!$value$plusargs("trace_cycles=%d", trace_cycles))
-@@ -2837,8 +3505,11 @@
+@@ -2837,8 +3507,11 @@
          "vblank_burst": run_vblank(1'b1);
          "no_video": run_no_video();
          "live_writes": run_live_writes();

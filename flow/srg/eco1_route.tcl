@@ -86,12 +86,11 @@ set ::eco1_encoder [odb::dbWireEncoder]
 # after. Fails if any of those wires changed, if a named net has no guide, or if the router stops.
 # Further detailed_route options may be given. Returns the router's violation count.
 #
-# The router reads a saved wire and checks it in windows of 7 gcells; a via near a window's edge
-# is taken whole, while the wire that it sits on is not, so its pad stands alone and is flagged
-# against the next pad of the same net. On the block's saved routes these false markers, and the
-# clock nets with non-default rules that the router routes again whenever it runs, set the router
-# ripping up wires that nothing touched (runs/route_probes.rst). A FIXED wire is one that the
-# router neither routes nor flags against another FIXED wire.
+# The router reads a saved wire of a clock net with a non-default rule without its tapers, flags
+# the rule's spacing at that net's own pin vias (2,321 markers on the block's detailed route) and
+# rips up wires that nothing touched (runs/route_probes.rst). A wire whose paths are FIXED is
+# neither routed nor flagged against another FIXED wire; the net's own wire type and dont_touch
+# are not read by the router.
 proc eco1_detailed_route {net_names drc_file {route_args {}}} {
     global seed
     set block [ord::get_db_block]

@@ -73,10 +73,13 @@ write_verilog $build_dir/eco1_edit.v -remove_cells $physical_masters
 # Route of the changed nets alone
 if {[file isfile flow/srg/eco1_route.tcl]} {
     source flow/srg/eco1_route.tcl
-    if {[info commands eco1_route_nets] eq ""} {
-        fail "flow/srg/eco1_route.tcl has no procedure eco1_route_nets"
+    if {[info commands eco1_detailed_route] eq ""} {
+        fail "flow/srg/eco1_route.tcl has no procedure eco1_detailed_route"
     }
-    eco1_route_nets $changed_net_names
+    set markers [eco1_detailed_route $changed_net_names $build_dir/eco1_route.drc]
+    if {$markers != 0} {
+        fail "route of the changed nets left $markers violations ($build_dir/eco1_route.drc)"
+    }
 } else {
     puts "flow: flow/srg/eco1_route.tcl not found, stage ends at eco1_edit.odb"
 }

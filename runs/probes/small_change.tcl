@@ -25,9 +25,17 @@ if {[info exists ::env(PROBE_CHANGES_FILE)]} {
     set change_list $::env(PROBE_CHANGES)
 }
 foreach {inst_name pin_name net_name} $change_list {
-    set iterm [[$block findInst $inst_name] findITerm $pin_name]
+    set inst [$block findInst $inst_name]
+    set iterm [$inst findITerm $pin_name]
     set old [$iterm getNet]
     set new [$block findNet $net_name]
+
+    # A spare cell and its tie net are dont_touch until an ECO takes them into use
+    foreach object [list $inst $old $new] {
+        if {[$object isDoNotTouch]} {
+            $object setDoNotTouch 0
+        }
+    }
     $iterm disconnect
     $iterm connect $new
     puts "probe: $inst_name/$pin_name from [$old getName] to $net_name"
