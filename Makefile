@@ -28,8 +28,7 @@ LOG := $(BUILD_DIR)/logs
 .PHONY: all setup synth synth-units floorplan scan global_place repair place cts global_route detail_route eco finish gds \
 	signoff own-checks check-layers check-vt-mix check-clock-tree check-reset-x check-scan-shift \
 	check-cases images routed-image ci check-floorplan check-floorplan-routed \
-	check-floorplan-case check-spares-case check-port-flops-case drc-draws clean FORCE \
-	eco-sources eco-synth
+	check-floorplan-case check-spares-case check-port-flops-case drc-draws clean FORCE
 all: place
 
 # Stamps
@@ -204,25 +203,14 @@ check-cases: $(KIT_DIR)/kit.done
 	NETLIST=tests/cases/scan_shift_se_low.v sh tests/cases/expect_fail.sh check_scan_shift $(OPENROAD) scripts/check_scan_shift.tcl
 	sh tests/cases/expect_fail.sh drc_windows $(PYTHON) scripts/drc_windows.py tests/cases/drc_draw_not_run
 
-# The whole sign-off: every stage to GDS, the sign-off command and the own checks, then the same for
-# revision 2's ECO on that database. It runs for hours. The sign-off command writes its figures to
-# runs/signoff.csv (--record) on SIGNOFF_CORES cores, each configuration under its own name (srg,
-# srg_eco1), and a run replaces only the rows of its own name.
+# The whole sign-off: every stage to GDS, the sign-off command and the own checks. It runs for hours.
+# The sign-off command writes its figures to runs/signoff.csv (--record) on SIGNOFF_CORES cores.
 SIGNOFF_CORES ?= 12
 signoff: $(BUILD_DIR)/final.gds
 	status=0; \
 	signoff run signoff/$(DESIGN).toml -j $(SIGNOFF_CORES) --record | tee $(BUILD_DIR)/signoff.txt || status=1; \
 	$(MAKE) -k own-checks 2>&1 | tee $(BUILD_DIR)/own_checks.txt && own=passed || { own=failed; status=1; }; \
-	rm -f $(ECO_BUILD)/signoff.txt; \
-	eco_own="not run, the ECO did not build"; \
-	if $(MAKE) eco1-build; then \
-		signoff run signoff/srg_eco1.toml -j $(SIGNOFF_CORES) --record | tee $(ECO_BUILD)/signoff.txt || status=1; \
-		$(MAKE) -k eco1-checks 2>&1 | tee $(ECO_BUILD)/own_checks.txt && eco_own=passed || { eco_own=failed; status=1; }; \
-	else \
-		status=1; \
-	fi; \
 	echo "make: $(DESIGN): $$(tail -n 1 $(BUILD_DIR)/signoff.txt); own checks $$own"; \
-	echo "make: srg_eco1: $$(tail -n 1 $(ECO_BUILD)/signoff.txt 2> /dev/null || echo 'not judged'); own checks $$eco_own"; \
 	exit $$status
 
 # Further draws of sign-off's drc windows on the routed block, then the list of the windows that each
@@ -283,146 +271,19 @@ check-port-flops-case: $(BUILD_DIR)/global_place.odb
 		$(BUILD_DIR)/cases/port_flop_shared.odb $(BUILD_DIR)/synth.scopes
 
 # Landing checks, about 20 minutes at THREADS=8. The RTL checks of the sign-off command read no
-# build file, so they run beside the flow to global placement, each run in a folder of its own;
-# their lines are printed when both have ended, and either one failing fails the target. The ECO's
-# RTL checks run beside them on the patched copies under build/eco1.
+# build file, so they run beside the flow to global placement in a folder of their own; their lines
+# are printed when both have ended, and either one failing fails the target.
 ci:
 	@mkdir -p $(LOG)
-	@$(MAKE) eco-sources
 	@signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants --out build/signoff/ci_rtl \
 		> $(LOG)/ci_rtl.txt 2>&1 & rtl=$$!; \
-	signoff run signoff/srg_eco1.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci_eco1 \
-		> $(LOG)/ci_eco1.txt 2>&1 & eco=$$!; \
 	status=0; $(MAKE) global_place || status=1; \
 	wait $$rtl || status=1; \
-	wait $$eco || status=1; \
-	cat $(LOG)/ci_rtl.txt $(LOG)/ci_eco1.txt; \
+	cat $(LOG)/ci_rtl.txt; \
 	if [ $$status -ne 0 ]; then echo "make: ci failed"; fi; exit $$status
 	signoff run signoff/$(DESIGN).toml --early $(BUILD_DIR)/global_place.odb --out build/signoff/ci_early
-	$(MAKE) check-floorplan check-floorplan-case check-spares-case check-port-flops-case check-cases check-reset-x \
-		eco1-check-cases
+	$(MAKE) check-floorplan check-floorplan-case check-spares-case check-port-flops-case check-cases check-reset-x
 	$(MAKE) check-scan-shift SCAN_ODB=$(BUILD_DIR)/global_place.odb
-
-# Revision 2, a metal-only ECO on release 1.1's final database (doc/eco.rst)
-# The patched sources: copies of rtl/, tb/ and model/ with the patches of eco/ applied. rtl/, tb/
-# and model/ themselves stay revision 1, so that every stage above rebuilds release 1.1.
-ECO_SRC := build/eco1
-ECO_BUILD := build/srg_eco1
-ECO_PATCHES := eco/rtl.patch eco/model.patch eco/tb.patch
-$(ECO_SRC)/sources.stamp: $(sort $(wildcard rtl/*.sv tb/*.sv model/*.sv)) $(ECO_PATCHES) FORCE
-	@mkdir -p $(@D)
-	@sha1sum $(filter-out FORCE,$^) | sha1sum > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "make: $(@F) changed"; fi
-$(ECO_SRC)/sources.done: $(ECO_SRC)/sources.stamp
-	rm -rf $(ECO_SRC)/rtl $(ECO_SRC)/tb $(ECO_SRC)/model
-	cp -r rtl tb model $(ECO_SRC)/
-	for patch in $(ECO_PATCHES); do \
-		if [ -s $$patch ]; then patch -s -p1 --no-backup-if-mismatch -d $(ECO_SRC) < $$patch || exit 1; fi; \
-	done
-	touch $@
-eco-sources: $(ECO_SRC)/sources.done
-
-# The patched RTL through the release flow's own synthesis stage, for the ECO's equivalence check
-eco-synth: $(ECO_SRC)/sources.done
-	$(MAKE) synth BUILD_DIR=$(ECO_BUILD) RTL_FILES="$$(ls $(ECO_SRC)/rtl/*.sv | LC_ALL=C sort | tr '\n' ' ')"
-
-.PHONY: eco1 eco1-timing eco1-finish eco1-gds eco1-build eco1-checks eco1-check-layers eco1-check-vt-mix \
-	eco1-check-clock-tree eco1-check-floorplan eco1-check-scan-shift eco1-check-reset-x \
-	eco1-check-reset-x-final eco1-check-cases eco1-check-digest eco1-check-digest-case
-
-# Stages of the ECO, logged under build/srg_eco1. Each command names its own BUILD_DIR, because
-# a target-specific one would reach the release stages below it.
-ECO_LOG := $(ECO_BUILD)/logs
-define eco_run
-	@mkdir -p $(ECO_LOG)
-	@echo "make: $(2)"; start=$$(date +%s); \
-	if ! $(1) > $(ECO_LOG)/$(2).log 2>&1; then tail -n 30 $(ECO_LOG)/$(2).log; echo "make: $(2) failed"; exit 1; fi; \
-	grep -E '^(flow|FLOW)[: ]' $(ECO_LOG)/$(2).log || true; \
-	echo "$(2) $$(( $$(date +%s) - start ))" >> $(ECO_BUILD)/times.txt
-endef
-
-# The ECO stage on release 1.1's final database: spare mapping, edits and the route of the changed
-# nets. It saves eco1_edit.odb after the edits and eco1.odb after the route, and lists the spares
-# used (eco1_spares.csv) and the nets changed (eco1_nets.txt). A stage that ends before its route
-# saves no eco1.odb, so the target is checked for.
-$(ECO_BUILD)/eco1.stamp: $(BUILD_DIR)/final.stamp flow/stages/eco1.tcl flow/srg/eco1_map.tcl \
-		$(wildcard flow/srg/eco1_route.tcl) flow/srg/eco_route.tcl scripts/cell_digest.tcl eco/release_1_1.cells.sha1 \
-		constraints/func.sdc constraints/shift.sdc $(FLOW) FORCE
-	$(stamp)
-$(ECO_BUILD)/eco1.odb: $(ECO_BUILD)/eco1.stamp | $(BUILD_DIR)/final.odb
-	rm -f $@
-	$(call eco_run,BUILD_DIR=$(ECO_BUILD) ECO_BASE_ODB=$(BUILD_DIR)/final.odb $(OPENROAD) flow/stages/eco1.tcl,eco1)
-	@test -f $@ || { echo "make: eco1 saved no $@"; exit 1; }
-eco1: $(ECO_BUILD)/eco1.odb
-
-# Extraction and timing in a session of its own (eco1.spef, eco1.timing, eco1_nets.timing)
-$(ECO_BUILD)/eco1_timing.stamp: $(ECO_BUILD)/eco1.stamp flow/stages/eco1_timing.tcl flow/srg/eco_route.tcl \
-		constraints/func.sdc constraints/shift.sdc $(FLOW) FORCE
-	$(stamp)
-$(ECO_BUILD)/eco1.spef: $(ECO_BUILD)/eco1_timing.stamp | $(ECO_BUILD)/eco1.odb
-	$(call eco_run,BUILD_DIR=$(ECO_BUILD) $(OPENROAD) flow/stages/eco1_timing.tcl,eco1_timing)
-eco1-timing: $(ECO_BUILD)/eco1.spef
-
-# DEF and netlist
-$(ECO_BUILD)/eco1_finish.stamp: $(ECO_BUILD)/eco1.stamp flow/stages/eco1_finish.tcl $(FLOW) FORCE
-	$(stamp)
-$(ECO_BUILD)/eco1.def $(ECO_BUILD)/eco1.v &: $(ECO_BUILD)/eco1_finish.stamp | $(ECO_BUILD)/eco1.odb
-	$(call eco_run,BUILD_DIR=$(ECO_BUILD) $(OPENROAD) flow/stages/eco1_finish.tcl,eco1_finish)
-eco1-finish: $(ECO_BUILD)/eco1.def
-
-# GDS with the release's own script, which streams final.def in its BUILD_DIR to final.gds there,
-# so the ECO's DEF is linked into a folder of its own under that name
-$(ECO_BUILD)/eco1_gds.stamp: $(ECO_BUILD)/eco1_finish.stamp flow/stages/gds.sh flow/def_split_paths.py FORCE
-	$(stamp)
-$(ECO_BUILD)/eco1.gds: $(ECO_BUILD)/eco1_gds.stamp | $(ECO_BUILD)/eco1.def
-	@mkdir -p $(ECO_BUILD)/gds
-	ln -sf ../eco1.def $(ECO_BUILD)/gds/final.def
-	$(call eco_run,BUILD_DIR=$(ECO_BUILD)/gds bash flow/stages/gds.sh,eco1_gds)
-	mv $(ECO_BUILD)/gds/final.gds $@
-eco1-gds: $(ECO_BUILD)/eco1.gds
-
-eco1-build: eco-sources eco-synth $(ECO_BUILD)/eco1.gds $(ECO_BUILD)/eco1.spef $(ECO_BUILD)/eco1.v
-
-# Own checks on the ECO's database
-eco1-check-layers: $(ECO_BUILD)/eco1.gds
-	$(PYTHON) scripts/check_layers.py --gds $(ECO_BUILD)/eco1.gds --lef $(KIT_DIR)/asap7_tech_m7.lef
-eco1-check-vt-mix: $(ECO_BUILD)/eco1.odb
-	ODB=$(ECO_BUILD)/eco1.odb $(OPENROAD) scripts/check_vt_mix.tcl
-# A used spare flip-flop counts as a core_clk register. One whose clock pin stayed on its tie net
-# would be left out as an unused spare, so the floorplan check holds each used one to the tree.
-eco1-check-clock-tree: $(ECO_BUILD)/eco1.odb $(ECO_BUILD)/eco1.spef
-	ODB=$(ECO_BUILD)/eco1.odb SDC=constraints/func.sdc SPEF=$(ECO_BUILD)/eco1.spef $(OPENROAD) scripts/check_clock_tree.tcl
-eco1-check-floorplan: $(ECO_BUILD)/eco1.odb
-	$(CHECK_FLOORPLAN) $(ECO_BUILD)/eco1.odb $(BUILD_DIR)/synth.scopes $(ECO_BUILD)/eco1_spares.csv
-# The spare flip-flops are plain DFFHQNx1 cells, so the ECO leaves its eight new flip-flops off the
-# scan chains, and the chains are release 1.1's
-eco1-check-scan-shift: $(ECO_BUILD)/eco1.odb
-	ODB=$(ECO_BUILD)/eco1.odb $(OPENROAD) scripts/check_scan_shift.tcl
-eco1-check-reset-x: eco-synth
-	RESET_X_BENCH=$(ECO_SRC)/tb/srg_reset_x_tb.sv RESET_X_OUT=build/checks/reset_x/eco1_synth \
-		sh scripts/check_reset_x.sh $(ECO_BUILD)/synth.v
-eco1-check-reset-x-final: eco-sources $(ECO_BUILD)/eco1.v
-	RESET_X_BENCH=$(ECO_SRC)/tb/srg_reset_x_tb.sv RESET_X_OUT=build/checks/reset_x/eco1_final \
-		sh scripts/check_reset_x.sh $(ECO_BUILD)/eco1.v
-# The start check on release 1.1's rebuilt database, and on a copy with one register moved a site
-eco1-check-digest: $(BUILD_DIR)/final.odb
-	ODB=$(BUILD_DIR)/final.odb EXPECT=eco/release_1_1.cells.sha1 $(OPENROAD) scripts/cell_digest.tcl
-eco1-check-digest-case: $(BUILD_DIR)/final.odb
-	ODB=$(BUILD_DIR)/final.odb $(OPENROAD) tests/cases/cell_digest_moved.tcl
-	ODB=build/checks/cases/cell_digest_moved.odb EXPECT=eco/release_1_1.cells.sha1 \
-		sh tests/cases/expect_fail.sh cell_digest $(OPENROAD) scripts/cell_digest.tcl
-
-eco1-checks: eco1-check-layers eco1-check-vt-mix eco1-check-clock-tree eco1-check-floorplan eco1-check-scan-shift \
-	eco1-check-reset-x eco1-check-reset-x-final eco1-check-digest eco1-check-digest-case
-
-# The changed checks on inputs they must fail on: a spare input released from its tie net and left
-# open, and an unreset register under the patched bench
-eco1-check-cases: $(BUILD_DIR)/global_place.odb eco-sources
-	$(OPENROAD) tests/cases/spare_tie_released.tcl
-	sh tests/cases/expect_fail.sh "check_floorplan: spares" $(CHECK_FLOORPLAN) \
-		$(BUILD_DIR)/cases/spare_tie_released.odb $(BUILD_DIR)/synth.scopes $(BUILD_DIR)/cases/spare_tie_released.csv
-	RESET_X_BENCH=$(ECO_SRC)/tb/srg_reset_x_tb.sv RESET_X_OUT=build/checks/reset_x/eco1_case \
-		sh tests/cases/expect_fail.sh check_reset_x sh scripts/check_reset_x.sh tests/cases/reset_x_unreset.v
 
 include flow/handoff.mk
 

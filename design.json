@@ -64,8 +64,8 @@
    "+test=lock",
    "+test=stall",
    "+test=mvid",
-   "+test=core_reset",
-   "+test=cfg_reset",
+   "+test=core_reset,restart",
+   "+test=cfg_reset,sticky_reset",
    "+test=axi,live_writes",
    "+test=packets",
    "+test=no_video",

@@ -67,6 +67,8 @@ module srg #(
   logic                          table_load_toggle;
   srg_pkg::stream_config_t [3:0] stream_cfg;
   logic [3:0][2:0]               clear_toggle;
+  logic [3:0]                    restart_clear;
+  logic [3:0]                    restart;
   logic [191:0]                  active_table;
   logic                          mtp_locked;
   srg_pkg::stream_status_t [3:0] stream_status;
@@ -124,9 +126,11 @@ module srg #(
     .table_load_toggle (table_load_toggle),
     .cfg               (stream_cfg),
     .clear_toggle      (clear_toggle),
+    .restart_clear     (restart_clear),
     .active_table      (active_table),
     .mtp_locked        (mtp_locked),
-    .status            (stream_status)
+    .status            (stream_status),
+    .restart           (restart)
   );
 
   // Slot demultiplexer
@@ -200,6 +204,7 @@ module srg #(
       .scan_en          (scan_en),
       .cfg              (stream_cfg[s]),
       .clear_toggle     (clear_toggle[s]),
+      .cfg_rst          (cfg_rst_logic),
       .beat_valid       (st_valid[s]),
       .beat_data        (st_data[s]),
       .beat_k           (st_k[s]),
@@ -298,6 +303,9 @@ module srg #(
       .pace             (pace),
       .mvid             (mvid),
       .running          (running),
+      .restart_clear    (restart_clear[s]),
+      .cfg_rst          (cfg_rst_logic),
+      .restart          (restart[s]),
       .line_tick        (line_tick),
       .stalled          (stalled),
       .pace_enable      (pace_enable),

@@ -41,10 +41,12 @@ module srg_regs #(
   output logic                           table_load_toggle,
   output srg_pkg::stream_config_t [3:0]  cfg,
   output logic [3:0][2:0]                clear_toggle,
+  output logic [3:0]                     restart_clear,
 
   input  logic [191:0]                   active_table,
   input  logic                           mtp_locked,
-  input  srg_pkg::stream_status_t [3:0]  status
+  input  srg_pkg::stream_status_t [3:0]  status,
+  input  logic [3:0]                     restart
 );
 
   import srg_pkg::*;
@@ -58,7 +60,7 @@ module srg_regs #(
   localparam logic [6:0] PAGE_ACTIVE  = 7'h0A;
   localparam logic [3:0] PAGE_STREAMS = 4'h2;
 
-  localparam logic [31:0] ID_VALUE = 32'h5352_4701;
+  localparam logic [31:0] ID_VALUE = 32'h5352_4702;
 
   // Stream register numbers within a stream's 0x40 window
   localparam int REG_CTRL      = 0;
@@ -253,6 +255,12 @@ module srg_regs #(
     end
   end
 
+  // RESTART's clear is the write's decode itself, high for the cfg_clk cycle of the
+  // write; the core side takes its falling edge (srg_sst_reframer)
+  for (genvar n = 0; n < 4; n++) begin : g_restart_clear
+    assign restart_clear[n] = status_write & (write_stream == 2'(n)) & write_data[4];
+  end
+
   // Read sources
   logic [3:0][31:0]       misc_word;
   logic [7:0][31:0]       active_word;
@@ -272,7 +280,7 @@ module srg_regs #(
       assign stream_word[n][r] = setting[n][r];
     end
 
-    assign stream_word[n][REG_STATUS]    = {6'd0, status[n].fill, 12'd0, status[n].msa_seen,
+    assign stream_word[n][REG_STATUS]    = {6'd0, status[n].fill, 11'd0, restart[n], status[n].msa_seen,
                                             status[n].vmismatch, status[n].overflow, status[n].locked};
     assign stream_word[n][REG_MVID]      = {8'd0, status[n].mvid};
     assign stream_word[n][REG_INCREMENT] = status[n].increment;

@@ -40,6 +40,9 @@ module srg_sst_reframer
   input  logic [23:0]    mvid,
 
   output logic           running,
+  input  logic           restart_clear,
+  input  logic           cfg_rst,
+  output logic           restart,
   output logic           line_tick,
   output logic           stalled,
   output logic           pace_enable,
@@ -131,6 +134,32 @@ module srg_sst_reframer
     end else begin
       running <= running_next;
       discarded <= discard;
+    end
+  end
+
+  // RESTART: a running stream stopped by a bad first word or a missing word,
+  // not by stop_request (ENABLE cleared or a flush). enable_q lags the ENABLE
+  // setting by a cycle, so the setting itself is also required, and a stop in
+  // the cycle in which ENABLE is written to 0 does not count.
+  // The clear from the cfg side is high for one cfg_clk cycle; its copy, one
+  // core cycle later, marks the core cycle that begins at the register edge,
+  // when the decode has fallen. The copy follows the decode through a core
+  // reset too. A cfg reset drops a write in flight, and its clear with it. A
+  // stop in the cycle of a clear wins.
+  logic restart_event;
+  logic restart_clear_q;
+
+  assign restart_event = running & halt & ~stop_request & cfg.enable;
+
+  always_ff @(posedge clk) begin
+    restart_clear_q <= restart_clear;
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      restart <= 1'b0;
+    end else begin
+      restart <= restart_event | (restart & ~(restart_clear_q & ~restart_clear & ~cfg_rst));
     end
   end
 

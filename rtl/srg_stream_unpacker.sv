@@ -19,6 +19,7 @@ module srg_stream_unpacker
   input  stream_config_t cfg,
   /* verilator lint_on UNUSEDSIGNAL */
   input  logic [2:0]     clear_toggle,
+  input  logic           cfg_rst,
 
   input  logic           beat_valid,
   input  logic [127:0]   beat_data,
@@ -58,7 +59,9 @@ module srg_stream_unpacker
 
   // Status clear from the cfg domain
   // The copy follows the toggle through a core reset too, so a reset never
-  // reads as a clear.
+  // reads as a clear. A cfg reset returns the toggles to 0 at its first cfg_clk
+  // edge and lasts at least four cfg_clk cycles, so a change seen while the cfg
+  // domain's rst_logic is high is the reset's, and is not a clear.
   logic [2:0] clear_seen;
   logic [2:0] clear;
 
@@ -66,7 +69,7 @@ module srg_stream_unpacker
     clear_seen <= clear_toggle;
   end
 
-  assign clear = clear_toggle ^ clear_seen;
+  assign clear = (clear_toggle ^ clear_seen) & {3{~cfg_rst}};
 
   // Flush
   logic overrun;

@@ -23,12 +23,19 @@ package srg_bench_pkg;
   localparam logic [11:0] SN_MVID = 12'h20;
   localparam logic [11:0] SN_INCREMENT = 12'h24;
   localparam logic [11:0] SN_MSA0 = 12'h28;
-  localparam logic [31:0] ID_VALUE = 32'h53524701;
+
+  // Revision of the block under test, 2 unless +revision=1 is given
+  int block_revision = 2;
+
+  function automatic logic [31:0] id_value();
+    return block_id(block_revision);
+  endfunction
 
   localparam int STATUS_LOCKED = 0;
   localparam int STATUS_OVERFLOW = 1;
   localparam int STATUS_VMISMATCH = 2;
   localparam int STATUS_MSA_SEEN = 3;
+  localparam int STATUS_RESTART = 4;
 
   localparam int IDLE_BS_PERIOD = 8192;
   localparam int TRANSFER_UNIT = 64;
