@@ -145,7 +145,7 @@ Each reset pin is active low and asynchronous, and goes through a synchronizer o
      - At exit
    * - ``core_rst_n`` alone
      - ``up_ready`` and every ``dnN_valid`` fall once the reset has passed the synchronizer, a cycle before the logic behind them enters reset
-     - the upstream port takes nothing and the downstream ports send nothing; the AXI port keeps working, registers and the active payload table keep their contents, and status reads show the core side's reset values
+     - the upstream port takes nothing and the downstream ports send nothing; the AXI port keeps working, registers and the active payload table keep their contents, and status reads show the core side's reset values. SN_MSA0 to SN_MSA5 read zero until the next good MSA, and the output MSA carries MISC0 and MISC1 of zero until then
      - ``up_ready`` and ``dnN_valid`` rise in the cycle after the last edge at which the logic is held. A beat offered in that first cycle is taken. The streams restart on the same allocation at the next MTP header
    * - ``cfg_rst_n`` alone
      - the AXI ready and valid outputs fall once the reset has passed the synchronizer, and AXI transactions in flight are dropped

@@ -187,7 +187,7 @@ Two revisions of the block exist. Revision 1 is release 1.1's mask set, built fr
    * - 0x00C
      - PARAM
      - RO
-     - bits 4:0 STREAM_SYMBOLS, the stream path width W, which reads 4
+     - bits 4:0 STREAM_SYMBOLS, the stream path width W (4 in the delivered block)
    * - 0x100 + 4j
      - TABLE_PENDING j, j = 0 to 7
      - RW
@@ -255,7 +255,7 @@ Sticky status bits
 OVERFLOW, VMISMATCH, MSA_SEEN and, in revision 2, RESTART are sticky bits on the core side. An event sets its bit, a write of 1 to the bit's position in SN_STATUS clears it, and a write of 0 leaves it. A clear acts in the core cycle that begins at the write's register edge, the edge at which BVALID rises, and the bit reads clear from the next core edge. An event in that same core cycle wins, and the bit stays set. A core reset clears all four.
 
 * OVERFLOW is set when the stream's line buffer or packet buffer drops a word (:doc:`plan`, Stream unpacker).
-* VMISMATCH is set by an upstream MSA whose Vtotal, Vheight or Hwidth differs from the programmed V_TOTAL, V_ACTIVE or H_ACTIVE, and MSA_SEEN by every good MSA.
+* VMISMATCH is set by an upstream MSA whose Vtotal, Vheight or Hwidth differs from the programmed V_TOTAL, V_ACTIVE or H_ACTIVE, and MSA_SEEN by every good MSA. A good MSA is one of the MSA's exact length, whatever its fields hold, so an MSA whose fields mismatch is captured and sets both MSA_SEEN and VMISMATCH.
 * RESTART (revision 2) is set when a running stream stops because its line buffer has no word at a word pace, or because the line's first word lacks line-start, carries frame-start on a line other than line 0, or lacks frame-start on line 0 (:doc:`plan`, SST reframer). The bit is set at the core edge at which LOCKED falls for that stop. It is not set when the stream stops because ENABLE is cleared or because of an overflow flush (OVERFLOW records that), even where a missing or bad word meets that stop in the same cycle, and it is not set by either reset. The reframer sees a cleared ENABLE one core edge after the write's register edge, so a missing or bad word in the core cycle that begins at that edge stops the stream, and RESTART counts that stop as one for ENABLE and stays clear. The stream starts again at the next frame-start word, as in revision 1, and RESTART stays set until it is cleared.
 
 A cfg reset does not touch the sticky bits in revision 2: each keeps the value it had, whatever W1C writes came before. A W1C write that the reset drops (one whose BVALID never rises) clears nothing. In revision 1 a cfg reset clears OVERFLOW, VMISMATCH or MSA_SEEN of a stream if an odd number of writes of 1 to that bit have been made since the last cfg reset, and leaves it otherwise. The cause is that the cfg side's clear toggles return to 0 at a cfg reset and the core side reads that change as a clear (:doc:`design_review`, R35). Software on revision 1 that resets the cfg side should read SN_STATUS first.
@@ -272,6 +272,8 @@ Where requests meet
      - The load copies the pending table as it stood before the write. The written value reaches the active copy at the next load.
    * - TABLE_LOAD while any stream is enabled
      - Ignored. The active copy changes only by ACT.
+   * - A TABLE_LOAD whose register edge falls in a core reset
+     - Carried out once, as at any other time.
    * - An AXI read and write to one register in the same cycle
      - Both are done. The read returns the old value.
    * - A W1C write in the cycle in which the status event occurs again
@@ -291,7 +293,7 @@ Where requests meet
    * - A bank read against a bank write on the same bank
      - The write wins, and the read tries again on the next cycle. The reframer sees only a later word.
    * - A core reset while cfg_clk runs
-     - The core side is flushed. Registers, enables and the active table stay. AXI accesses go on, and status reads show the reset values of the core side, with every sticky bit clear.
+     - The core side is flushed. Registers, enables and the active table stay. AXI accesses go on, and status reads show the reset values of the core side, with every sticky bit clear. SN_MSA0 to SN_MSA5 read zero until the next good MSA, and until then the output MSA carries MISC0 and MISC1 of zero.
    * - A cfg reset while core_clk runs
      - Registers return to zero, which disables every stream and clears the active table. The streams send the idle pattern from the next beat. AXI transactions in flight are dropped. In revision 2 every sticky status bit keeps its value; in revision 1 see Sticky status bits above.
 

@@ -157,7 +157,7 @@ A downstream beat is one group (``dnN_data[8i+7:8i]``, K flag ``dnN_k[i]``).
 MTP framing and the payload table
 ---------------------------------
 
-The demultiplexer counts beats modulo 16. While unlocked it looks at every beat, and a beat whose slot 0 is a control group with the code MTPH or ACT starts an MTP and sets the lock. While locked it checks slot 0 of every beat with count 0. A header that is neither MTPH nor ACT drops the lock, and that beat is searched again as an unlocked beat would be. While unlocked no stream receives any slot.
+The demultiplexer counts beats modulo 16. While unlocked it looks at every beat, and a beat whose slot 0 is a control group with the code MTPH or ACT starts an MTP and sets the lock. Slot 0 is judged by lane 0 alone, as the parser judges a group. While locked it checks slot 0 of every beat with count 0. A header that is neither MTPH nor ACT drops the lock, and that beat is searched again as an unlocked beat would be. While unlocked no stream receives any slot.
 
 The payload table has 64 entries of a valid bit and a 2-bit stream number. Entry 0 is always empty, because slot 0 is the header. Software writes a pending copy in the cfg_clk domain. The demultiplexer uses an active copy in the core_clk domain.
 
@@ -275,7 +275,7 @@ A word is on ``wr_valid`` five cycles after the group that completes it leaves t
 Overflow
 ~~~~~~~~
 
-A stream whose line buffer or packet buffer is full drops its data up to the next frame start. The line buffer reports each dropped word or packet word on ``overflow``. The unpacker then sets the sticky OVERFLOW status bit, pulses ``flush`` for one cycle, and writes nothing until the next frame start, where it starts again with that frame's first word. ``flush`` is also held high while the stream is disabled. A flush empties the line buffer and its packet buffer, stops the rate loop and returns the reframer to the idle pattern. The other streams are not affected.
+A stream whose line buffer or packet buffer is full drops its data up to the next frame start. The line buffer reports each dropped word or packet word on ``overflow``. The unpacker then sets the sticky OVERFLOW status bit, pulses ``flush`` for one cycle, and writes nothing until the next frame start, where it starts again with that frame's first word. ``flush`` is also held high while the stream is disabled. From ENABLE until the next frame start the unpacker writes neither words nor packets, so packets that arrive before that frame start are dropped. A flush empties the line buffer and its packet buffer, stops the rate loop and returns the reframer to the idle pattern. The other streams are not affected.
 
 Line buffer
 -----------
@@ -323,7 +323,7 @@ Let w be the number of words by which the fill at the sample changes when the ou
 
 Take u as the fill minus SETPOINT at a sample (words) and y as the integrator's error as phase per line, ``y = w * (I - Iline) / Iline``, where Iline is the increment of the line rate (``*`` is a product here). Each sample adds ``i * u`` to y. On lines 0 to A - 2 the phase then moves by ``u := u - y - p * u``. The last active line takes y alone for B + 1 lines, ``u := u - (B + 1) * y``. Over a whole frame, to first order in p and i, u and y change by the roots z of ``z^2 - (2 - a - c) * z + (1 - p)^(A-1) = 0``, with ``a = (A - 1) * p`` the proportional term's damping per frame and ``c = A * V * i`` the integrator's gain per frame. From this:
 
-* Pull-in. When ``(a + c)^2 < 4c`` the pull-in overshoots and rings, and the integrator's error falls per frame by ``r = (1 - p)^((A-1)/2)``, with a period of ``2 pi / arctan(sqrt(4c - (a + c)^2) / (2 - a - c))`` frames. Otherwise it falls by ``r = 1 - s`` with ``s = ((a + c) - sqrt((a + c)^2 - 4c)) / 2``, about ``c / (a + c)``. An error e of NCO_NOMINAL (a fraction of the line rate) is within a band b after ``ln(e/b) / ln(1/r)`` frames.
+* Pull-in. When ``(a + c)^2 < 4c`` the pull-in overshoots and rings, and the integrator's error falls per frame by ``r = (1 - p)^((A-1)/2)``, with a period of ``2 pi / arctan(sqrt(4c - (a + c)^2) / (2 - a - c))`` frames. Otherwise it falls by ``r = 1 - s`` with ``s = ((a + c) - sqrt((a + c)^2 - 4c)) / 2``, about ``c / (a + c)``. An error e of NCO_NOMINAL (a fraction of the line rate) is within a band b after ``ln(e/b) / ln(1/r)`` frames. With V_ACTIVE = 1 the rule gives r = 1, so the loop has no damping and an error of NCO_NOMINAL rings without decay. Such a format needs NCO_NOMINAL at the line rate.
 * Restart. A stream starts with the fill at SETPOINT and the integrator at NCO_NOMINAL. Before the integrator has moved, the first blanking alone moves the phase by ``(B + 1) * w * e`` words, and with a small c the swing grows to about ``X = w * e * max(B + 1, V / sqrt(c))`` words. An increment above the line rate (e > 0) drains the fill, and the stream restarts when a line 0 finds no word of its line, so ``X`` must stay below SETPOINT less one word. An increment below the line rate fills the buffer by the same amount, which must fit in the 2,048 pixels with the setpoint and a burst.
 * Band. The increment of an active line is the integrator plus ``u * 2^KP_SHIFT``, so it stays within b of the line rate while ``e + X * 2^KP_SHIFT / NCO_NOMINAL`` stays within b. The same term bounds KP_SHIFT after a disturbance: a fill error E leaves the increment at the window's limit, where it no longer follows the error, once ``E * 2^KP_SHIFT`` with the integrator's own rise passes NCO_NOMINAL/8.
 * Setpoint. The fill at a sample counts only words of the lines from the sampled one on, so the last active lines of a frame can show a lag of more than one line only after the next frame has started to arrive. SETPOINT must therefore stay below one line's words, H_ACTIVE/4, unless the lag is to span the whole blanking. With a setpoint of two and a half lines and three blanking lines, the traced run of ``lock`` at commit dc1d3c8 read the four samples of a frame of stream 1 pinned at +18, +6, -6 and -18 words, which sum to zero, and its integrator stayed near -3.3% of the line rate for 25 frames.
@@ -402,7 +402,7 @@ As an example, take 1080p60 at 24 bpp on four HBR3 lanes. The pixel clock is 148
 
 While the stream is disabled, flushed or not started, the reframer sends the idle pattern: BS, VB-ID 0x09 (bits 0 and 3), two zero groups, then zero data groups, with a BS every 8,192 groups. Groups already in the skid buffer when a stream stops still leave first, because a valid beat is never withdrawn.
 
-A pace is held back only when the serializer has fallen behind the paces by more than the release queue holds, which is two BS codes pending or 768 released bits in the line that is still being released. A pace enabled now lands two cycles later, so the limit leaves room for the paces already on their way. ``stalled`` is high in every cycle in which the stream runs and paces are held back. The loop then holds its integrator, the line buffer fills, and an overflow flushes the stream if the stall lasts. Within the limits below this does not happen in normal operation.
+A pace is held back only when the serializer has fallen behind the paces by more than the release queue holds, which is two BS codes pending or 768 released bits in the line that is still being released. A pace enabled now lands two cycles later, so the limit leaves room for the paces already on their way. ``stalled`` is high in every cycle in which the stream runs and paces are held back. The loop then holds its integrator, the line buffer fills, and an overflow flushes the stream if the stall lasts. Within the limits below this does not happen in normal operation. A stream that starts again behind a stalled port stores the words that arrive until the port takes beats again. The loop then works them off at the window's limit and may stop the stream once more for a missing word, which sets RESTART.
 
 The reframer checks every line as it sends it. In the cycle before BE the line's first word must carry line-start, and frame-start exactly on line 0, and at every word pace ``rd_next_valid`` must be high. A bad first word stops the stream before its BE is sent, and a missing word stops it at its pace. The release queue and serializer are then cleared, the line buffer takes the released words back, the idle pattern is sent, and the reframer waits for the next frame-start word. The loop restarts from NCO_NOMINAL.
 
