@@ -188,20 +188,20 @@ own-checks: check-layers check-vt-mix check-clock-tree check-reset-x check-scan-
 
 # Each own check on the input it must fail on
 check-cases: $(KIT_DIR)/kit.done
-	sh tests/cases/expect_fail.sh check_layers $(PYTHON) scripts/check_layers.py --gds tests/cases/layers_m8_v7.gds.txt
-	sh tests/cases/expect_fail.sh check_layers $(PYTHON) scripts/check_layers.py --lef tests/cases/layers_tech_m8.lef
+	sh tests/cases/expect_fail.sh check_layers '1 shapes on M8' $(PYTHON) scripts/check_layers.py --gds tests/cases/layers_m8_v7.gds.txt
+	sh tests/cases/expect_fail.sh check_layers 'names M8 V7' $(PYTHON) scripts/check_layers.py --lef tests/cases/layers_tech_m8.lef
 	$(OPENROAD) tests/cases/vt_mix_slvt.tcl > /dev/null
-	ODB=build/checks/cases/vt_mix_slvt.odb sh tests/cases/expect_fail.sh check_vt_mix $(OPENROAD) scripts/check_vt_mix.tcl
-	sh tests/cases/expect_fail.sh check_routed $(OPENROAD) tests/cases/routed_open.tcl
+	ODB=build/checks/cases/vt_mix_slvt.odb sh tests/cases/expect_fail.sh check_vt_mix 'SLVT 37.5% of 8 standard cells' $(OPENROAD) scripts/check_vt_mix.tcl
+	sh tests/cases/expect_fail.sh check_routed 'have no wire' $(OPENROAD) tests/cases/routed_open.tcl
 	$(OPENROAD) tests/cases/clock_tree_late.tcl > /dev/null
 	ODB=build/checks/cases/clock_tree_late.odb SDC=tests/cases/clock_tree_late.sdc \
-		sh tests/cases/expect_fail.sh check_clock_tree $(OPENROAD) scripts/check_clock_tree.tcl
+		sh tests/cases/expect_fail.sh check_clock_tree 'core_clk insertion 714.7 ps over 350 ps' $(OPENROAD) scripts/check_clock_tree.tcl
 	$(OPENROAD) tests/cases/clock_tree_unclocked.tcl > /dev/null
 	ODB=build/checks/cases/clock_tree_unclocked.odb SDC=tests/cases/clock_tree_late.sdc \
-		sh tests/cases/expect_fail.sh check_clock_tree $(OPENROAD) scripts/check_clock_tree.tcl
-	sh tests/cases/expect_fail.sh check_reset_x sh scripts/check_reset_x.sh tests/cases/reset_x_unreset.v
-	NETLIST=tests/cases/scan_shift_se_low.v sh tests/cases/expect_fail.sh check_scan_shift $(OPENROAD) scripts/check_scan_shift.tcl
-	sh tests/cases/expect_fail.sh drc_windows $(PYTHON) scripts/drc_windows.py tests/cases/drc_draw_not_run
+		sh tests/cases/expect_fail.sh check_clock_tree 'sinks without a propagated clock, first u_free/CLK' $(OPENROAD) scripts/check_clock_tree.tcl
+	sh tests/cases/expect_fail.sh check_reset_x 'unknown samples' sh scripts/check_reset_x.sh tests/cases/reset_x_unreset.v
+	NETLIST=tests/cases/scan_shift_se_low.v sh tests/cases/expect_fail.sh check_scan_shift '1 of 8 chains lost the pattern' $(OPENROAD) scripts/check_scan_shift.tcl
+	sh tests/cases/expect_fail.sh drc_windows 'the drc check did not run' $(PYTHON) scripts/drc_windows.py tests/cases/drc_draw_not_run
 
 # The whole sign-off: every stage to GDS, the sign-off command and the own checks. It runs for hours.
 # The sign-off command writes its figures to runs/signoff.csv (--record) on SIGNOFF_CORES cores.
@@ -253,21 +253,21 @@ check-floorplan: $(BUILD_DIR)/global_place.odb
 # The same check on a database with a bank turned the wrong way must fail
 check-floorplan-case: $(BUILD_DIR)/global_place.odb
 	$(OPENROAD) tests/cases/floorplan_r90.tcl
-	sh tests/cases/expect_fail.sh check_floorplan $(CHECK_FLOORPLAN) $(BUILD_DIR)/cases/floorplan_r90.odb \
+	sh tests/cases/expect_fail.sh check_floorplan 'is R90, not upright' $(CHECK_FLOORPLAN) $(BUILD_DIR)/cases/floorplan_r90.odb \
 		$(BUILD_DIR)/synth.scopes
 
 # And on a database with every spare cluster packed into one corner
 check-spares-case: $(BUILD_DIR)/global_place.odb
 	$(OPENROAD) tests/cases/spares_corner.tcl
-	sh tests/cases/expect_fail.sh "check_floorplan: spares" $(CHECK_FLOORPLAN) \
+	sh tests/cases/expect_fail.sh check_floorplan "spares: stream 0's stripe holds 0 clusters" $(CHECK_FLOORPLAN) \
 		$(BUILD_DIR)/cases/spares_corner.odb $(BUILD_DIR)/synth.scopes
 
 # And on a port flip-flop moved far from its pin, and on two ports driven by one flip-flop
 check-port-flops-case: $(BUILD_DIR)/global_place.odb
 	$(OPENROAD) tests/cases/port_flops.tcl
-	sh tests/cases/expect_fail.sh "check_floorplan: output ports" $(CHECK_FLOORPLAN) \
+	sh tests/cases/expect_fail.sh check_floorplan "output ports: dn0_data[0] has its flip-flop" $(CHECK_FLOORPLAN) \
 		$(BUILD_DIR)/cases/port_flop_far.odb $(BUILD_DIR)/synth.scopes
-	sh tests/cases/expect_fail.sh "check_floorplan: output ports" $(CHECK_FLOORPLAN) \
+	sh tests/cases/expect_fail.sh check_floorplan "output ports: dn0_k[0], dn0_k[1] share the flip-flop" $(CHECK_FLOORPLAN) \
 		$(BUILD_DIR)/cases/port_flop_shared.odb $(BUILD_DIR)/synth.scopes
 
 # Landing checks, about 20 minutes at THREADS=8. The RTL checks of the sign-off command read no

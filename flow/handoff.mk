@@ -104,8 +104,8 @@ integration-readback: handoff-compare
 # The abstract check on the inputs it must fail on, run with the other own checks' cases
 check-cases: check-abstract-cases
 check-abstract-cases:
-	sh tests/cases/expect_fail.sh check_layers $(PYTHON) scripts/check_layers.py --abstract tests/cases/layers_abstract_supply_m6.lef
-	sh tests/cases/expect_fail.sh check_layers $(PYTHON) scripts/check_layers.py --abstract tests/cases/layers_abstract_obs_m8.lef
+	sh tests/cases/expect_fail.sh check_layers 'supply pin VSS on M6' $(PYTHON) scripts/check_layers.py --abstract tests/cases/layers_abstract_supply_m6.lef
+	sh tests/cases/expect_fail.sh check_layers 'M8 in OBS' $(PYTHON) scripts/check_layers.py --abstract tests/cases/layers_abstract_obs_m8.lef
 
 # The read-back on SS models with one hold arc 5 ps optimistic must fail. It needs the hand-off
 # models, so it stays out of check-cases, which CI runs without a routed block.
@@ -114,5 +114,5 @@ check-models-case: $(HANDOFF_DIR)/$(DESIGN)_ss.lib $(HANDOFF_DIR)/$(DESIGN)_ss_e
 	@mkdir -p $(MODELS_CASE_DIR)
 	tclsh tests/cases/models_hold_5ps.tcl $(HANDOFF_DIR)/$(DESIGN)_ss.lib $(HANDOFF_DIR)/$(DESIGN)_ss_early.lib $(MODELS_CASE_DIR)
 	CORNER=ss MODEL_LATE=$(MODELS_CASE_DIR)/$(DESIGN)_ss.lib MODEL_EARLY=$(MODELS_CASE_DIR)/$(DESIGN)_ss_early.lib \
-		COMPARE_OUT=$(MODELS_CASE_DIR)/compare_ss sh tests/cases/expect_fail.sh "handoff_compare: model optimistic" \
+		COMPARE_OUT=$(MODELS_CASE_DIR)/compare_ss sh tests/cases/expect_fail.sh handoff_compare "model optimistic" \
 		$(STA) flow/stages/handoff_compare.tcl
