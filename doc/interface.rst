@@ -163,7 +163,7 @@ Registers
 
 Addresses are byte offsets. Fields not listed read zero. Every RW field resets to zero at a cfg reset. ID and PARAM are constants, and the status fields show the core side, which a cfg reset does not touch.
 
-Two revisions of the block exist. Revision 1 is release 1.1's mask set, built from ``rtl/``. Revision 2 is the same block changed by a metal-only ECO (release 1.2, :doc:`eco`): it adds SN_STATUS bit 4 RESTART, keeps every sticky status bit through a cfg reset, and reads 0x53524702 from ID. Software tells the two apart by ID. Where this page gives the two revisions different behaviour, it says so.
+Two revisions of the block exist. Revision 1 is release 1.1's mask set (commit ec140cb). Revision 2 is built from ``rtl/`` as it stands: it adds SN_STATUS bit 4 RESTART, keeps every sticky status bit through a cfg reset, and reads 0x53524702 from ID. Software tells the two apart by ID. Where this page gives the two revisions different behaviour, it says so. Revision 1 also sends and reads the MSA in a six-group layout of its own, given by release 1.1's documents, in place of the layout of the plan's Stream format section.
 
 .. list-table::
    :header-rows: 1

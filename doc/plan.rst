@@ -406,7 +406,7 @@ A pace is held back only when the serializer has fallen behind the paces by more
 
 The reframer checks every line as it sends it. In the cycle before BE the line's first word must carry line-start, and frame-start exactly on line 0, and at every word pace ``rd_next_valid`` must be high. A bad first word stops the stream before its BE is sent, and a missing word stops it at its pace. The release queue and serializer are then cleared, the line buffer takes the released words back, the idle pattern is sent, and the reframer waits for the next frame-start word. The loop restarts from NCO_NOMINAL.
 
-In revision 2 (:doc:`eco`) such a stop also sets the stream's sticky RESTART status bit, at the edge at which ``running`` falls. The reframer's stop has three causes in one cycle: ``stop_request`` (a flush, or ENABLE seen cleared through ``enable_q``), a bad first word and a missing word. RESTART is set only when the stream runs, stops, ``stop_request`` is low and the ENABLE setting itself stands at 1 in that cycle. ``enable_q`` lags the setting by one cycle, and the setting term covers that cycle, so a stop for ENABLE or an overflow flush never sets the bit. A core reset clears it first, and a cfg reset clears ENABLE at its first cfg_clk edge, so neither reset sets it.
+In revision 2 such a stop also sets the stream's sticky RESTART status bit, at the edge at which ``running`` falls. The reframer's stop has three causes in one cycle: ``stop_request`` (a flush, or ENABLE seen cleared through ``enable_q``), a bad first word and a missing word. RESTART is set only when the stream runs, stops, ``stop_request`` is low and the ENABLE setting itself stands at 1 in that cycle. ``enable_q`` lags the setting by one cycle, and the setting term covers that cycle, so a stop for ENABLE or an overflow flush never sets the bit. A core reset clears it first, and a cfg reset clears ENABLE at its first cfg_clk edge, so neither reset sets it.
 
 The output goes through a 2-entry skid buffer. ``dnN_ready`` only selects the next state of the skid registers, through one level of logic, and never reaches the serializer. ``line_tick`` comes one cycle after the BE pace, the release queue shows a release one cycle after its pace, and a unit's k is fixed in the cycle before its group 0.
 
@@ -431,15 +431,13 @@ The registers live in ``srg_regs``, an AXI4-Lite slave on cfg_clk. They hold the
 Revision 2
 ~~~~~~~~~~
 
-Revision 2 is release 1.1's layout changed by a metal-only ECO, made with the spare cells (:doc:`eco`). Its function differs from revision 1 in three points, given in :doc:`interface`:
+Revision 2 is built from ``rtl/`` by the flow. Its registers differ from revision 1 (release 1.1) in three points, given in :doc:`interface`:
 
 * SN_STATUS bit 4 RESTART, a sticky W1C bit on the core side, set by a stop of a running stream for a missing or bad line-buffer word (SST reframer above).
 * A cfg reset leaves OVERFLOW, VMISMATCH, MSA_SEEN and RESTART as they stand. The cfg side's clear toggles still return to 0, and the core side ignores a toggle change while the cfg domain's ``rst_logic`` is high. A toggle returns to 0 at the first cfg_clk edge after ``rst_logic`` rises, and ``rst_logic`` stays high for at least four cfg_clk cycles (a reset is held for at least four cycles of its clock), so the change, and the core cycle in which it would read as a clear, fall inside that window.
 * ID reads 0x53524702.
 
 RESTART's clear takes no toggle. The write's decode on the cfg side (a write of SN_STATUS of stream N with WSTRB[0] and bit 4 set) is high for the one cfg_clk cycle of the write, from the address edge to the register edge. The core side keeps a one-cycle copy of it and reads a clear in the core cycle in which the copy is high and the decode has fallen, which is the core cycle that begins at the register edge, as for the toggles. Writes are at least two cfg_clk cycles apart, so each write gives one clear. A cfg reset can take the write after its address edge, and the clear is then masked by ``rst_logic`` as the toggles' are, so a dropped write clears no bit.
-
-The revision 2 RTL is release 1.1's ``rtl/`` with the patch ``eco/rtl.patch``, applied by make to a copy under ``build/``. ``rtl/`` itself stays revision 1, so that make still rebuilds release 1.1.
 
 Clocks and resets
 -----------------
