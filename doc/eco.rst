@@ -3,7 +3,7 @@ Revision 2: a metal-only ECO with the spare cells
 
 This page is the plan of a metal-only ECO that would have made revision 2 from release 1.1's routed block with the spare cells. Revision 2 is built by the flow from ``rtl/`` instead, so nothing here is part of the build, CI or sign-off. The patches in ``eco/``, the stages ``flow/stages/eco1*.tcl``, ``flow/srg/eco1_map.tcl`` and ``flow/srg/eco1_route.tcl``, ``scripts/cell_digest.tcl``, ``scripts/compare_wires.tcl`` and the configuration ``eco/srg_eco1.toml`` (``signoff/srg_eco1.toml`` at that commit) run at commit c6d4eb9, where ``rtl/`` is still revision 1 and make has the targets named below. The route probes behind the change-only route are in ``runs/route_probes.rst``.
 
-Revision 2 of ``srg`` is release 1.1's routed block (revision 1) changed in its metal and via layers only, with the spare cells that the floorplan placed for this purpose (:doc:`floorplan`, Spare cells). Its function is given in :doc:`interface` (Sticky status bits, and the ID and SN_STATUS rows) and :doc:`plan` (SST reframer, and Registers, Revision 2). This page is the plan of the change: the logic, how it is mapped onto spares, how the spare flip-flops are clocked, how the changed nets are routed, and how the result is signed off.
+In this plan, revision 2 of ``srg`` is release 1.1's routed block (revision 1) changed in its metal and via layers only, with the spare cells that the floorplan placed for this purpose (:doc:`floorplan`, Spare cells). Its function is given in :doc:`interface` (Sticky status bits, and the ID and SN_STATUS rows) and :doc:`plan` (SST reframer, and Registers, Revision 2). This page is the plan of the change: the logic, how it is mapped onto spares, how the spare flip-flops are clocked, how the changed nets are routed, and how the result is signed off.
 
 Sources
 -------
