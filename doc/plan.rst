@@ -237,7 +237,7 @@ While locked, every accepted beat reaches every stream with its valid bit set, e
 Stream unpacker
 ---------------
 
-The unpacker compacts the slots that its mask selects into a symbol FIFO, which accepts up to four groups (16 symbols) a cycle and gives up to W/4 groups a cycle. A contiguous stream of k slots arrives at 16 symbols a cycle for k/4 beats and gains k(4 - W/4) symbols over that burst. An ACT that moves a large stream toward slot 1 joins its last old burst to its first new one, so the FIFO holds two bursts plus one read: 2k(4 - W/4) + W symbols at k = 4W. That is 100 symbols (25 groups) at W = 4, 136 (34 groups) at W = 8, 108 at W = 12, and 16, a plain register, at W = 16. The FIFO is built from four banks, so it rounds these up to 28, 36, 28 and 4 groups. It never overflows within the allocation rule, so it has no full flag, and an assertion checks that.
+The unpacker compacts the slots that its mask selects into a symbol FIFO, which accepts up to four groups (16 symbols) a cycle and gives up to W/4 groups a cycle. A group with nothing ahead of it bypasses the FIFO's bank input registers and entries. A contiguous stream of k slots arrives at 16 symbols a cycle for k/4 beats and gains k(4 - W/4) symbols over that burst. An ACT that moves a large stream toward slot 1 joins its last old burst to its first new one, so the FIFO holds two bursts plus one read: 2k(4 - W/4) + W symbols at k = 4W. That is 100 symbols (25 groups) at W = 4, 136 (34 groups) at W = 8, 108 at W = 12, and 16, a plain register, at W = 16. The FIFO is built from four banks, so it rounds these up to 28, 36, 28 and 4 groups. It never overflows within the allocation rule, so it has no full flag, and an assertion checks that.
 
 The parser takes the groups that leave the FIFO and follows the line pattern above with a small state machine that may change state between the groups of one cycle. Pixel groups go to the packer, MSA groups to the capture registers, and packet groups to a staging register that writes 64-bit words (two groups, the earlier one in bits 31:0) to the packet buffer as soon as each pair is complete. The last word of a packet carries a last flag and the packet's length in groups, and an odd group count leaves the upper half zero. SS followed by a data group starts a packet, and SS SS starts an MSA. A BS, BE or SS inside a packet or MSA aborts it and is then handled as usual. A packet found bad after some of its words were sent is abandoned with ``pkt_drop``.
 
@@ -248,29 +248,43 @@ The MSA capture keeps the six groups of the last good MSA. When an MSA arrives, 
 Word write bound
 ~~~~~~~~~~~~~~~~
 
-The beat that completes a line-buffer word must reach its bank write within 8 cycles without contention. The count starts in the cycle in which the group holding the word's last symbol leaves the symbol FIFO and ends at the clock edge that writes the bank. The path has these register stages:
+The beat that completes a line-buffer word must reach its bank write within 8 cycles without contention. We count from the edge that takes the beat at the west pins to the edge that writes the word into its bank, less the cycles in which the group holding the word's last symbol waits in the symbol FIFO behind earlier groups of its stream. That wait is the burst buffering described above, and the workload run reports it separately. The path has these register stages:
 
 .. list-table::
    :header-rows: 1
 
-   * - Stage
+   * - Edge
+     - Stage
      - Register
-   * - F1
-     - FIFO write register ahead of the FIFO entries, not counted in the bound
-   * - U1
-     - FIFO read register, the groups that left the FIFO
-   * - U2
+   * - 0
+     - D1
+     - demultiplexer input register, at the west pins
+   * - 1
+     - D2
+     - demultiplexer output register of the stream
+   * - 2
+     - U1
+     - FIFO read register
+   * - 3
+     - U2
      - parser classification
-   * - U3
+   * - 4
+     - U3
      - parser output with its state applied
-   * - U4
+   * - 5
+     - U4
      - packer lane accumulators
-   * - U5
+   * - 6
+     - U5
      - packer word register, driving the line buffer's write port
-   * - L1
-     - line-buffer bank input register, written into the bank at the next edge
+   * - 7
+     - L1
+     - line-buffer bank input register
+   * - 8
+     -
+     - bank write
 
-A word is on ``wr_valid`` five cycles after the group that completes it leaves the FIFO, and the bank is written at the seventh edge, within the bound of 8. Writes always win a bank, so nothing on this path waits. An assertion in the unpacker checks on every word that its pixel groups reached the packer two cycles after leaving the FIFO and that each batch completed the words it should. The wait in the symbol FIFO is the burst buffering described above, and the workload run reports its worst case separately.
+The demultiplexer's lookup register works a beat ahead of the data, so it adds no stage. A group with nothing ahead of it in the FIFO goes to U1 straight from D2. Groups that must wait go into the FIFO's bank input registers and entries, and leave from there in order. Writes always win a bank, so nothing after U1 waits. An assertion in the unpacker checks on every word that its pixel groups reached the packer two cycles after leaving the FIFO and that each batch completed the words it should.
 
 Overflow
 ~~~~~~~~

@@ -2,10 +2,12 @@
 package srg_model_pkg;
   import srg_pkg::*;
 
-  // Stage depths on the path from the upstream pins to a bank write: input, lookup and output registers of the
-  // demultiplexer, the FIFO write register F1 and the FIFO entries, then U1 to L1 and the bank write
-  localparam int DEMUX_STAGES = 3;
-  localparam int FIFO_WRITE_STAGES = 2;
+  // Stage depths on the path from the upstream pins to a bank write: input and output registers of the
+  // demultiplexer (its lookup register works a beat ahead, beside the data), then U1 to L1 and the bank write.
+  // A group with nothing ahead of it reaches U1 from the demultiplexer's output register, so the FIFO's bank
+  // input register and entries add no stage. Later groups wait there behind it.
+  localparam int DEMUX_STAGES = 2;
+  localparam int FIFO_WRITE_STAGES = 0;
   localparam int WORD_STAGES = 6;
 
   // ID of each revision
@@ -824,12 +826,13 @@ package srg_model_pkg;
         queue.push_back(entry);
       end
 
-      // groups held in the FIFO after this edge; the later entries are still in the demultiplexer
+      // groups held in the FIFO's bank input registers and entries after this edge; the later entries are
+      // still in the demultiplexer
       begin
         int held;
         held = 0;
         foreach (queue[q])
-          if (queue[q].write <= edge_index)
+          if (queue[q].pin + DEMUX_STAGES + 1 <= edge_index)
             held++;
         if (held > peak_groups)
           peak_groups = held;

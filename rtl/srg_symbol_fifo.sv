@@ -2,7 +2,9 @@
 // order into four bank input registers, where bank b takes the groups whose FIFO
 // position is b modulo 4, so each bank gets at most one group a cycle and its
 // entries load straight from its input register. Up to W/4 groups leave each cycle
-// in FIFO order, each with its own valid bit, into the read register (U1).
+// in FIFO order, each with its own valid bit, into the read register (U1). A group
+// with nothing ahead of it goes to the read register from the beat it arrives in or
+// from its bank input register, without waiting for its entry.
 module srg_symbol_fifo #(
   parameter int W = 4
 ) (
@@ -143,22 +145,38 @@ module srg_symbol_fifo #(
   end
 
   // Occupancy and read
+  // Groups are read in FIFO order from the entries, then the bank input registers,
+  // then the beat that arrives. A group read before its entry is written still
+  // takes the entry, and its read row has already moved past it. The read of held
+  // and staged groups and the room left for arriving ones come from registers
+  // alone, so the beat's mask only adds its count.
   logic [COUNT_BITS-1:0] held;
   logic [COUNT_BITS-1:0] held_next;
-  logic [2:0]            written;
+  logic [2:0]            staged;
+  logic [2:0]            staged_next;
+  logic [COUNT_BITS-1:0] queued;
+  logic [2:0]            read_queued;
+  logic [2:0]            room;
+  logic [2:0]            arriving;
+  logic [2:0]            read_arriving;
   logic [2:0]            read_take;
   logic [1:0]            read_bank;
   logic [3:0]            bank_read;
 
   always_comb begin
-    written = '0;
-    for (int b = 0; b < 4; b++) begin
-      written = written + 3'(bank_write[b]);
+    arriving = '0;
+    for (int s = 0; s < 4; s++) begin
+      arriving = arriving + 3'(slot_take[s]);
     end
   end
 
-  assign read_take = (held > COUNT_BITS'(GROUPS)) ? 3'(GROUPS) : 3'(held);
-  assign held_next = held + COUNT_BITS'(written) - COUNT_BITS'(read_take);
+  assign queued = held + COUNT_BITS'(staged);
+  assign read_queued = (queued > COUNT_BITS'(GROUPS)) ? 3'(GROUPS) : 3'(queued);
+  assign room = 3'(GROUPS) - read_queued;
+  assign read_arriving = (arriving > room) ? room : arriving;
+  assign read_take = read_queued + read_arriving;
+  assign held_next = queued - COUNT_BITS'(read_queued);
+  assign staged_next = arriving - read_arriving;
 
   always_comb begin
     logic [1:0] offset;
@@ -171,9 +189,11 @@ module srg_symbol_fifo #(
   always_ff @(posedge clk) begin
     if (rst) begin
       held <= '0;
+      staged <= '0;
       read_bank <= '0;
     end else begin
       held <= held_next;
+      staged <= staged_next;
       read_bank <= read_bank + 2'(read_take);
     end
   end
@@ -188,15 +208,40 @@ module srg_symbol_fifo #(
     end
   end
 
-  // Read register (U1). The groups clear through the read mux once the entries
-  // have cleared, by the third reset cycle.
+  // Arriving groups in slot order
+  logic [32:0] arrival [GROUPS];
+
+  always_comb begin
+    logic [2:0] rank;
+    for (int k = 0; k < GROUPS; k++) begin
+      arrival[k] = '0;
+    end
+    rank = '0;
+    for (int s = 0; s < 4; s++) begin
+      for (int k = 0; k < GROUPS; k++) begin
+        if (slot_take[s] && rank == 3'(k)) begin
+          arrival[k] = {beat_control[s], beat_data[32*s +: 32]};
+        end
+      end
+      rank = rank + 3'(slot_take[s]);
+    end
+  end
+
+  // Read register (U1). In reset nothing is held or arriving, so the groups clear
+  // through the read mux from the second reset cycle.
   logic [32:0] read_next [GROUPS];
 
   always_comb begin
     logic [1:0] bank;
     for (int j = 0; j < GROUPS; j++) begin
       bank = read_bank + 2'(j);
-      read_next[j] = bank_head[bank];
+      if (COUNT_BITS'(j) < held) begin
+        read_next[j] = bank_head[bank];
+      end else if (COUNT_BITS'(j) < queued) begin
+        read_next[j] = bank_group[bank];
+      end else begin
+        read_next[j] = arrival[3'(COUNT_BITS'(j) - queued)];
+      end
     end
   end
 
@@ -205,7 +250,7 @@ module srg_symbol_fifo #(
       if (rst) begin
         read_valid[j] <= 1'b0;
       end else begin
-        read_valid[j] <= held > COUNT_BITS'(j);
+        read_valid[j] <= read_take > 3'(j);
       end
       read_group[j] <= read_next[j];
     end
