@@ -236,10 +236,32 @@ Two revisions of the block exist. Revision 1 is release 1.1's mask set (commit e
      - SN_INCREMENT
      - RO
      - the NCO increment in use
-   * - 0x228 + 0x40N to 0x23C + 0x40N
-     - SN_MSA0 to SN_MSA5
+   * - 0x228 + 0x40N
+     - SN_MSA0
      - RO
-     - the six groups of the last upstream MSA, lane 0 in bits 7:0
+     - bits 23:0 Mvid, bits 31:24 MISC0
+   * - 0x22C + 0x40N
+     - SN_MSA1
+     - RO
+     - bits 23:0 Nvid, bits 31:24 MISC1
+   * - 0x230 + 0x40N
+     - SN_MSA2
+     - RO
+     - bits 15:0 Htotal, bits 31:16 Vtotal
+   * - 0x234 + 0x40N
+     - SN_MSA3
+     - RO
+     - bits 15:0 Hstart, bits 31:16 Vstart
+   * - 0x238 + 0x40N
+     - SN_MSA4
+     - RO
+     - bits 15:0 {HSP, HSW[14:0]}, bits 31:16 {VSP, VSW[14:0]}
+   * - 0x23C + 0x40N
+     - SN_MSA5
+     - RO
+     - bits 15:0 Hwidth, bits 31:16 Vheight
+
+SN_MSA0 to SN_MSA5 hold the fields of the last good upstream MSA (nine data groups, :doc:`plan`, Stream format), Mvid as lane 0 carries it.
 
 H_TOTAL must be even and H_ACTIVE a multiple of 4, within the limits of the plan's frame and line section. The timing registers fill the downstream MSA (Hwidth is H_ACTIVE and Vheight is V_ACTIVE). Bits 31:16 of SN_HSTART and SN_VSTART are the sync fields {HSP, HSW} and {VSP, VSW}.
 
@@ -290,6 +312,10 @@ Where requests meet
      - No sample takes it. NCO_NOMINAL, and the window around it, act at the next start of the stream. The start takes the value that stands in the cycle before the edge at which the stream starts running (and LOCKED is set on the core side), so a write whose register edge is that edge waits for the start after.
    * - Clearing ENABLE while the stream runs
      - The stream is flushed at once and its port sends the idle pattern from the next beat.
+   * - A stop and a new start while ``dnN_ready`` is low
+     - Once the groups in the port's skid buffer have left, the port sends BS, VB-ID 0x09 and two zero groups before the new BE.
+   * - A cfg reset, TABLE_LOAD or an ACT load that cuts a stream's groups, or two beats in a row that reach no stream
+     - The stream's next frame start waits for a new VB-ID with bit 0 set (:doc:`plan`, Stream unpacker).
    * - A bank read against a bank write on the same bank
      - The write wins, and the read tries again on the next cycle. The reframer sees only a later word.
    * - A core reset while cfg_clk runs

@@ -56,7 +56,7 @@ The stream path width is the parameter ``STREAM_SYMBOLS`` (W) of ``srg``, in sym
 Size by unit
 ~~~~~~~~~~~~
 
-The plan estimated 50,000 cells in all (3,500 in the demultiplexer, 5,000 in each unpacker, 1,000 in each line buffer, 1,500 in each loop, 3,000 in each reframer and 4,500 in the registers) and about 14,000 flip-flops. ``make synth-units`` synthesizes the frozen RTL at W = 4 with the hierarchy kept and counts each unit. That synthesis gives 71,631 cells and 20,076 flip-flops; the flat netlist that the flow builds has 71,570 cells and 19,812 flip-flops, because flattening merges equal registers across units. Per copy:
+The plan estimated 50,000 cells in all (3,500 in the demultiplexer, 5,000 in each unpacker, 1,000 in each line buffer, 1,500 in each loop, 3,000 in each reframer and 4,500 in the registers) and about 14,000 flip-flops. ``make synth-units`` synthesizes the RTL at W = 4 with the hierarchy kept and counts each unit. For the RTL frozen at dc1d3c8 that synthesis gives 71,631 cells and 20,076 flip-flops, and the flat netlist that the flow built from it has 71,570 cells and 19,812 flip-flops, because flattening merges equal registers across units. Per copy, for that RTL:
 
 .. list-table::
    :header-rows: 1
@@ -176,13 +176,13 @@ A stream's groups, taken from its slots in slot order, form an SST-like sequence
 2. BS, then one VB-ID group. Lane 0 bit 0 of VB-ID is set in vertical blanking, lane 0 bit 3 when the source sends no video.
 3. Blanking: any number of data groups, which are ignored, and secondary packets.
 
-A line in vertical blanking has no BE and no pixels. The frame starts at the first BE that follows a VB-ID with bit 0 set. Every BE starts a line.
+A line in vertical blanking has no BE and no pixels. The frame starts at the first BE that follows a VB-ID with bit 0 set. Every BE starts a line. After groups are lost, the next frame start waits for a new VB-ID with bit 0 set.
 
 Pixels are spread over the lanes as in DisplayPort. Pixel 4n+i of a line is carried on lane i, and each lane sends its own pixels as a bit stream, most significant bit first, in bytes. At 8 bpc a pixel is 24 bits, so three groups carry four pixels. At 10 bpc a pixel is 30 bits, so fifteen groups carry sixteen pixels. The first component received is the most significant one of the pixel. RGB and YCbCr 4:4:4 are packed the same way, and the block does not convert them. The active width must be a multiple of 4 and at most 4,096 pixels. At 10 bpc the bits left over at the end of a line are padding, and are dropped.
 
 Secondary packets have the form SS, one header group (HB0 on lane 0 to HB3 on lane 3), one to eight payload groups, SE. A packet with no payload or with more than eight payload groups is dropped.
 
-The MSA is a packet whose header is a second SS group. It has exactly six data groups, then SE:
+The MSA is a packet whose header is a second SS group. It has exactly nine data groups, then SE, in the layout of the DisplayPort main stream attributes on four lanes. Every lane carries its own copy of Mvid in groups 0 to 2.
 
 .. list-table::
    :header-rows: 1
@@ -194,36 +194,51 @@ The MSA is a packet whose header is a second SS group. It has exactly six data g
      - Lane 3
    * - 0
      - Mvid[23:16]
-     - Mvid[15:8]
-     - Mvid[7:0]
-     - MISC0
+     - Mvid[23:16]
+     - Mvid[23:16]
+     - Mvid[23:16]
    * - 1
-     - Nvid[23:16]
-     - Nvid[15:8]
-     - Nvid[7:0]
-     - MISC1
+     - Mvid[15:8]
+     - Mvid[15:8]
+     - Mvid[15:8]
+     - Mvid[15:8]
    * - 2
-     - Htotal[15:8]
-     - Htotal[7:0]
-     - Vtotal[15:8]
-     - Vtotal[7:0]
+     - Mvid[7:0]
+     - Mvid[7:0]
+     - Mvid[7:0]
+     - Mvid[7:0]
    * - 3
+     - Htotal[15:8]
      - Hstart[15:8]
-     - Hstart[7:0]
-     - Vstart[15:8]
-     - Vstart[7:0]
-   * - 4
-     - HSP, HSW[14:8]
-     - HSW[7:0]
-     - VSP, VSW[14:8]
-     - VSW[7:0]
-   * - 5
      - Hwidth[15:8]
+     - Nvid[23:16]
+   * - 4
+     - Htotal[7:0]
+     - Hstart[7:0]
      - Hwidth[7:0]
+     - Nvid[15:8]
+   * - 5
+     - Vtotal[15:8]
+     - Vstart[15:8]
      - Vheight[15:8]
+     - Nvid[7:0]
+   * - 6
+     - Vtotal[7:0]
+     - Vstart[7:0]
      - Vheight[7:0]
+     - MISC0
+   * - 7
+     - HSP, HSW[14:8]
+     - VSP, VSW[14:8]
+     - 0
+     - MISC1
+   * - 8
+     - HSW[7:0]
+     - VSW[7:0]
+     - 0
+     - 0
 
-An MSA of any other length is dropped. The upstream and downstream MSA have the same layout.
+An MSA of any other length is dropped, whatever its fields hold. The upstream and downstream MSA have the same layout. As an example, stream 0 with H_ACTIVE 64, H_TOTAL 96, V_ACTIVE 4, V_TOTAL 8, SN_HSTART 0x1C496779, SN_VSTART 0xB3093A00, MISC0 0x20, MISC1 0x00 and Mvid 0 sends the data groups 00000000, 00000000, 00000000, 00006700, 80407960, 00003a00, 20040008, 0000b31c and 00000949 (lane 0 in bits 7:0).
 
 Slot demultiplexer
 ------------------
@@ -241,9 +256,11 @@ The unpacker compacts the slots that its mask selects into a symbol FIFO, which 
 
 The parser takes the groups that leave the FIFO and follows the line pattern above with a small state machine that may change state between the groups of one cycle. Pixel groups go to the packer, MSA groups to the capture registers, and packet groups to a staging register that writes 64-bit words (two groups, the earlier one in bits 31:0) to the packet buffer as soon as each pair is complete. The last word of a packet carries a last flag and the packet's length in groups, and an odd group count leaves the upper half zero. SS followed by a data group starts a packet, and SS SS starts an MSA. A BS, BE or SS inside a packet or MSA aborts it and is then handled as usual. A packet found bad after some of its words were sent is abandoned with ``pkt_drop``.
 
+The parser forgets the line it is in, and the last VB-ID, wherever the stream's groups can have been cut. That happens when the demultiplexer drops two beats in a row (a lost lock that is more than a one-beat framing slip), when a cfg reset clears the active table while the stream has slots, when TABLE_LOAD changes the stream's slots, and when an ACT load gives slots to a stream that had none or takes all of its slots. An ACT load that moves a stream to other slots keeps it whole, because the source moves it at the same MTP, and a load that leaves a stream's slots as they are does not touch it. The groups that are still in the symbol FIFO at such a cut came before it, so the parser handles them first and then starts again from blanking, and a packet or MSA in progress is aborted. A second cut that comes before those groups have left drops them and the groups between the two cuts. A disabled stream is not cut, so its MSA capture goes on.
+
 The packer keeps one bit accumulator per lane. At 8 bpc a word is complete after three groups, at 10 bpc after every 30 bits of each lane. A word is 128 bits of four 32-bit pixel lanes, lane i in bits 32i+31:32i, right aligned, with bits above the pixel zero. The first word of a line carries a line-start flag, and the first word of a frame a frame-start flag as well. BE clears the accumulators, which also drops the 10 bpc padding of the line before. At W = 4 a lane gains one byte a cycle, so a word takes at least three cycles. At W = 8 and W = 12 the packer finishes at most one word a cycle. At W = 16 it can finish two, and the first of them is on write lane 0. BPC10 acts at once, so it should be changed only while the stream is disabled.
 
-The MSA capture keeps the six groups of the last good MSA. When an MSA arrives, its Vtotal, Vheight and Hwidth are compared with the stream's programmed V_TOTAL, V_ACTIVE and H_ACTIVE, and a mismatch sets the sticky VMISMATCH status bit. MSA_SEEN is set by every good MSA. Both work while the stream is disabled too. Each sticky bit has its own clear toggle, and an event in the same cycle wins over the clear.
+The MSA capture keeps the fields of the last good MSA as numbers, in the order of the SN_MSA registers, and reads Mvid from lane 0 of groups 0 to 2 without comparing the other lanes' copies. At W = 16 the SE of one MSA can share its cycle with the first group of the next, so Mvid[23:16] is taken in the cycle of the SE and the other fields a cycle later, before the next MSA's later groups arrive. When an MSA arrives, its Vtotal, Vheight and Hwidth are compared with the stream's programmed V_TOTAL, V_ACTIVE and H_ACTIVE, and a mismatch sets the sticky VMISMATCH status bit. MSA_SEEN is set by every good MSA. Both work while the stream is disabled too. Each sticky bit has its own clear toggle, and an event in the same cycle wins over the clear.
 
 Word write bound
 ~~~~~~~~~~~~~~~~
@@ -403,7 +420,7 @@ Pace 0 of an active line (the BE pace) starts the line's pixels and is the loop'
 
 * A pixel word at every second pace of the active part (the word paces). The word stays in the line buffer until the serializer sends it.
 * BS at pace H_ACTIVE/2 of every line, after the last pixel of an active line. The serializer follows it with VB-ID, Mvid[7:0] and a zero Maud group, each byte on all four lanes. VB-ID bit 0 is set from the BS of line V_ACTIVE - 1 through line V_TOTAL - 1.
-* After the BS of line V_ACTIVE, the MSA, once a frame. Its fields are Mvid, Nvid = 32,768, the timing settings as they stand when it is sent (Hwidth is H_ACTIVE and Vheight is V_ACTIVE), and MISC0 and MISC1 from the last captured upstream MSA.
+* After the BS of line V_ACTIVE, the MSA, once a frame, 12 groups with its SS, SS and SE. Its fields are Mvid, Nvid = 32,768, the timing settings as they stand when it is sent (Hwidth is H_ACTIVE and Vheight is V_ACTIVE), and MISC0 and MISC1 from the last captured upstream MSA.
 * After the BS of any other line, one stored packet, when the packet buffer holds one. The reframer fetches its words into a staging buffer at the BS and sends the packet whole once they have landed.
 
 The release queue between the paces and the serializer keeps only counts: the bits released for the line being sent, and up to two released BS codes, each with its frame-end, VB-ID, MSA and packet flags and the bits released after it. A BS therefore leaves only after the last pixel symbol of its line.
@@ -414,7 +431,7 @@ The groups after BE are counted in transfer units of 64, and DisplayPort SST wan
 
 As an example, take 1080p60 at 24 bpp on four HBR3 lanes. The pixel clock is 148.5 MHz, so a pace comes every 13.5 core cycles, and the port takes a group in 81% of cycles (810 MHz). A unit of 64 groups then lasts about 79 cycles, in which the paces release about 11.7 pixels, or 8.8 groups. The first unit after BE usually carries only the three groups of the line's first word, and every later unit carries 8 or 9 data groups, then FS, 53 or 54 zero groups and FE. The 1,440 groups of a line take about 164 units.
 
-While the stream is disabled, flushed or not started, the reframer sends the idle pattern: BS, VB-ID 0x09 (bits 0 and 3), two zero groups, then zero data groups, with a BS every 8,192 groups. Groups already in the skid buffer when a stream stops still leave first, because a valid beat is never withdrawn.
+While the stream is disabled, flushed or not started, the reframer sends the idle pattern: BS, VB-ID 0x09 (bits 0 and 3), two zero groups, then zero data groups, with a BS every 8,192 groups. Groups already in the skid buffer when a stream stops still leave first, because a valid beat is never withdrawn. The first four groups of the idle pattern always go out after a stop or a reset before the next BE, also when the stream has started again behind a stalled port and its first line is released before the port takes a group.
 
 A pace is held back only when the serializer has fallen behind the paces by more than the release queue holds, which is two BS codes pending or 768 released bits in the line that is still being released. A pace enabled now lands two cycles later, so the limit leaves room for the paces already on their way. ``stalled`` is high in every cycle in which the stream runs and paces are held back. The loop then holds its integrator, the line buffer fills, and an overflow flushes the stream if the stall lasts. Within the limits below this does not happen in normal operation. A stream that starts again behind a stalled port stores the words that arrive until the port takes beats again. The loop then works them off at the window's limit and may stop the stream once more for a missing word, which sets RESTART.
 
@@ -433,7 +450,7 @@ The settings must also keep these limits:
 
 * H_ACTIVE is a multiple of 4, at least 4 and at most 4,096. H_TOTAL is even, at least H_ACTIVE + 2 and at least 12.
 * V_ACTIVE is at least 1 and below V_TOTAL, or no MSA is ever sent.
-* After the last pixel pace of a line the port may need up to about 143 groups before the next line's BE: the rest of the unit in progress (up to 64), a unit for the data released meanwhile (below 64), and BS with VB-ID, Mvid, Maud and the MSA or a packet (up to 15). The horizontal blanking should give the port time for these. If it does not, the next BE goes out later, and paces are held back, with stalls for the loop, only once the output falls a whole line or 768 released bits behind. Both 1080p60 and 4K60 with reduced blanking fit. The 80 blanking pixels of the latter give about 121 port groups at HBR3, and its data comes at about half the port rate.
+* After the last pixel pace of a line the port may need up to about 144 groups before the next line's BE: the rest of the unit in progress (up to 64), a unit for the data released meanwhile (below 64), and BS with VB-ID, Mvid, Maud and the MSA or a packet (up to 16, for the MSA). The horizontal blanking should give the port time for these. If it does not, the next BE goes out later, and paces are held back, with stalls for the loop, only once the output falls a whole line or 768 released bits behind. Both 1080p60 and 4K60 with reduced blanking fit. The 80 blanking pixels of the latter give about 121 port groups at HBR3, and its data comes at about half the port rate.
 * A line's first unit usually carries only the first word, so very short lines lose most of a unit to fill. Lines of 16 pixels every 64 cycles, on a port ready in 8 of 11 cycles, cannot keep up. Real video lines are far longer.
 * The pixel rate stays below the port rate during the active part of a line, 1.5 groups per pace at 8 bpc and 1.875 at 10 bpc.
 
@@ -562,6 +579,10 @@ Every registered output port bit of ``srg`` has a flip-flop of its own, in an ``
      - in
      - 3
      - W1C toggles of OVERFLOW, VMISMATCH and MSA_SEEN, cfg domain
+   * - ``gap``
+     - in
+     - 1
+     - a cut in the stream's groups, a cycle after the first beat from after it (from ``srg``)
    * - ``beat_valid``, ``beat_data``, ``beat_k``, ``beat_mask``
      - in
      - 1, 128, 16, 4
@@ -601,7 +622,7 @@ Every registered output port bit of ``srg`` has a flip-flop of its own, in an ``
    * - ``msa``
      - out
      - 192
-     - six captured MSA groups, group 0 in bits 31:0
+     - fields of the captured MSA, SN_MSA0 in bits 31:0
 
 ``srg_line_buffer``
 

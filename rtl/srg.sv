@@ -73,6 +73,7 @@ module srg #(
   logic                          mtp_locked;
   srg_pkg::stream_status_t [3:0] stream_status;
   logic [3:0]                    streams_enabled;
+  logic [3:0]                    stream_gap;
 
   logic [3:0]                    st_valid;
   logic [3:0][127:0]             st_data;
@@ -155,6 +156,85 @@ module srg #(
     .st_mask           (st_mask)
   );
 
+  // Gaps in each stream's groups. A stream's parser must forget its line state
+  // wherever its groups can have been cut: the demultiplexer drops two beats in a
+  // row, its slots are cleared with the table, TABLE_LOAD changes its slots, or an
+  // ACT load gives slots to a stream that had none or takes all of them. A single
+  // dropped beat is a framing slip, an extra beat ahead of a header, and an ACT
+  // that moves a stream keeps it whole, because the source moves it at the same
+  // MTP. gap_seen marks the first cycle whose beat can carry the stream's groups
+  // from after the cut, and stream_gap is its registered copy, which keeps the
+  // table's wide compares off the paths into the stream stripes.
+  logic [3:0][63:1] active_member;
+  logic [3:0][63:1] pending_member;
+  logic [3:0]       has_slots;
+  logic [3:0]       slots_differ;
+  logic             load_seen;
+  logic             command_load;
+  logic             beat_seen;
+  logic             beat_judged;
+  logic             beat_dropped;
+  logic             drop_run;
+  logic             table_clear_q;
+  logic [3:0]       has_slots_q;
+  logic [3:0]       clear_gap;
+  logic [3:0][2:0]  command_gap;
+  logic [3:0]       gap_seen;
+
+  for (genvar n = 0; n < 4; n++) begin : g_member
+    for (genvar e = 1; e < 64; e++) begin : g_entry
+      assign active_member[n][e] = active_table[3*e + 2] & (active_table[3*e +: 2] == 2'(n));
+      assign pending_member[n][e] = pending_table[3*e + 2] & (pending_table[3*e +: 2] == 2'(n));
+    end
+
+    assign has_slots[n] = active_member[n] != '0;
+    assign slots_differ[n] = active_member[n] != pending_member[n];
+  end
+
+  // The same command decode as the demultiplexer's, which loads at the next edge.
+  // Its lookup stays a beat stale, so the new slots reach the stream two cycles later.
+  always_ff @(posedge core_clk) begin
+    load_seen <= table_load_toggle;
+  end
+
+  assign command_load = (table_load_toggle != load_seen) & (streams_enabled == 4'd0);
+
+  // A beat is dropped when it reaches no stream, which st_valid shows a cycle
+  // after the demultiplexer's input register takes it. A table clear takes effect
+  // at the stream a cycle after the table itself.
+  assign beat_dropped = beat_judged & ~st_valid[0];
+
+  always_ff @(posedge core_clk) begin
+    if (core_rst_logic) begin
+      beat_seen <= 1'b0;
+      beat_judged <= 1'b0;
+      drop_run <= 1'b0;
+      table_clear_q <= 1'b0;
+      has_slots_q <= '0;
+      clear_gap <= '0;
+      command_gap <= '0;
+      stream_gap <= '0;
+    end else begin
+      beat_seen <= up_valid & up_ready;
+      beat_judged <= beat_seen;
+      if (beat_judged) begin
+        drop_run <= beat_dropped;
+      end
+      table_clear_q <= cfg_rst_logic;
+      has_slots_q <= has_slots;
+      clear_gap <= has_slots_q & ~has_slots & {4{table_clear_q}};
+      for (int n = 0; n < 4; n++) begin
+        command_gap[n] <= {command_gap[n][1:0], command_load & slots_differ[n]};
+      end
+      stream_gap <= gap_seen;
+    end
+  end
+
+  for (genvar n = 0; n < 4; n++) begin : g_gap
+    assign gap_seen[n] = (beat_dropped & drop_run) | ((has_slots[n] ^ has_slots_q[n]) & ~table_clear_q)
+                         | clear_gap[n] | command_gap[n][2];
+  end
+
   // Stream paths
   for (genvar s = 0; s < 4; s++) begin : g_stream
     logic [1:0]   wr_valid;
@@ -205,6 +285,7 @@ module srg #(
       .cfg              (stream_cfg[s]),
       .clear_toggle     (clear_toggle[s]),
       .cfg_rst          (cfg_rst_logic),
+      .gap              (stream_gap[s]),
       .beat_valid       (st_valid[s]),
       .beat_data        (st_data[s]),
       .beat_k           (st_k[s]),
@@ -275,7 +356,7 @@ module srg #(
 
     assign streams_enabled[s] = stream_cfg[s].enable;
 
-    // MISC1 and MISC0 are lane 3 of MSA groups 1 and 0
+    // MISC1 and MISC0, bits 31:24 of SN_MSA1 and SN_MSA0
     assign msa_misc = {msa[63:56], msa[31:24]};
 
     srg_sst_reframer u_reframer (

@@ -83,6 +83,7 @@ module srg_group_serializer
   logic [3:0]    step;
   logic [3:0]    step_next;
   logic [12:0]   idle_count;
+  logic          idle_sent;
   logic [5:0]    unit_position;
   logic [6:0]    run_left;
   logic          in_run;
@@ -146,6 +147,16 @@ module srg_group_serializer
   assign bits_16 = bit_count[5:4] != 2'd0;
   assign idle_in_sequence = (idle_count[12:2] == '0) & (idle_count[1:0] != 2'd0);
 
+  // Idle sequence sent since the stop. A restart behind a stalled port can bring
+  // credit while idle_count still reads 0, so leaving idle waits for this flag.
+  always_ff @(posedge clk) begin
+    if (rst || halt) begin
+      idle_sent <= 1'b0;
+    end else if (room && idle_step && idle_count == 13'd3) begin
+      idle_sent <= 1'b1;
+    end
+  end
+
   // Line progress. Released words wait in the line buffer until they are loaded.
   assign credit = line_bits != '0;
   assign line_loaded = line_complete & ~credit;
@@ -202,7 +213,7 @@ module srg_group_serializer
     unique case (state)
       SER_IDLE: begin
         // BS, VB-ID and its two zero groups are never cut short
-        if ((credit || bs_valid) && !idle_in_sequence) begin
+        if ((credit || bs_valid) && idle_sent && !idle_in_sequence) begin
           state_next = SER_BLANK;
         end else begin
           idle_step = 1'b1;
@@ -288,13 +299,13 @@ module srg_group_serializer
         end
       end
 
-      // SS, SS, six MSA groups, SE
+      // SS, SS, nine MSA groups, SE
       SER_MSA: begin
         step_next = step + 4'd1;
         source = SOURCE_CODE;
         if (step < 4'd2) begin
           code = K_SS;
-        end else if (step < 4'd8) begin
+        end else if (step < 4'(MSA_GROUPS + 2)) begin
           source = SOURCE_STAGE;
         end else begin
           code = K_SE;
@@ -432,12 +443,15 @@ module srg_group_serializer
     stage_next = '0;
     if (state == SER_MSA) begin
       unique case (msa_step)
-        4'd2: stage_next = {msa_misc[7:0], mvid[7:0], mvid[15:8], mvid[23:16]};
-        4'd3: stage_next = {msa_misc[15:8], NVID[7:0], NVID[15:8], NVID[23:16]};
-        4'd4: stage_next = {cfg.v_total[7:0], cfg.v_total[15:8], cfg.h_total[7:0], cfg.h_total[15:8]};
-        4'd5: stage_next = {cfg.v_start[7:0], cfg.v_start[15:8], cfg.h_start[7:0], cfg.h_start[15:8]};
-        4'd6: stage_next = {cfg.v_sync[7:0], cfg.v_sync[15:8], cfg.h_sync[7:0], cfg.h_sync[15:8]};
-        4'd7: stage_next = {cfg.v_active[7:0], cfg.v_active[15:8], cfg.h_active[7:0], cfg.h_active[15:8]};
+        4'd2: stage_next = {4{mvid[23:16]}};
+        4'd3: stage_next = {4{mvid[15:8]}};
+        4'd4: stage_next = {4{mvid[7:0]}};
+        4'd5: stage_next = {NVID[23:16], cfg.h_active[15:8], cfg.h_start[15:8], cfg.h_total[15:8]};
+        4'd6: stage_next = {NVID[15:8], cfg.h_active[7:0], cfg.h_start[7:0], cfg.h_total[7:0]};
+        4'd7: stage_next = {NVID[7:0], cfg.v_active[15:8], cfg.v_start[15:8], cfg.v_total[15:8]};
+        4'd8: stage_next = {msa_misc[7:0], cfg.v_active[7:0], cfg.v_start[7:0], cfg.v_total[7:0]};
+        4'd9: stage_next = {msa_misc[15:8], 8'd0, cfg.v_sync[15:8], cfg.h_sync[15:8]};
+        4'd10: stage_next = {16'd0, cfg.v_sync[7:0], cfg.h_sync[7:0]};
         default: stage_next = '0;
       endcase
     end else if (state == SER_PACKET) begin

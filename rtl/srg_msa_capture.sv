@@ -1,7 +1,8 @@
 // MSA capture of an unpacker. The groups of an MSA in progress go to a staging
-// copy, which moves to the captured copy after a good SE, so a short or long MSA
-// never disturbs the last good one. The staged Vtotal, Vheight and Hwidth are
-// checked against the programmed timing as the copy moves.
+// copy, whose fields move to the captured copy, in the order of SN_MSA0 to
+// SN_MSA5, after a good SE, so a short or long MSA never disturbs the last good
+// one. The staged Vtotal, Vheight and Hwidth are checked against the programmed
+// timing as the copy moves.
 module srg_msa_capture #(
   parameter int W = 4
 ) (
@@ -11,7 +12,7 @@ module srg_msa_capture #(
   input  logic [1:0]            clear,
 
   input  logic [W/4-1:0]        msa_write,
-  input  logic [2:0]            msa_index [W/4],
+  input  logic [3:0]            msa_index [W/4],
   input  logic [31:0]           group_data [W/4],
   input  logic                  msa_commit,
 
@@ -30,19 +31,25 @@ module srg_msa_capture #(
 
   // Staging copy. Like the captured copy below it has no reset term of its own:
   // its gates open during reset and it loads the parser output, cleared by then.
-  logic [31:0] staged [MSA_GROUPS];
+  // Only the bytes that carry a field are kept: lane 0 of the three Mvid groups,
+  // and every lane of the later groups but the zero ones of groups 7 and 8.
+  localparam logic [MSA_GROUPS*4-1:0] KEPT_LANES = {4'b0011, 4'b1011, {4{4'b1111}}, {3{4'b0001}}};
+
+  logic [7:0] staged [MSA_GROUPS][4];
 
   for (genvar g = 0; g < MSA_GROUPS; g++) begin : g_staged
     logic        load;
+    // The zero lanes of groups 0 to 2, 7 and 8 are not kept
+    /* verilator lint_off UNUSEDSIGNAL */
     logic [31:0] load_data;
+    /* verilator lint_on UNUSEDSIGNAL */
     logic        staged_clk;
-    logic [31:0] value;
 
     always_comb begin
       load = 1'b0;
       load_data = '0;
       for (int j = 0; j < GROUPS; j++) begin
-        if (msa_write[j] && msa_index[j] == 3'(g)) begin
+        if (msa_write[j] && msa_index[j] == 4'(g)) begin
           load = 1'b1;
           load_data = group_data[j];
         end
@@ -56,19 +63,40 @@ module srg_msa_capture #(
       .gclk        (staged_clk)
     );
 
-    always_ff @(posedge staged_clk) begin
-      value <= load_data;
-    end
+    for (genvar l = 0; l < 4; l++) begin : g_lane
+      if (KEPT_LANES[4*g + l]) begin : g_kept
+        logic [7:0] value;
 
-    assign staged[g] = value;
+        always_ff @(posedge staged_clk) begin
+          value <= load_data[8*l +: 8];
+        end
+
+        assign staged[g][l] = value;
+      end else begin : g_zero
+        assign staged[g][l] = '0;
+      end
+    end
   end
 
+  // Fields in the order of SN_MSA0 to SN_MSA5, the earlier group of each pair
+  // holding the upper byte. Mvid[23:16] is taken on its own below.
+  logic [MSA_WORDS*32-9:0] later_next;
+
+  assign later_next = {
+    staged[5][2], staged[6][2], staged[3][2], staged[4][2],
+    staged[7][1], staged[8][1], staged[7][0], staged[8][0],
+    staged[5][1], staged[6][1], staged[3][1], staged[4][1],
+    staged[5][0], staged[6][0], staged[3][0], staged[4][0],
+    staged[7][3], staged[3][3], staged[4][3], staged[5][3],
+    staged[6][3], staged[1][0], staged[2][0]
+  };
+
   // Captured copy
-  logic                            commit_q;
-  logic                            first_clk;
-  logic                            capture_clk;
-  logic [31:0]                     first_group;
-  logic [32*(MSA_GROUPS-1)-1:0]    later_groups;
+  logic                      commit_q;
+  logic                      first_clk;
+  logic                      capture_clk;
+  logic [7:0]                first_byte;
+  logic [MSA_WORDS*32-9:0]   later_fields;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -78,11 +106,11 @@ module srg_msa_capture #(
     end
   end
 
-  // Group 0 is taken a cycle before the rest. At W = 16 the next MSA's group 0 can
-  // share the cycle of SE (SE, SS, SS, group 0) and reaches the staging copy one
-  // cycle before the other groups are taken. The group 0 of the MSA being taken
-  // is at least a cycle older, so it is already staged.
-  srg_clock_gate #(.DRIVE(2)) u_first_gate (
+  // Group 0 (Mvid[23:16]) is taken a cycle before the rest. At W = 16 the next
+  // MSA's group 0 can share the cycle of SE (SE, SS, SS, group 0) and reaches the
+  // staging copy one cycle before the other fields are taken. The group 0 of the
+  // MSA being taken is at least a cycle older, so it is already staged.
+  srg_clock_gate #(.DRIVE(1)) u_first_gate (
     .clk         (clk),
     .enable      (msa_commit | rst),
     .test_enable (scan_en),
@@ -90,7 +118,7 @@ module srg_msa_capture #(
   );
 
   always_ff @(posedge first_clk) begin
-    first_group <= staged[0];
+    first_byte <= staged[0][0];
   end
 
   srg_clock_gate #(.DRIVE(4)) u_capture_gate (
@@ -101,22 +129,20 @@ module srg_msa_capture #(
   );
 
   always_ff @(posedge capture_clk) begin
-    for (int g = 1; g < MSA_GROUPS; g++) begin
-      later_groups[32*(g-1) +: 32] <= staged[g];
-    end
+    later_fields <= later_next;
   end
 
-  assign msa = {later_groups, first_group};
+  assign msa = {later_fields[MSA_WORDS*32-9:16], first_byte, later_fields[15:0]};
 
-  // Timing check, lane 0 holds the upper byte
+  // Timing check
   logic [15:0] msa_v_total;
   logic [15:0] msa_v_height;
   logic [15:0] msa_h_width;
   logic        mismatch;
 
-  assign msa_v_total = {staged[2][23:16], staged[2][31:24]};
-  assign msa_v_height = {staged[5][23:16], staged[5][31:24]};
-  assign msa_h_width = {staged[5][7:0], staged[5][15:8]};
+  assign msa_v_total = {staged[5][0], staged[6][0]};
+  assign msa_v_height = {staged[5][2], staged[6][2]};
+  assign msa_h_width = {staged[3][2], staged[4][2]};
   assign mismatch = (msa_v_total != v_total) | (msa_v_height != v_active) | (msa_h_width != h_active);
 
   // Sticky status, a new event wins over a clear in the same cycle

@@ -17,7 +17,8 @@ package srg_pkg;
   localparam int VBID_NO_VIDEO = 3;
 
   localparam logic [23:0] NVID = 24'd32768;
-  localparam int MSA_GROUPS = 6;
+  localparam int MSA_GROUPS = 9;
+  localparam int MSA_WORDS = 6;
   localparam int PACKET_MAX_PAYLOAD_GROUPS = 8;
 
   // Per-stream settings, held in the cfg_clk domain
@@ -47,7 +48,7 @@ package srg_pkg;
     logic [23:0] mvid;
     logic [31:0] increment;
     logic [9:0]  fill;
-    logic [MSA_GROUPS*32-1:0] msa;
+    logic [MSA_WORDS*32-1:0] msa;
   } stream_status_t;
 
 endpackage

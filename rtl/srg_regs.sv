@@ -285,8 +285,8 @@ module srg_regs #(
     assign stream_word[n][REG_MVID]      = {8'd0, status[n].mvid};
     assign stream_word[n][REG_INCREMENT] = status[n].increment;
 
-    for (genvar g = 0; g < MSA_GROUPS; g++) begin : g_msa
-      assign stream_word[n][REG_MSA + g] = status[n].msa[32*g +: 32];
+    for (genvar r = 0; r < MSA_WORDS; r++) begin : g_msa
+      assign stream_word[n][REG_MSA + r] = status[n].msa[32*r +: 32];
     end
   end
 

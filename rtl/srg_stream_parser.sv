@@ -3,7 +3,8 @@
 // changing state between them. It marks pixel groups for the packer, header and
 // payload groups for the packet stager and MSA groups for the capture. While it is
 // dropping after a flush it marks no pixels or packets, and it resumes at the next
-// frame start, the first BE after a VB-ID with bit 0 set.
+// frame start, the first BE after a VB-ID with bit 0 set. At a gap in the stream it
+// forgets the line and the last VB-ID, so that frame start needs a new VB-ID.
 module srg_stream_parser #(
   parameter int W = 4
 ) (
@@ -13,6 +14,8 @@ module srg_stream_parser #(
 
   input  logic [W/4-1:0]        in_valid,
   input  logic [32:0]           in_group [W/4],
+  input  logic [W/4-1:0]        in_gap,
+  input  logic [W/4-1:0]        in_skip,
 
   output logic [31:0]           group_data [W/4],
   output logic [W/4-1:0]        pixel,
@@ -23,7 +26,7 @@ module srg_stream_parser #(
   output logic [W/4-1:0]        packet_end,
   output logic [W/4-1:0]        packet_abort,
   output logic [W/4-1:0]        msa_write,
-  output logic [2:0]            msa_index [W/4],
+  output logic [3:0]            msa_index [W/4],
   output logic                  msa_commit
 );
 
@@ -45,7 +48,11 @@ module srg_stream_parser #(
   logic [GROUPS-1:0]       is_be;
   logic [GROUPS-1:0]       is_ss;
   logic [GROUPS-1:0]       is_se;
+  logic [GROUPS-1:0]       gap_before;
+  logic [GROUPS-1:0]       taken;
   logic [31:0]             class_data [GROUPS];
+
+  assign taken = in_valid & ~in_skip;
 
   always_ff @(posedge clk) begin
     for (int j = 0; j < GROUPS; j++) begin
@@ -55,27 +62,29 @@ module srg_stream_parser #(
         is_be[j] <= 1'b0;
         is_ss[j] <= 1'b0;
         is_se[j] <= 1'b0;
+        gap_before[j] <= 1'b0;
         class_data[j] <= '0;
       end else begin
-        is_data[j] <= in_valid[j] & ~in_group[j][32];
-        is_bs[j] <= in_valid[j] & in_group[j][32] & (in_group[j][7:0] == K_BS);
-        is_be[j] <= in_valid[j] & in_group[j][32] & (in_group[j][7:0] == K_BE);
-        is_ss[j] <= in_valid[j] & in_group[j][32] & (in_group[j][7:0] == K_SS);
-        is_se[j] <= in_valid[j] & in_group[j][32] & (in_group[j][7:0] == K_SE);
+        is_data[j] <= taken[j] & ~in_group[j][32];
+        is_bs[j] <= taken[j] & in_group[j][32] & (in_group[j][7:0] == K_BS);
+        is_be[j] <= taken[j] & in_group[j][32] & (in_group[j][7:0] == K_BE);
+        is_ss[j] <= taken[j] & in_group[j][32] & (in_group[j][7:0] == K_SS);
+        is_se[j] <= taken[j] & in_group[j][32] & (in_group[j][7:0] == K_SE);
+        gap_before[j] <= in_gap[j];
         class_data[j] <= in_group[j][31:0];
       end
     end
   end
 
   logic [5:0] mode_q;
-  logic [8:0] count_q;
+  logic [9:0] count_q;
   logic       vblank_q;
   logic       dropping_q;
   logic       new_line_q;
   logic       new_frame_q;
 
   logic [5:0]        mode_d;
-  logic [8:0]        count_d;
+  logic [9:0]        count_d;
   logic              vblank_d;
   logic              dropping_d;
   logic              new_line_d;
@@ -88,13 +97,14 @@ module srg_stream_parser #(
   logic [GROUPS-1:0] end_d;
   logic [GROUPS-1:0] abort_d;
   logic [GROUPS-1:0] msa_write_d;
-  logic [2:0]        msa_index_d [GROUPS];
+  logic [3:0]        msa_index_d [GROUPS];
   logic              msa_commit_d;
 
-  // The count holds payload or MSA groups seen so far, one-hot from 0 to 8. A
+  // The count holds payload or MSA groups seen so far, one-hot from 0 to 9. A
   // packet is open in the stager from its header until its end or abort.
   always_comb begin
     logic       open;
+    logic       gap_abort;
     logic [5:0] mode_next;
     mode_d = mode_q;
     count_d = count_q;
@@ -112,7 +122,16 @@ module srg_stream_parser #(
       end_d[j] = 1'b0;
       abort_d[j] = 1'b0;
       msa_write_d[j] = 1'b0;
-      msa_index_d[j] = {count_d[4] | count_d[5], count_d[2] | count_d[3], count_d[1] | count_d[3] | count_d[5]};
+
+      // Gap: a packet in progress is aborted, and the next group starts from blanking
+      gap_abort = gap_before[j] & mode_d[PAYLOAD] & ~dropping_d;
+      if (gap_before[j]) begin
+        mode_d = 6'(1 << BLANK);
+        vblank_d = 1'b0;
+      end
+
+      msa_index_d[j] = {count_d[8], |count_d[7:4], count_d[2] | count_d[3] | count_d[6] | count_d[7],
+                        count_d[1] | count_d[3] | count_d[5] | count_d[7]};
       open = mode_d[PAYLOAD] & ~dropping_d;
 
       mode_next = mode_d;
@@ -137,7 +156,7 @@ module srg_stream_parser #(
         mode_next[PAYLOAD] = mode_d[HEADER] | (mode_d[PAYLOAD] & ~count_d[PACKET_MAX_PAYLOAD_GROUPS]);
         mode_next[MSA] = mode_d[MSA] & ~count_d[MSA_GROUPS];
         if (mode_d[HEADER]) begin
-          count_d = 9'd1;
+          count_d = 10'd1;
         end else if (mode_d[PAYLOAD] || mode_d[MSA]) begin
           count_d = count_d << 1;
         end
@@ -161,7 +180,7 @@ module srg_stream_parser #(
       if (is_ss[j]) begin
         abort_d[j] = open;
         mode_d = mode_d[HEADER] ? 6'(1 << MSA) : 6'(1 << HEADER);
-        count_d = 9'd1;
+        count_d = 10'd1;
       end
 
       if (is_se[j]) begin
@@ -170,13 +189,15 @@ module srg_stream_parser #(
         msa_commit_d = msa_commit_d | (mode_d[MSA] & count_d[MSA_GROUPS]);
         mode_d = 6'(1 << BLANK);
       end
+
+      abort_d[j] = abort_d[j] | gap_abort;
     end
   end
 
   always_ff @(posedge clk) begin
     if (rst) begin
       mode_q <= 6'(1 << BLANK);
-      count_q <= 9'd1;
+      count_q <= 10'd1;
       vblank_q <= 1'b0;
       dropping_q <= 1'b1;
       new_line_q <= 1'b0;

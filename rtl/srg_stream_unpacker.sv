@@ -20,6 +20,7 @@ module srg_stream_unpacker
   /* verilator lint_on UNUSEDSIGNAL */
   input  logic [2:0]     clear_toggle,
   input  logic           cfg_rst,
+  input  logic           gap,
 
   input  logic           beat_valid,
   input  logic [127:0]   beat_data,
@@ -108,6 +109,61 @@ module srg_stream_unpacker
     .read_group   (read_group)
   );
 
+  // Gap in the stream. The groups still on their way through the FIFO when a gap
+  // reaches its input came before it, so the parser forgets its line state only
+  // once they have left. gap comes a cycle after the first beat from after the
+  // gap, so that beat's groups are not counted among them. A second gap before
+  // then drops the groups up to its own point, which saves a second count.
+  logic [5:0]                fifo_groups;
+  logic [2:0]                entering;
+  logic [2:0]                entered;
+  logic [2:0]                leaving;
+  logic                      gap_pending;
+  logic                      gap_hold;
+  logic [5:0]                gap_ahead;
+  logic                      pending_now;
+  logic                      hold_now;
+  logic [5:0]                ahead_now;
+  logic [GROUPS-1:0]         group_gap;
+  logic [GROUPS-1:0]         group_skip;
+  logic [GROUPS:0]           left_before;
+
+  always_comb begin
+    entering = '0;
+    for (int i = 0; i < 4; i++) begin
+      entering = entering + 3'(beat_valid & beat_mask[i]);
+    end
+    leaving = '0;
+    for (int j = 0; j < GROUPS; j++) begin
+      leaving = leaving + 3'(read_valid[j]);
+    end
+
+    left_before = {read_valid, 1'b1};
+    pending_now = gap | gap_pending;
+    hold_now = gap_hold | (gap & gap_pending);
+    ahead_now = gap ? fifo_groups - 6'(entered) : gap_ahead;
+    for (int j = 0; j < GROUPS; j++) begin
+      group_gap[j] = pending_now & (ahead_now == 6'(j)) & left_before[j];
+      group_skip[j] = pending_now & hold_now & (ahead_now > 6'(j));
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      fifo_groups <= '0;
+      entered <= '0;
+      gap_pending <= 1'b0;
+      gap_hold <= 1'b0;
+      gap_ahead <= '0;
+    end else begin
+      fifo_groups <= fifo_groups + 6'(entering) - 6'(leaving);
+      entered <= entering;
+      gap_pending <= pending_now & (group_gap == '0);
+      gap_hold <= hold_now & (group_gap == '0);
+      gap_ahead <= ahead_now - 6'(leaving);
+    end
+  end
+
   // Parser (U2, U3)
   logic [31:0]               group_data [GROUPS];
   logic [GROUPS-1:0]         pixel;
@@ -118,7 +174,7 @@ module srg_stream_unpacker
   logic [GROUPS-1:0]         packet_end;
   logic [GROUPS-1:0]         packet_abort;
   logic [GROUPS-1:0]         msa_write;
-  logic [2:0]                msa_index [GROUPS];
+  logic [3:0]                msa_index [GROUPS];
   logic                      msa_commit;
 
   srg_stream_parser #(.W(W)) u_parser (
@@ -127,6 +183,8 @@ module srg_stream_unpacker
     .flush        (flush_event),
     .in_valid     (read_valid),
     .in_group     (read_group),
+    .in_gap       (group_gap),
+    .in_skip      (group_skip),
     .group_data   (group_data),
     .pixel        (pixel),
     .line_first   (line_first),
@@ -247,6 +305,10 @@ module srg_stream_unpacker
       check_words[0] <= check_done;
       check_words[1] <= check_words[0];
       check_quiet <= flush_event ? 2'd2 : check_quiet - 2'(check_quiet != 2'd0);
+
+      if (check_armed) begin
+        assert (fifo_groups >= 6'(leaving));
+      end
 
       for (int j = 0; j < GROUPS; j++) begin
         if (pixel[j] && check_armed) begin
