@@ -26,7 +26,7 @@ FLOW := flow/lib.tcl flow/srg/setup.tcl
 LOG := $(BUILD_DIR)/logs
 
 .PHONY: all setup synth synth-units floorplan scan global_place repair place cts global_route detail_route eco finish gds \
-	signoff own-checks check-layers check-vt-mix check-clock-tree check-reset-x check-scan-shift \
+	signoff own-checks check-layers check-vt-mix check-clock-tree check-reset-x check-scan-shift check-shift-clocks \
 	check-cases images routed-image ci check-floorplan check-floorplan-routed \
 	check-floorplan-case check-spares-case check-port-flops-case drc-draws clean FORCE
 all: place
@@ -121,7 +121,7 @@ place: $(BUILD_DIR)/place.odb
 
 # Clock trees and timing repair with propagated clocks, a first draft outside CI
 $(BUILD_DIR)/cts.stamp: $(BUILD_DIR)/place.stamp flow/stages/cts.tcl flow/srg/clock.tcl flow/srg/macro_gates.tcl flow/srg/buffers.tcl \
-		constraints/func.sdc \
+		constraints/func.sdc constraints/shift.sdc \
 		$(FLOW) FORCE
 	$(stamp)
 $(BUILD_DIR)/cts.odb: $(BUILD_DIR)/cts.stamp | $(BUILD_DIR)/place.odb
@@ -180,11 +180,15 @@ check-reset-x: $(BUILD_DIR)/synth.v
 SCAN_ODB ?= $(BUILD_DIR)/final.odb
 check-scan-shift: $(SCAN_ODB)
 	ODB=$(SCAN_ODB) $(OPENROAD) scripts/check_scan_shift.tcl
+# Every scan flip-flop has its clock edge and a timed hold check at SI in shift mode
+check-shift-clocks: $(SCAN_ODB)
+	ODB=$(SCAN_ODB) $(OPENROAD) scripts/check_shift_clocks.tcl
 # Each own check is a target of its own, so that make -k runs the others when one fails (run H's
 # floorplan check did not run after the clock tree check had failed)
 check-floorplan-routed: $(BUILD_DIR)/final.odb
 	$(CHECK_FLOORPLAN) $(BUILD_DIR)/final.odb
-own-checks: check-layers check-vt-mix check-clock-tree check-reset-x check-scan-shift check-floorplan-routed
+own-checks: check-layers check-vt-mix check-clock-tree check-reset-x check-scan-shift check-shift-clocks \
+	check-floorplan-routed
 
 # Each own check on the input it must fail on
 check-cases: $(KIT_DIR)/kit.done
@@ -201,6 +205,12 @@ check-cases: $(KIT_DIR)/kit.done
 		sh tests/cases/expect_fail.sh check_clock_tree 'sinks without a propagated clock, first u_free/CLK' $(OPENROAD) scripts/check_clock_tree.tcl
 	sh tests/cases/expect_fail.sh check_reset_x 'unknown samples' sh scripts/check_reset_x.sh tests/cases/reset_x_unreset.v
 	NETLIST=tests/cases/scan_shift_se_low.v sh tests/cases/expect_fail.sh check_scan_shift '1 of 8 chains lost the pattern' $(OPENROAD) scripts/check_scan_shift.tcl
+	NETLIST=tests/cases/shift_clocks_gated.v TOP=shift_clocks_gated SDC=tests/cases/shift_clocks_scan_en_held.sdc \
+		sh tests/cases/expect_fail.sh check_shift_clocks 'have no clock edge at CLK' $(OPENROAD) scripts/check_shift_clocks.tcl
+	NETLIST=tests/cases/shift_clocks_gated.v TOP=shift_clocks_gated SDC=tests/cases/shift_clocks_si_cut.sdc \
+		sh tests/cases/expect_fail.sh check_shift_clocks 'have no timed hold check at SI' $(OPENROAD) scripts/check_shift_clocks.tcl
+	NETLIST=tests/cases/shift_clocks_gated.v TOP=shift_clocks_gated SDC=tests/cases/shift_clocks_scan_en_free.sdc \
+		$(OPENROAD) scripts/check_shift_clocks.tcl | tail -n 1
 	sh tests/cases/expect_fail.sh drc_windows 'the drc check did not run' $(PYTHON) scripts/drc_windows.py tests/cases/drc_draw_not_run
 
 # The whole sign-off: every stage to GDS, the sign-off command and the own checks. It runs for hours.
@@ -283,7 +293,7 @@ ci:
 	if [ $$status -ne 0 ]; then echo "make: ci failed"; fi; exit $$status
 	signoff run signoff/$(DESIGN).toml --early $(BUILD_DIR)/global_place.odb --out build/signoff/ci_early
 	$(MAKE) check-floorplan check-floorplan-case check-spares-case check-port-flops-case check-cases check-reset-x
-	$(MAKE) check-scan-shift SCAN_ODB=$(BUILD_DIR)/global_place.odb
+	$(MAKE) check-scan-shift check-shift-clocks SCAN_ODB=$(BUILD_DIR)/global_place.odb
 
 include flow/handoff.mk
 

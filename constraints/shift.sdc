@@ -1,4 +1,4 @@
-# Scan shift: core_clk and cfg_clk at 100 MHz, in phase (ps, fF)
+# Scan test, shift and capture: core_clk and cfg_clk at 100 MHz, in phase (ps, fF)
 
 source /opt/signoff/sdc.tcl
 set_units -time ps -capacitance fF
@@ -22,8 +22,9 @@ set_timing_derate -late 1.05 -net_delay
 set_timing_derate -early 0.90 -cell_delay [get_lib_cells {*/fakeram_256x128 */fakeregfile_128x64}]
 set_timing_derate -late 1.10 -cell_delay [get_lib_cells {*/fakeram_256x128 */fakeregfile_128x64}]
 
-# Scan shift holds every scan flop and clock gate in test
-set_case_analysis 1 [get_ports scan_en]
+# scan_en carries no case analysis, so the shift (SI) and capture (D) paths of every scan flop are
+# timed at the test clock. A constant 1 on an ICG's SE or ENA makes the timer drop the gate's only
+# rising GCLK arc, and every register behind the gate would then lose its clock.
 
 # Drivers and loads
 set core_inputs [get_ports {up_valid up_data[*] up_k[*] dn*_ready core_rst_n scan_en scan_in[0] scan_in[1]

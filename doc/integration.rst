@@ -163,7 +163,7 @@ Scan
 
 The block has eight scan chains, stitched by placement after synthesis. Chains 0 to 6 hold core_clk flip-flops and chain 7 holds cfg_clk flip-flops, so no chain crosses a clock and none has a lockup latch. The reset synchronizer flip-flops are on no chain. The top holds ``scan_en`` at 0 in functional mode.
 
-In shift mode (``srg_shift.sdc``) ``scan_en`` is 1 and both clocks run at 100 MHz, in phase at the block's pins.
+In shift mode (``srg_shift.sdc``) both clocks run at 100 MHz, in phase at the block's pins, and ``scan_en`` carries no case analysis, so shift and capture are both timed. A top that holds ``scan_en`` at 1 by case analysis loses in OpenSTA the clock of every register behind a clock gate (:doc:`plan`, Clocks and resets).
 
 .. list-table::
    :header-rows: 1

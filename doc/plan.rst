@@ -490,7 +490,9 @@ A core reset alone flushes the demultiplexer, unpackers, line buffers, loops and
      - ``scan_en`` = 0
    * - ``shift``
      - core_clk and cfg_clk 10 ns, in phase
-     - ``scan_en`` = 1
+     - none
+
+Shift mode leaves ``scan_en`` free, so it times the shift paths (SI) and the capture paths (D) of every scan flip-flop at the test clock, and ``scan_en`` itself into every SE pin and clock gate. A constant 1 on ``scan_en`` would not do. ASAP7's clock gate has a single rising GCLK arc beside two conditional falling ones, and with SE held at 1 the timer drops that rising arc, so every register behind a gate would have no clock. ``scripts/check_shift_clocks.tcl`` checks that every scan flip-flop has its clock edge and a timed hold check at SI in shift mode.
 
 Scan and clock gating
 ---------------------

@@ -228,7 +228,6 @@ repair_timing -setup -setup_margin 5 -repair_tns 100 -max_buffer_percent 5
 set hold_margin 12
 repair_timing -hold -hold_margin $hold_margin -setup_margin 0 -max_buffer_percent 5
 read_constraints shift
-unset_case_analysis [get_ports scan_en]
 repair_timing -hold -hold_margin $hold_margin -setup_margin 0 -max_buffer_percent 5
 read_constraints func
 

@@ -126,7 +126,6 @@ proc eco_violations {} {
     dict set counts slew [sta::max_slew_violation_count]
     dict set counts capacitance [sta::max_capacitance_violation_count]
     read_constraints shift
-    unset_case_analysis [get_ports scan_en]
     dict set counts hold_shift [llength [find_timing_paths -path_delay min -slack_max 0 -group_path_count 1000]]
     read_constraints func
     return $counts
@@ -139,9 +138,6 @@ proc hold_profile {limits} {
     set missed {}
     foreach mode {func shift} {
         read_constraints $mode
-        if {$mode eq "shift"} {
-            unset_case_analysis [get_ports scan_en]
-        }
         set slacks {}
         foreach path [find_timing_paths -path_delay min -slack_max [lindex $limits end] -group_path_count 100000] {
             set slack [expr {[$path slack] * 1e12}]

@@ -17,10 +17,8 @@ estimate_parasitics -placement
 repair_timing -setup -repair_tns 100
 repair_timing -hold -hold_margin 5
 
-# Hold of the shift paths. With scan_en held at 1 a clock gate passes no edge in the timer, so the
-# shift constraints are read with scan_en left free, which also keeps the gated registers timed.
+# Hold of the shift and capture paths at the test clock
 read_constraints shift
-unset_case_analysis [get_ports scan_en]
 repair_timing -hold -hold_margin 5 -max_buffer_percent 40
 read_constraints func
 

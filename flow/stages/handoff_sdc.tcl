@@ -16,11 +16,7 @@ read_constraints $mode
 if {$handoff_tree_built} {
     set_propagated_clock [all_clocks]
 }
-# In shift mode the functional inputs of every scan flop are cut by case analysis, so only func
-# mode is checked for unconstrained endpoints, as in the flow's stages
-if {$mode eq "func"} {
-    check_constrained
-}
+check_constrained
 set file $handoff_dir/${design}_$mode.sdc
 write_sdc -no_timestamp -digits 3 $file.tmp
 # write_sdc gives times and loads in the session's units, ps and fF, and does not say so

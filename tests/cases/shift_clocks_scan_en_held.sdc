@@ -1,0 +1,9 @@
+# Shift at 100 MHz with scan_en held at 1, which turns off the clock gate in the timer (ps)
+
+set_units -time ps
+create_clock -name core_clk -period 10000 [get_ports core_clk]
+set_input_delay -clock core_clk 0 [get_ports {scan_en enable d scan_in}]
+set_output_delay -clock core_clk 0 [get_ports scan_out]
+
+# The enable held in shift, as the check must catch
+set_case_analysis 1 [get_ports scan_en]
