@@ -60,15 +60,15 @@
   "seconds": 12,
   "plusargs": [
    "+test=workload",
-   "+test=act",
+   "+test=act,msa_layout,msa_length",
    "+test=lock",
-   "+test=stall",
+   "+test=stall,stop_stalled,disable_stalled",
    "+test=mvid",
    "+test=core_reset,restart",
    "+test=cfg_reset,sticky_reset",
    "+test=axi,live_writes",
    "+test=packets",
-   "+test=no_video",
+   "+test=no_video,lost_groups",
    "+test=units",
    "+test=vblank,vblank_burst"
   ]

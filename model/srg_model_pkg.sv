@@ -10,6 +10,10 @@ package srg_model_pkg;
   localparam int FIFO_WRITE_STAGES = 0;
   localparam int WORD_STAGES = 6;
 
+  // MSA: SS, SS, nine data groups, SE
+  localparam int MSA_DATA_GROUPS = 9;
+  localparam logic [23:0] MSA_NVID = 24'd32768;
+
   // ID of each revision
   localparam logic [31:0] ID_REVISION_1 = 32'h5352_4701;
   localparam logic [31:0] ID_REVISION_2 = 32'h5352_4702;
@@ -209,25 +213,127 @@ package srg_model_pkg;
     end
   endfunction
 
-  // The six MSA groups
-  function automatic void msa_groups(input int mvid, input int nvid, input logic [7:0] misc0, input logic [7:0] misc1,
-                                     input int h_total, input int v_total, input int h_start, input int v_start,
-                                     input bit h_polarity, input int h_sync, input bit v_polarity, input int v_sync,
-                                     input int h_active, input int v_active, output group_t msa[6]);
-    msa[0] = bytes_group(mvid[23:16], mvid[15:8], mvid[7:0], misc0);
-    msa[1] = bytes_group(nvid[23:16], nvid[15:8], nvid[7:0], misc1);
-    msa[2] = bytes_group(h_total[15:8], h_total[7:0], v_total[15:8], v_total[7:0]);
-    msa[3] = bytes_group(h_start[15:8], h_start[7:0], v_start[15:8], v_start[7:0]);
-    msa[4] = bytes_group({h_polarity, h_sync[14:8]}, h_sync[7:0], {v_polarity, v_sync[14:8]}, v_sync[7:0]);
-    msa[5] = bytes_group(h_active[15:8], h_active[7:0], v_active[15:8], v_active[7:0]);
+  // MSA fields as numbers
+  typedef struct packed {
+    logic [23:0] mvid;
+    logic [23:0] nvid;
+    logic [7:0]  misc0;
+    logic [7:0]  misc1;
+    logic [15:0] h_total;
+    logic [15:0] h_start;
+    logic [15:0] h_width;
+    logic        h_polarity;
+    logic [14:0] h_sync;
+    logic [15:0] v_total;
+    logic [15:0] v_start;
+    logic [15:0] v_height;
+    logic        v_polarity;
+    logic [14:0] v_sync;
+  } msa_t;
+
+  // Nine data groups: Mvid on every lane, then one field per lane
+  function automatic void msa_encode(input msa_t m, output group_t msa[MSA_DATA_GROUPS]);
+    msa[0] = bytes_group(m.mvid[23:16], m.mvid[23:16], m.mvid[23:16], m.mvid[23:16]);
+    msa[1] = bytes_group(m.mvid[15:8], m.mvid[15:8], m.mvid[15:8], m.mvid[15:8]);
+    msa[2] = bytes_group(m.mvid[7:0], m.mvid[7:0], m.mvid[7:0], m.mvid[7:0]);
+    msa[3] = bytes_group(m.h_total[15:8], m.h_start[15:8], m.h_width[15:8], m.nvid[23:16]);
+    msa[4] = bytes_group(m.h_total[7:0], m.h_start[7:0], m.h_width[7:0], m.nvid[15:8]);
+    msa[5] = bytes_group(m.v_total[15:8], m.v_start[15:8], m.v_height[15:8], m.nvid[7:0]);
+    msa[6] = bytes_group(m.v_total[7:0], m.v_start[7:0], m.v_height[7:0], m.misc0);
+    msa[7] = bytes_group({m.h_polarity, m.h_sync[14:8]}, {m.v_polarity, m.v_sync[14:8]}, 8'h00, m.misc1);
+    msa[8] = bytes_group(m.h_sync[7:0], m.v_sync[7:0], 8'h00, 8'h00);
+  endfunction
+
+  // Mvid is read from lane 0 alone
+  function automatic msa_t msa_decode(input group_t msa[MSA_DATA_GROUPS]);
+    msa_t m;
+    m.mvid = {lane_byte(msa[0], 0), lane_byte(msa[1], 0), lane_byte(msa[2], 0)};
+    m.nvid = {lane_byte(msa[3], 3), lane_byte(msa[4], 3), lane_byte(msa[5], 3)};
+    m.misc0 = lane_byte(msa[6], 3);
+    m.misc1 = lane_byte(msa[7], 3);
+    m.h_total = {lane_byte(msa[3], 0), lane_byte(msa[4], 0)};
+    m.h_start = {lane_byte(msa[3], 1), lane_byte(msa[4], 1)};
+    m.h_width = {lane_byte(msa[3], 2), lane_byte(msa[4], 2)};
+    m.v_total = {lane_byte(msa[5], 0), lane_byte(msa[6], 0)};
+    m.v_start = {lane_byte(msa[5], 1), lane_byte(msa[6], 1)};
+    m.v_height = {lane_byte(msa[5], 2), lane_byte(msa[6], 2)};
+    {m.h_polarity, m.h_sync} = {lane_byte(msa[7], 0), lane_byte(msa[8], 0)};
+    {m.v_polarity, m.v_sync} = {lane_byte(msa[7], 1), lane_byte(msa[8], 1)};
+    return m;
+  endfunction
+
+  // SN_MSA0 to SN_MSA5 for a captured MSA
+  function automatic void msa_registers(input msa_t m, output logic [31:0] words[6]);
+    words[0] = {m.misc0, m.mvid};
+    words[1] = {m.misc1, m.nvid};
+    words[2] = {m.v_total, m.h_total};
+    words[3] = {m.v_start, m.h_start};
+    words[4] = {m.v_polarity, m.v_sync, m.h_polarity, m.h_sync};
+    words[5] = {m.v_height, m.h_width};
+  endfunction
+
+  // Field by field, for error messages
+  function automatic string msa_difference(msa_t seen, msa_t expected);
+    string text;
+    text = "";
+    if (seen.mvid != expected.mvid)
+      text = {text, $sformatf(" Mvid %0d (expected %0d)", seen.mvid, expected.mvid)};
+    if (seen.nvid != expected.nvid)
+      text = {text, $sformatf(" Nvid %0d (expected %0d)", seen.nvid, expected.nvid)};
+    if (seen.misc0 != expected.misc0)
+      text = {text, $sformatf(" MISC0 %02h (expected %02h)", seen.misc0, expected.misc0)};
+    if (seen.misc1 != expected.misc1)
+      text = {text, $sformatf(" MISC1 %02h (expected %02h)", seen.misc1, expected.misc1)};
+    if (seen.h_total != expected.h_total)
+      text = {text, $sformatf(" Htotal %0d (expected %0d)", seen.h_total, expected.h_total)};
+    if (seen.h_start != expected.h_start)
+      text = {text, $sformatf(" Hstart %0d (expected %0d)", seen.h_start, expected.h_start)};
+    if (seen.h_width != expected.h_width)
+      text = {text, $sformatf(" Hwidth %0d (expected %0d)", seen.h_width, expected.h_width)};
+    if ({seen.h_polarity, seen.h_sync} != {expected.h_polarity, expected.h_sync})
+      text = {text, $sformatf(" HSP/HSW %0d/%0d (expected %0d/%0d)", seen.h_polarity, seen.h_sync,
+                              expected.h_polarity, expected.h_sync)};
+    if (seen.v_total != expected.v_total)
+      text = {text, $sformatf(" Vtotal %0d (expected %0d)", seen.v_total, expected.v_total)};
+    if (seen.v_start != expected.v_start)
+      text = {text, $sformatf(" Vstart %0d (expected %0d)", seen.v_start, expected.v_start)};
+    if (seen.v_height != expected.v_height)
+      text = {text, $sformatf(" Vheight %0d (expected %0d)", seen.v_height, expected.v_height)};
+    if ({seen.v_polarity, seen.v_sync} != {expected.v_polarity, expected.v_sync})
+      text = {text, $sformatf(" VSP/VSW %0d/%0d (expected %0d/%0d)", seen.v_polarity, seen.v_sync,
+                              expected.v_polarity, expected.v_sync)};
+    return text;
+  endfunction
+
+  // Earlier six-group form, which the block must drop by its length
+  function automatic void msa_six_groups(input msa_t m, output group_t msa[6]);
+    msa[0] = bytes_group(m.mvid[23:16], m.mvid[15:8], m.mvid[7:0], m.misc0);
+    msa[1] = bytes_group(m.nvid[23:16], m.nvid[15:8], m.nvid[7:0], m.misc1);
+    msa[2] = bytes_group(m.h_total[15:8], m.h_total[7:0], m.v_total[15:8], m.v_total[7:0]);
+    msa[3] = bytes_group(m.h_start[15:8], m.h_start[7:0], m.v_start[15:8], m.v_start[7:0]);
+    msa[4] = bytes_group({m.h_polarity, m.h_sync[14:8]}, m.h_sync[7:0], {m.v_polarity, m.v_sync[14:8]}, m.v_sync[7:0]);
+    msa[5] = bytes_group(m.h_width[15:8], m.h_width[7:0], m.v_height[15:8], m.v_height[7:0]);
   endfunction
 
   // Downstream MSA expected for a port, with the Mvid left to the caller
-  function automatic void expected_msa(input setting_t setting, input int mvid, input logic [7:0] misc0,
-                                       input logic [7:0] misc1, output group_t msa[6]);
-    msa_groups(mvid, NVID, misc0, misc1, setting.h_total, setting.v_total, setting.h_start, setting.v_start,
-               setting.h_polarity, setting.h_sync, setting.v_polarity, setting.v_sync,
-               setting.h_active, setting.v_active, msa);
+  function automatic msa_t output_msa(input setting_t setting, input int mvid, input logic [7:0] misc0,
+                                      input logic [7:0] misc1);
+    msa_t m;
+    m.mvid = 24'(mvid);
+    m.nvid = MSA_NVID;
+    m.misc0 = misc0;
+    m.misc1 = misc1;
+    m.h_total = 16'(setting.h_total);
+    m.h_start = 16'(setting.h_start);
+    m.h_width = 16'(setting.h_active);
+    m.h_polarity = setting.h_polarity;
+    m.h_sync = 15'(setting.h_sync);
+    m.v_total = 16'(setting.v_total);
+    m.v_start = 16'(setting.v_start);
+    m.v_height = 16'(setting.v_active);
+    m.v_polarity = setting.v_polarity;
+    m.v_sync = 15'(setting.v_sync);
+    return m;
   endfunction
 
   // Long-run Mvid: two paces per pixel pair, H_TOTAL/2 paces per source line, over 32768 accepted beats
@@ -326,6 +432,8 @@ package srg_model_pkg;
     int extra_line_request;
     bit extra_line_now;
     bit early_frame_now;
+    bit msa_bad_only;
+    logic [23:0] mvid_copy_flip;
     source_group_t pending[$];
 
     function new(int stream_index, video_t source_video, int first_frame);
@@ -342,6 +450,8 @@ package srg_model_pkg;
       extra_line_request = 0;
       extra_line_now = 1'b0;
       early_frame_now = 1'b0;
+      msa_bad_only = 1'b0;
+      mvid_copy_flip = 24'h0;
     endfunction
 
     // One core cycle of source time
@@ -391,19 +501,57 @@ package srg_model_pkg;
       push(control_group(K_SE));
     endfunction
 
-    // An MSA of the wrong length carries other values, so a block that took it would show them
+    function msa_t source_msa();
+      msa_t m;
+      m.mvid = 24'(video.source_mvid);
+      m.nvid = MSA_NVID;
+      m.misc0 = misc0_of(video);
+      m.misc1 = 8'h00;
+      m.h_total = 16'(video.h_total);
+      m.h_start = 16'(video.h_start);
+      m.h_width = 16'(video.h_active);
+      m.h_polarity = video.h_polarity;
+      m.h_sync = 15'(video.h_sync);
+      m.v_total = 16'(video.msa_v_total);
+      m.v_start = 16'(video.v_start);
+      m.v_height = 16'(video.v_active);
+      m.v_polarity = video.v_polarity;
+      m.v_sync = 15'(video.v_sync);
+      return m;
+    endfunction
+
+    // An MSA of the wrong length carries other values, so a block that took it would show them. The
+    // Mvid copies on lanes 1 to 3 may be made to differ from lane 0's, which the block must not read.
     function void push_msa(int groups);
-      group_t msa[6];
+      msa_t m;
+      group_t msa[MSA_DATA_GROUPS];
       bit good;
-      good = groups == MSA_GROUPS;
-      msa_groups(video.source_mvid, NVID, misc0_of(video) ^ (good ? 8'h00 : 8'h01), 8'h00, video.h_total,
-                 video.msa_v_total + (good ? 0 : 1), video.h_start, video.v_start, video.h_polarity, video.h_sync,
-                 video.v_polarity, video.v_sync, video.h_active, video.v_active, msa);
+      good = groups == MSA_DATA_GROUPS;
+      m = source_msa();
+      if (!good) begin
+        m.misc0 = m.misc0 ^ 8'h01;
+        m.v_total = m.v_total + 16'd1;
+      end
+      msa_encode(m, msa);
+      for (int g = 0; g < 3; g++)
+        for (int lane = 1; lane < 4; lane++)
+          msa[g].data[8 * lane +: 8] = msa[g].data[8 * lane +: 8] ^ mvid_copy_flip[8 * (2 - g) +: 8];
       push(control_group(K_SS));
       push(control_group(K_SS));
       for (int g = 0; g < groups; g++)
-        push(g < 6 ? msa[g] : data_group(32'h0));
+        push(g < MSA_DATA_GROUPS ? msa[g] : data_group(32'h0));
       push(control_group(K_SE), 1'b0, good);
+    endfunction
+
+    // The earlier six-group layout with the source's own values
+    function void push_six_group_msa();
+      group_t msa[6];
+      msa_six_groups(source_msa(), msa);
+      push(control_group(K_SS));
+      push(control_group(K_SS));
+      foreach (msa[g])
+        push(msa[g]);
+      push(control_group(K_SE));
     endfunction
 
     // A frame without video: every line is BS, VB-ID with the vertical blanking and no-video bits, and
@@ -486,9 +634,16 @@ package srg_model_pkg;
 
       // MSA once a frame, in the first blanking line
       if (line == video.v_active) begin
-        push_msa(6);
+        if (!msa_bad_only)
+          push_msa(MSA_DATA_GROUPS);
+        else if (frame % 3 == 0)
+          push_msa(MSA_DATA_GROUPS - 1);
+        else if (frame % 3 == 1)
+          push_msa(MSA_DATA_GROUPS + 1);
+        else
+          push_six_group_msa();
         if (video.bad_packets && frame % 2 == 1)
-          push_msa(frame % 4 == 1 ? 5 : 7);
+          push_msa(frame % 4 == 1 ? MSA_DATA_GROUPS - 1 : MSA_DATA_GROUPS + 1);
       end
 
       // secondary packets on other lines
@@ -554,8 +709,10 @@ package srg_model_pkg;
     int msa_total;
     int dropped_msa;
     int aborted_packets;
-    group_t msa[6];
+    msa_t msa;
     bit msa_valid;
+    int vblank_vbids;
+    int lines_started;
     int long_line_frame;
     int long_line_index;
 
@@ -572,7 +729,10 @@ package srg_model_pkg;
       msa_total = 0;
       dropped_msa = 0;
       aborted_packets = 0;
+      msa = '0;
       msa_valid = 1'b0;
+      vblank_vbids = 0;
+      lines_started = 0;
       long_line_frame = -1;
       long_line_index = -1;
     endfunction
@@ -606,6 +766,8 @@ package srg_model_pkg;
         armed = 1'b0;
       end
       line_groups.delete();
+      lines_started++;
+      vblank_vbids = 0;
       state = ACTIVE;
     endfunction
 
@@ -613,9 +775,11 @@ package srg_model_pkg;
       int payload;
       payload = packet_groups.size() - 1;
       if (state == MSA) begin
-        if (packet_groups.size() == 6) begin
-          foreach (msa[g])
-            msa[g] = packet_groups[g];
+        if (packet_groups.size() == MSA_DATA_GROUPS) begin
+          group_t groups[MSA_DATA_GROUPS];
+          foreach (groups[g])
+            groups[g] = packet_groups[g];
+          msa = msa_decode(groups);
           msa_valid = 1'b1;
           msa_total++;
         end else begin
@@ -677,6 +841,8 @@ package srg_model_pkg;
         end
         BLANK_VBID: begin
           armed = g.data[VBID_VBLANK];
+          if (armed)
+            vblank_vbids++;
           state = BLANK;
         end
         default: begin
@@ -690,6 +856,11 @@ package srg_model_pkg;
           end
         end
       endcase
+    endfunction
+
+    // Between the VB-ID of a line and the next BE
+    function bit in_blanking();
+      return state != SEARCH && state != ACTIVE && state != BLANK_VBID;
     endfunction
 
     // Frames older than the one a port has reached are no longer needed
@@ -788,6 +959,7 @@ package srg_model_pkg;
     entry_t queue[$];
     int wait_max;
     int latency_max;
+    int word_write_max;
     int peak_groups;
     longint words;
 
@@ -795,6 +967,7 @@ package srg_model_pkg;
       read_groups = stream_symbols / 4;
       wait_max = 0;
       latency_max = 0;
+      word_write_max = 0;
       peak_groups = 0;
       words = 0;
     endfunction
@@ -815,6 +988,8 @@ package srg_model_pkg;
               wait_max = wait_cycles;
             if (latency > latency_max)
               latency_max = latency;
+            if (latency - wait_cycles > word_write_max)
+              word_write_max = latency - wait_cycles;
           end
         end
       end

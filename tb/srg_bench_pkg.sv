@@ -68,8 +68,12 @@ package srg_bench_pkg;
     int timing_grace;
     logic [7:0] misc0;
     logic [7:0] misc1;
+    logic [7:0] previous_misc0;
+    logic [7:0] previous_misc1;
     bit content_check;
     bit break_allowed;
+    bit idle_due;
+    group_t last_msa[$];
 
     sink_state_t state;
     longint beats;
@@ -174,6 +178,9 @@ package srg_bench_pkg;
       timing_grace = 0;
       misc0 = 8'h00;
       misc1 = 8'h00;
+      previous_misc0 = 8'h00;
+      previous_misc1 = 8'h00;
+      idle_due = 1'b0;
       lines_checked = 0;
       frames_checked = 0;
       packets_checked = 0;
@@ -209,6 +216,8 @@ package srg_bench_pkg;
       previous_setting = programmed;
       misc0 = upstream_misc0;
       misc1 = upstream_misc1;
+      previous_misc0 = upstream_misc0;
+      previous_misc1 = upstream_misc1;
     endfunction
 
     // A timing write reaches the output at a frame start, so two frames may show either value
@@ -218,10 +227,20 @@ package srg_bench_pkg;
       timing_grace = 2;
     endfunction
 
+    // MISC bytes of a new upstream MSA reach the output MSA within two frames
+    function void misc_write(logic [7:0] upstream_misc0, logic [7:0] upstream_misc1);
+      previous_misc0 = misc0;
+      previous_misc1 = misc1;
+      misc0 = upstream_misc0;
+      misc1 = upstream_misc1;
+      timing_grace = 2;
+    endfunction
+
     function void fail(string message);
       if (break_allowed) begin
         breaks++;
         refeed = 1'b1;
+        idle_due = 1'b1;
       end else begin
         errors++;
         bench_error($sformatf("port %0d beat %0d: %s", port, beats, message));
@@ -380,18 +399,22 @@ package srg_bench_pkg;
       reference.retire_packets(last_packet_sequence);
     endfunction
 
-    function bit msa_matches(setting_t programmed, int mvid);
-      group_t expected[6];
-      expected_msa(programmed, mvid, misc0, misc1, expected);
+    function bit msa_matches(setting_t programmed, logic [7:0] expected_misc0, logic [7:0] expected_misc1, int mvid);
+      group_t expected[MSA_DATA_GROUPS];
+      msa_encode(output_msa(programmed, mvid, expected_misc0, expected_misc1), expected);
       foreach (expected[g])
         if (packet_groups[g] != expected[g])
           return 1'b0;
       return 1'b1;
     endfunction
 
+    // Nine data groups: the Mvid copies on every lane, each field against the settings and the MISC bytes of
+    // the captured upstream MSA, and the zero bytes
     function void check_msa();
       int mvid;
-      if (packet_groups.size() != MSA_GROUPS) begin
+      group_t groups[MSA_DATA_GROUPS];
+      last_msa = packet_groups;
+      if (packet_groups.size() != MSA_DATA_GROUPS) begin
         fail($sformatf("MSA of %0d groups", packet_groups.size()));
         return;
       end
@@ -404,14 +427,26 @@ package srg_bench_pkg;
         return;
       end
       msa_in_frame++;
-      mvid = {lane_byte(packet_groups[0], 0), lane_byte(packet_groups[0], 1), lane_byte(packet_groups[0], 2)};
-      if (!msa_matches(setting, mvid) && !(timing_grace > 0 && msa_matches(previous_setting, mvid))) begin
-        group_t expected[6];
-        expected_msa(setting, mvid, misc0, misc1, expected);
-        for (int g = 0; g < 6; g++)
-          if (packet_groups[g] != expected[g]) begin
-            fail($sformatf("MSA group %0d is %s, expected %s", g, group_text(packet_groups[g]),
-                           group_text(expected[g])));
+      foreach (groups[g])
+        groups[g] = packet_groups[g];
+      for (int g = 0; g < 3; g++)
+        if (groups[g].data != {4{groups[g].data[7:0]}}) begin
+          fail($sformatf("MSA group %0d is %s, its Mvid copies differ", g, group_text(groups[g])));
+          return;
+        end
+      mvid = int'(msa_decode(groups).mvid);
+      if (!msa_matches(setting, misc0, misc1, mvid) &&
+          !(timing_grace > 0 && msa_matches(previous_setting, previous_misc0, previous_misc1, mvid))) begin
+        group_t expected[MSA_DATA_GROUPS];
+        msa_t wanted;
+        string fields;
+        wanted = output_msa(setting, mvid, misc0, misc1);
+        msa_encode(wanted, expected);
+        fields = msa_difference(msa_decode(groups), wanted);
+        foreach (expected[g])
+          if (groups[g] != expected[g]) begin
+            fail($sformatf("MSA group %0d is %s, expected %s;%s", g, group_text(groups[g]), group_text(expected[g]),
+                           fields == "" ? " a zero byte is set" : fields));
             return;
           end
       end
@@ -461,6 +496,10 @@ package srg_bench_pkg;
         return;
       end
       if (g.data[VBID_NO_VIDEO]) begin
+        if (g.data != 32'h0909_0909) begin
+          fail($sformatf("VB-ID %s after a stop, expected the idle VB-ID 09 on every lane", group_text(g)));
+          return;
+        end
         if (!break_allowed) begin
           errors++;
           bench_error($sformatf("port %0d beat %0d: video stopped at line %0d", port, beats, line_number));
@@ -468,6 +507,7 @@ package srg_bench_pkg;
           breaks++;
         end
         lose_sync();
+        idle_due = 1'b0;
         idle_bs_beat = beats - 2;
         idle_bs_valid = 1'b1;
         idle_entries++;
@@ -636,6 +676,7 @@ package srg_bench_pkg;
           if (control && code == K_BS)
             state = UNSYNC_VBID;
           else if (control && code == K_BE) begin
+            check_idle_before_start();
             state_was_idle = 1'b0;
             line_active = 1'b1;
             start_line(1'b1);
@@ -644,6 +685,8 @@ package srg_bench_pkg;
 
         UNSYNC_VBID: begin
           if (g.k == 4'h0 && g.data[VBID_NO_VIDEO]) begin
+            if (g.data == 32'h0909_0909)
+              idle_due = 1'b0;
             idle_bs_beat = beats - 2;
             idle_bs_valid = 1'b1;
             idle_entries++;
@@ -785,6 +828,7 @@ package srg_bench_pkg;
         if (control && code == K_BS) begin
           state = UNSYNC_VBID;
         end else if (control && code == K_BE) begin
+          check_idle_before_start();
           state_was_idle = 1'b0;
           line_active = 1'b1;
           start_line(1'b1);
@@ -792,10 +836,22 @@ package srg_bench_pkg;
       end
     endfunction
 
+    // A stream that stopped sends the idle BS and VB-ID 0x09 before any later BE. This holds whatever
+    // the skid buffer still sent of the stopped stream, so it is an error even where breaks are allowed.
+    function void check_idle_before_start();
+      if (!idle_due)
+        return;
+      idle_due = 1'b0;
+      errors++;
+      bench_error($sformatf("port %0d beat %0d: BE after a stop without the idle BS and VB-ID 09 between them", port,
+                            beats));
+    endfunction
+
     // The port has closed for a core reset. Whatever was cut off, the groups after the release
     // must be a clean idle pattern until the stream starts again, so no break is allowed there.
     function void port_reset();
       lose_sync();
+      idle_due = 1'b0;
       break_allowed = 1'b0;
       line_active = 1'b0;
       state = IDLE;

@@ -181,6 +181,10 @@ module srg_tb;
   longint      port_waits [STREAMS] = '{default: 0};
   longint      port_cycles [STREAMS] = '{default: 0};
 
+  // Groups taken at a port while a run records them
+  bit          record_on [STREAMS] = '{default: 1'b0};
+  group_t      record_groups [STREAMS][$];
+
   // Stops seen at the port: the idle VB-ID after a BE, and the edge that took its BS
   bit          port_video [STREAMS] = '{default: 1'b0};
   bit          port_after_bs [STREAMS] = '{default: 1'b0};
@@ -576,6 +580,8 @@ module srg_tb;
           $display("trace %0d: port %0d %s", core_edge, n, group_text(g));
         if (sink[n] != null)
           sink[n].take(g, core_edge);
+        if (record_on[n])
+          record_groups[n].push_back(g);
 
         // a stop of a running stream
         if (is_control(g, K_BE)) begin
@@ -954,12 +960,14 @@ module srg_tb;
   endtask
 
   task automatic check_msa_registers(int n);
+    logic [31:0] words [6];
     if (!reference[n].msa_valid) begin
       bench_error($sformatf("stream %0d: the model saw no MSA", n));
       return;
     end
-    for (int g = 0; g < 6; g++)
-      expect_read(stream_address(n, SN_MSA0 + 12'(4 * g)), reference[n].msa[g].data, $sformatf("stream %0d MSA", n));
+    msa_registers(reference[n].msa, words);
+    for (int r = 0; r < 6; r++)
+      expect_read(stream_address(n, SN_MSA0 + 12'(4 * r)), words[r], $sformatf("stream %0d SN_MSA%0d", n, r));
   endtask
 
   // Run steps
@@ -1354,6 +1362,7 @@ module srg_tb;
     real ratio;
     int wait_max;
     int latency_max;
+    int word_write_max;
     default_videos();
     wide_plan();
     start_bench();
@@ -1391,18 +1400,25 @@ module srg_tb;
 
     wait_max = 0;
     latency_max = 0;
+    word_write_max = 0;
     for (int n = 0; n < STREAMS; n++) begin
-      $display("model: stream %0d, %0d words, worst symbol FIFO wait %0d cycles, worst pin to bank write %0d cycles, FIFO peak %0d symbols",
-               n, meter[n].words, meter[n].wait_max, meter[n].latency_max, 4 * meter[n].peak_groups);
+      $display("model: stream %0d, %0d words, worst symbol FIFO wait %0d cycles, worst pin to bank write %0d cycles, worst word write %0d cycles, FIFO peak %0d symbols",
+               n, meter[n].words, meter[n].wait_max, meter[n].latency_max, meter[n].word_write_max,
+               4 * meter[n].peak_groups);
       if (meter[n].wait_max > wait_max)
         wait_max = meter[n].wait_max;
       if (meter[n].latency_max > latency_max)
         latency_max = meter[n].latency_max;
+      if (meter[n].word_write_max > word_write_max)
+        word_write_max = meter[n].word_write_max;
     end
     $display("model figures: FIFO read W = %0d symbols a cycle, %0d demultiplexer stages, %0d FIFO write stages, %0d stages from the FIFO to the bank write",
              STREAM_SYMBOLS, DEMUX_STAGES, FIFO_WRITE_STAGES, WORD_STAGES);
     $display("FIGURE fifo_wait_max_cycles %0d", wait_max);
     $display("FIGURE pin_to_write_max_cycles %0d", latency_max);
+
+    // The bank write edge comes from the model's stage counts, since the bench sees only the pins
+    $display("FIGURE word_write_max_cycles %0d", word_write_max);
     check_ports(4'hF, 3, "workload");
   endtask
 
@@ -3436,6 +3452,465 @@ module srg_tb;
     check_ports(4'b1011, 2, "sticky_reset");
   endtask
 
+  // Ports always ready and every source sending
+  function automatic void plain_ports();
+    for (int n = 0; n < STREAMS; n++) begin
+      ready_num[n] = 1;
+      ready_den[n] = 1;
+      ready_credit[n] = 0;
+      ready_hold[n] = 1'b0;
+      ready_burst[n] = 1'b0;
+      ready_random[n] = 1'b0;
+      source_paused[n] = 1'b0;
+      pause_request[n] = 1'b0;
+    end
+    gaps_on = 1'b0;
+  endfunction
+
+  // Stream 0 alone on slots 1 to 8, 8 bpc RGB, H_ACTIVE 64, H_TOTAL 96, V_ACTIVE 4
+  function automatic void lone_stream(int v_total, int line_cycles);
+    default_videos();
+    video[0] = make_video(0, 1'b0, 1'b0, 64, 4, v_total, 96, line_cycles);
+    setting[0] = setting_from_video(video[0], video[0].h_active / 4 * 5 / 2, KP_SHIFT, KI_SHIFT);
+    clear_plan();
+    plan_slots(0, 1, 8);
+    plain_ports();
+  endfunction
+
+  // Port n is released after a stall in which its stream stopped. It must send the two groups left in the
+  // skid buffer, then BS, VB-ID 0x09 on every lane and two zero groups, and zero groups up to the BE of the
+  // next start, if the stream has started again behind the stall.
+  task automatic release_stalled_port(int n, bit restarted, string what);
+    longint give_up;
+    int count;
+    string text;
+    record_groups[n].delete();
+    record_on[n] = 1'b1;
+    ready_hold[n] = 1'b0;
+    give_up = core_edge + (restarted ? 2 * frame_cycles(n) : 600);
+    while (core_edge < give_up && !(record_groups[n].size() > 0 && is_control(record_groups[n][$], K_BE)))
+      @(posedge core_clk);
+    record_on[n] = 1'b0;
+    count = record_groups[n].size();
+    text = "";
+    for (int i = 0; i < 8 && i < count; i++)
+      text = {text, " ", group_text(record_groups[n][i])};
+    $display("%s: port %0d after the stall:%s", what, n, text);
+
+    if (count < 6) begin
+      bench_error($sformatf("%s: port %0d sent%s after the stall, expected two groups of the skid buffer, then BS, VB-ID 09, two zero groups",
+                            what, n, text));
+      return;
+    end
+    if (record_groups[n][2] != control_group(K_BS) || record_groups[n][3] != data_group(32'h0909_0909) ||
+        !is_zero(record_groups[n][4]) || !is_zero(record_groups[n][5])) begin
+      bench_error($sformatf("%s: port %0d sent%s after the stall, expected two groups of the skid buffer, then BS, VB-ID 09, two zero groups",
+                            what, n, text));
+      return;
+    end
+    for (int i = 6; i < count; i++) begin
+      if (restarted && i == count - 1 && is_control(record_groups[n][i], K_BE))
+        break;
+      if (!is_zero(record_groups[n][i])) begin
+        bench_error($sformatf("%s: port %0d group %0d after the stall is %s, expected a zero group of the idle pattern",
+                              what, n, i, group_text(record_groups[n][i])));
+        return;
+      end
+    end
+    if (restarted && !is_control(record_groups[n][count - 1], K_BE))
+      bench_error($sformatf("%s: port %0d sent no BE within %0d groups after the stall", what, n, count));
+    else if (restarted)
+      $display("%s: port %0d sent the idle pattern, then BE as group %0d after the stall", what, n, count - 1);
+  endtask
+
+  // Stream 0 overflows behind its held port, is flushed, and starts again at the next frame start while the
+  // port is still held
+  task automatic run_stop_stalled();
+    logic [31:0] status;
+    longint give_up;
+    int starts;
+    lone_stream(8, 160);
+    start_streams(4'h1, 2);
+
+    note("stop_stalled: port 0 held");
+    sink[0].allow_break(1'b1);
+    status_model[0].quiet = 1'b1;
+    starts = sink[0].starts;
+    ready_hold[0] = 1'b1;
+    give_up = core_edge + 30000;
+    do begin
+      wait_core(64);
+      read_status(0, status);
+    end while (!status[STATUS_OVERFLOW] && core_edge < give_up);
+    if (!status[STATUS_OVERFLOW]) begin
+      bench_error("stop_stalled: stream 0 never reported OVERFLOW with its port held");
+      return;
+    end
+    if (status[STATUS_LOCKED])
+      bench_error($sformatf("stop_stalled: stream 0 status %08h, still locked after the overflow", status));
+    note("stop_stalled: OVERFLOW");
+    do
+      read_status(0, status);
+    while (!status[STATUS_LOCKED] && core_edge < give_up);
+    if (!status[STATUS_LOCKED]) begin
+      bench_error("stop_stalled: stream 0 did not start again behind the held port");
+      return;
+    end
+    note("stop_stalled: LOCKED again with the port held");
+
+    release_stalled_port(0, 1'b1, "stop_stalled");
+    wait_start(0, starts, 2 * frame_cycles(0), "stop_stalled");
+    sink[0].allow_break(1'b0);
+    status_model[0].quiet = 1'b0;
+    wait_frames(0, 2);
+    expect_status(0, 1'b1, 1'b1, 1'b0, 1'b1, "stop_stalled: after the stall");
+    write_one_clear(0, 32'h1 << STATUS_OVERFLOW);
+    check_ports(4'h1, 2, "stop_stalled");
+  endtask
+
+  // ENABLE of stream 0 cleared while its port is held. The port is released first with the stream left
+  // disabled, then with the stream enabled again two frames after the clear, so that it has started behind
+  // the held port.
+  task automatic run_disable_stalled();
+    logic [31:0] status;
+    longint give_up;
+    int starts;
+    lone_stream(8, 160);
+    start_streams(4'h1, 2);
+
+    for (int round = 0; round < 2; round++) begin
+      string what;
+      what = round == 0 ? "disable_stalled, left disabled" : "disable_stalled, enabled again";
+      note($sformatf("%s: port 0 held", what));
+      sink[0].allow_break(1'b1);
+      status_model[0].quiet = 1'b1;
+      starts = sink[0].starts;
+      ready_hold[0] = 1'b1;
+      wait_core(300);
+      axi_write(stream_address(0, SN_CTRL), {30'b0, setting[0].bpc10, 1'b0});
+      wait_core(int'(2 * frame_cycles(0)));
+      if (round == 1) begin
+        axi_write(stream_address(0, SN_CTRL), {30'b0, setting[0].bpc10, 1'b1});
+        give_up = core_edge + 2 * frame_cycles(0);
+        do
+          read_status(0, status);
+        while (!status[STATUS_LOCKED] && core_edge < give_up);
+        if (!status[STATUS_LOCKED])
+          bench_error($sformatf("%s: stream 0 did not start behind the held port", what));
+      end
+
+      release_stalled_port(0, round == 1, what);
+      if (round == 0)
+        axi_write(stream_address(0, SN_CTRL), {30'b0, setting[0].bpc10, 1'b1});
+      wait_start(0, starts, 3 * frame_cycles(0), what);
+      sink[0].allow_break(1'b0);
+      status_model[0].quiet = 1'b0;
+      wait_frames(0, 2);
+      expect_status(0, 1'b1, 1'b0, 1'b0, 1'b1, what);
+    end
+    check_ports(4'h1, 2, "disable_stalled");
+  endtask
+
+  // A cfg reset of six cfg_clk cycles in blanking line 4, after its VB-ID, while the source goes on sending
+  // the streams in mask. Line 5 and line 0 of the next frame are lost, and the table and the streams are
+  // programmed again before line 1 arrives. Each stream must start at line 0 of the frame after, and show
+  // whole frames from there. With settings_first, the settings are written as soon as the cfg side is out
+  // of reset, which leaves room for the table and the enables of several streams within the line.
+  task automatic lose_groups_round(bit [3:0] mask, int round, bit settings_first);
+    int first;
+    int lines [STREAMS];
+    int starts [STREAMS];
+    int breaks [STREAMS];
+    int expected [STREAMS];
+    int started [STREAMS];
+    bit done;
+    longint give_up;
+    first = 0;
+    while (!mask[first])
+      first++;
+    note($sformatf("lost_groups: round %0d", round));
+    while (reference[first].vblank_vbids == 2)
+      @(posedge core_clk);
+    while (reference[first].vblank_vbids != 2)
+      @(posedge core_clk);
+
+    // the line's MSA passes first, so it is taken against the programmed timing
+    wait_core(64);
+    for (int n = 0; n < STREAMS; n++)
+      if (mask[n]) begin
+        sink[n].allow_break(1'b1);
+        status_model[n].quiet = 1'b1;
+        lines[n] = reference[n].lines_started;
+      end
+    @(posedge cfg_clk);
+    settle();
+    cfg_rst_n = 1'b0;
+    repeat (6)
+      @(posedge cfg_clk);
+    settle();
+    cfg_rst_n = 1'b1;
+    if (settings_first)
+      for (int n = 0; n < STREAMS; n++)
+        if (mask[n]) begin
+          setting_t held;
+          held = setting[n];
+          held.enable = 1'b0;
+          write_stream(n, held);
+        end
+
+    // line 0 of the next frame goes by on the cleared table
+    give_up = core_edge + frame_cycles(first);
+    do begin
+      @(posedge core_clk);
+      done = 1'b1;
+      for (int n = 0; n < STREAMS; n++)
+        if (mask[n] && !(reference[n].lines_started == lines[n] + 1 && reference[n].in_blanking()))
+          done = 1'b0;
+    end while (!done && core_edge < give_up);
+    for (int n = 0; n < STREAMS; n++)
+      if (mask[n]) begin
+        if (!sink[n].idle())
+          bench_error($sformatf("lost_groups: port %0d is not idle after the cfg reset, round %0d", n, round));
+        sink[n].allow_break(1'b0);
+        status_model[n].quiet = 1'b0;
+        starts[n] = sink[n].starts;
+        breaks[n] = sink[n].breaks;
+        expected[n] = reference[n].frame_count;
+        sink[n].required_sequence = expected[n];
+      end
+    wait_core(16);
+
+    if (settings_first) begin
+      write_pending_table();
+      axi_write(ADDR_CTRL, 32'h1);
+      use_plan();
+      wait_core(16);
+      for (int n = 0; n < STREAMS; n++)
+        if (mask[n])
+          axi_write(stream_address(n, SN_CTRL), {30'b0, setting[n].bpc10, 1'b1});
+    end else begin
+      enable_streams(mask);
+    end
+    for (int n = 0; n < STREAMS; n++)
+      if (mask[n] && reference[n].lines_started != lines[n] + 1)
+        bench_error($sformatf("lost_groups: %0d lines of stream %0d arrived between the cfg reset and ENABLE, expected 1 (round %0d)",
+                              reference[n].lines_started - lines[n], n, round));
+    for (int n = 0; n < STREAMS; n++)
+      if (mask[n]) begin
+        wait_start(n, starts[n], 3 * frame_cycles(n), "lost_groups");
+        started[n] = sink[n].last_frame_sequence;
+      end
+    for (int n = 0; n < STREAMS; n++)
+      if (mask[n])
+        wait_frames(n, 2);
+    for (int n = 0; n < STREAMS; n++)
+      if (mask[n]) begin
+        if (sink[n].starts != starts[n] + 1 || sink[n].breaks != breaks[n])
+          bench_error($sformatf("lost_groups: port %0d started %0d times with %0d breaks, round %0d", n,
+                                sink[n].starts - starts[n], sink[n].breaks - breaks[n], round));
+        expect_status(n, 1'b1, 1'b0, 1'b0, 1'b1, $sformatf("lost_groups: round %0d", round));
+        $display("lost_groups: round %0d, upstream frame %0d of stream %0d lost its line 0, port %0d started at frame %0d",
+                 round, expected[n] - 1, n, n, started[n]);
+      end
+  endtask
+
+  // The reported case four times: stream 0 alone on slots 1 to 8, lines of 48 MTPs, which leaves room for
+  // the writes. Then once more with streams 1 to 3 together, so that the gap of every stream is used.
+  task automatic run_lost_groups();
+    lone_stream(6, 768);
+    start_streams(4'h1, 1);
+    for (int round = 0; round < 4; round++)
+      lose_groups_round(4'h1, round, 1'b0);
+    check_ports(4'h1, 2, "lost_groups");
+
+    clear_plan();
+    for (int n = 1; n < STREAMS; n++) begin
+      video[n] = make_video(n, 1'b0, 1'b0, 64, 4, 6, 96, 768);
+      setting[n] = setting_from_video(video[n], video[n].h_active / 4 * 5 / 2, KP_SHIFT, KI_SHIFT);
+      plan_slots(n, 8 * n - 7, 8 * n);
+    end
+    start_streams(4'hE, 1);
+    lose_groups_round(4'hE, 4, 1'b1);
+    check_ports(4'hE, 2, "lost_groups");
+    reload_in_blanking(4'hE);
+  endtask
+
+  // The same table loaded again loses no groups. The streams in mask are disabled, the table is loaded again
+  // in the last blanking line, after its VB-ID, and the streams are enabled at once. Each must start at the
+  // frame whose line 0 comes next, since no VB-ID with bit 0 set follows the load before it.
+  task automatic reload_in_blanking(bit [3:0] mask);
+    int first;
+    int last_vbid;
+    int starts [STREAMS];
+    int breaks [STREAMS];
+    int expected [STREAMS];
+    first = 0;
+    while (!mask[first])
+      first++;
+    note("lost_groups: the same table loaded again in vertical blanking");
+    for (int n = 0; n < STREAMS; n++)
+      if (mask[n]) begin
+        sink[n].allow_break(1'b1);
+        status_model[n].quiet = 1'b1;
+        axi_write(stream_address(n, SN_CTRL), {30'b0, setting[n].bpc10, 1'b0});
+      end
+    last_vbid = video[first].v_total - video[first].v_active + 1;
+    while (reference[first].vblank_vbids == last_vbid)
+      @(posedge core_clk);
+    while (reference[first].vblank_vbids != last_vbid)
+      @(posedge core_clk);
+    wait_core(32);
+    for (int n = 0; n < STREAMS; n++)
+      if (mask[n]) begin
+        if (!sink[n].idle())
+          bench_error($sformatf("lost_groups: port %0d is not idle with its stream disabled", n));
+        sink[n].allow_break(1'b0);
+        status_model[n].quiet = 1'b0;
+        starts[n] = sink[n].starts;
+        breaks[n] = sink[n].breaks;
+        expected[n] = reference[n].frame_count;
+        sink[n].required_sequence = expected[n];
+      end
+    write_pending_table();
+    axi_write(ADDR_CTRL, 32'h1);
+    wait_core(16);
+    for (int n = 0; n < STREAMS; n++)
+      if (mask[n])
+        axi_write(stream_address(n, SN_CTRL), {30'b0, setting[n].bpc10, 1'b1});
+    for (int n = 0; n < STREAMS; n++)
+      if (mask[n] && (reference[n].vblank_vbids == 0 || reference[n].frame_count != expected[n]))
+        bench_error($sformatf("lost_groups: stream %0d left vertical blanking before it was enabled again", n));
+    for (int n = 0; n < STREAMS; n++)
+      if (mask[n])
+        wait_start(n, starts[n], 3 * frame_cycles(n), "lost_groups: same table");
+    for (int n = 0; n < STREAMS; n++)
+      if (mask[n])
+        wait_frames(n, 2);
+    for (int n = 0; n < STREAMS; n++)
+      if (mask[n]) begin
+        if (sink[n].starts != starts[n] + 1 || sink[n].breaks != breaks[n])
+          bench_error($sformatf("lost_groups: port %0d started %0d times with %0d breaks after the same table was loaded",
+                                n, sink[n].starts - starts[n], sink[n].breaks - breaks[n]));
+        expect_status(n, 1'b1, 1'b0, 1'b0, 1'b1, "lost_groups: same table");
+      end
+    check_ports(mask, 2, "lost_groups: same table");
+  endtask
+
+  // The output MSA of the first Mvid window, group by group, with SN_HSTART 0x1C496779, SN_VSTART 0xB3093A00
+  // and an upstream MSA with MISC0 0x20 and MISC1 0x00. The upstream MSA's Mvid copies on lanes 1 to 3
+  // differ from lane 0's, which alone gives SN_MSA0.
+  task automatic run_msa_layout();
+    logic [31:0] hstart_word;
+    logic [31:0] vstart_word;
+    logic [31:0] groups [MSA_DATA_GROUPS];
+    logic [31:0] words [6];
+    longint first_beat;
+    hstart_word = 32'h1C49_6779;
+    vstart_word = 32'hB309_3A00;
+    groups = '{32'h0000_0000, 32'h0000_0000, 32'h0000_0000, 32'h0000_6700, 32'h8040_7960, 32'h0000_3a00, 32'h2004_0008,
+               32'h0000_b31c, 32'h0000_0949};
+    words = '{32'h207A_8B9C, 32'h0000_8000, 32'h0008_0060, 32'h3E4F_0A1B, 32'h5061_9C2D, 32'h0004_0040};
+
+    lone_stream(8, 160);
+    video[0].h_start = 16'h0A1B;
+    video[0].h_sync = 15'h1C2D;
+    video[0].h_polarity = 1'b1;
+    video[0].v_start = 16'h3E4F;
+    video[0].v_sync = 15'h5061;
+    video[0].v_polarity = 1'b0;
+    video[0].source_mvid = 24'h7A8B9C;
+    setting[0] = setting_from_video(video[0], video[0].h_active / 4 * 5 / 2, KP_SHIFT, KI_SHIFT);
+    setting[0].h_polarity = hstart_word[31];
+    setting[0].h_sync = int'(hstart_word[30:16]);
+    setting[0].h_start = int'(hstart_word[15:0]);
+    setting[0].v_polarity = vstart_word[31];
+    setting[0].v_sync = int'(vstart_word[30:16]);
+    setting[0].v_start = int'(vstart_word[15:0]);
+    if (misc0_of(video[0]) != 8'h20)
+      bench_error($sformatf("msa_layout: the source's MISC0 is %02h", misc0_of(video[0])));
+
+    start_bench();
+    first_beat = dn_beats[0];
+    start_traffic();
+    source[0].mvid_copy_flip = 24'h5A_C3_81;
+    enable_streams(4'h1);
+    expect_read(stream_address(0, SN_HSTART), hstart_word, "msa_layout: SN_HSTART");
+    expect_read(stream_address(0, SN_VSTART), vstart_word, "msa_layout: SN_VSTART");
+    while (sink[0].msa_checked == 0 && sink[0].errors == 0)
+      @(posedge core_clk);
+    if (sink[0].last_msa.size() != MSA_DATA_GROUPS) begin
+      bench_error($sformatf("msa_layout: port 0 sent an MSA of %0d data groups, expected %0d", sink[0].last_msa.size(),
+                            MSA_DATA_GROUPS));
+    end else begin
+      string text;
+      text = "";
+      foreach (groups[g])
+        text = {text, $sformatf(" %08h", sink[0].last_msa[g].data)};
+      $display("msa_layout: first MSA at port 0, %0d port beats after the core reset:%s", dn_beats[0] - first_beat,
+               text);
+      foreach (groups[g])
+        if (sink[0].last_msa[g] != data_group(groups[g]))
+          bench_error($sformatf("msa_layout: MSA data group %0d is %s, expected 0:%08h", g,
+                                group_text(sink[0].last_msa[g]), groups[g]));
+    end
+
+    wait_frames(0, 2);
+    expect_status(0, 1'b1, 1'b0, 1'b0, 1'b1, "msa_layout");
+    for (int r = 0; r < 6; r++)
+      expect_read(stream_address(0, SN_MSA0 + 12'(4 * r)), words[r], $sformatf("msa_layout: SN_MSA%0d", r));
+    check_msa_registers(0);
+    check_ports(4'h1, 2, "msa_layout");
+  endtask
+
+  // Upstream MSAs of eight and ten data groups and of the earlier six-group form are dropped: after the core
+  // reset SN_MSA reads zero and the output MSA carries zero MISC bytes, and after a good MSA neither
+  // MSA_SEEN nor SN_MSA0 to SN_MSA5 nor the output MISC bytes change
+  task automatic run_msa_length();
+    logic [31:0] words [6];
+    int dropped;
+    lone_stream(8, 160);
+    start_bench();
+    start_traffic();
+    source[0].msa_bad_only = 1'b1;
+    sink[0].attach(reference[0], setting[0], 8'h00, 8'h00);
+    enable_streams(4'h1);
+    wait_started(4'h1, 1);
+    while (reference[0].dropped_msa < 4)
+      @(posedge core_clk);
+    wait_core(64);
+    if (reference[0].msa_valid)
+      bench_error("msa_length: the model took an MSA of another length");
+    expect_status(0, 1'b1, 1'b0, 1'b0, 1'b0, "msa_length: MSAs of 8, 10 and 6 groups since the core reset");
+    for (int r = 0; r < 6; r++)
+      expect_read(stream_address(0, SN_MSA0 + 12'(4 * r)), 32'h0, $sformatf("msa_length: SN_MSA%0d after the core reset", r));
+
+    note("msa_length: good MSAs");
+    source[0].msa_bad_only = 1'b0;
+    wait_msa(0);
+    sink[0].misc_write(misc0_of(video[0]), 8'h00);
+    wait_core(64);
+    expect_status(0, 1'b1, 1'b0, 1'b0, 1'b1, "msa_length: after a good MSA");
+    check_msa_registers(0);
+    msa_registers(reference[0].msa, words);
+
+    note("msa_length: MSAs of other lengths after a good one");
+    source[0].msa_bad_only = 1'b1;
+    dropped = reference[0].dropped_msa;
+    while (reference[0].dropped_msa == dropped)
+      @(posedge core_clk);
+    write_one_clear(0, 32'h1 << STATUS_MSA_SEEN);
+    dropped = reference[0].dropped_msa;
+    while (reference[0].dropped_msa < dropped + 3)
+      @(posedge core_clk);
+    wait_core(64);
+    expect_status(0, 1'b1, 1'b0, 1'b0, 1'b0, "msa_length: MSAs of 8, 10 and 6 groups after a good one");
+    for (int r = 0; r < 6; r++)
+      expect_read(stream_address(0, SN_MSA0 + 12'(4 * r)), words[r], $sformatf("msa_length: SN_MSA%0d kept", r));
+    $display("msa_length: %0d MSAs of other lengths dropped, %0d good", reference[0].dropped_msa, reference[0].msa_total);
+    wait_frames(0, 2);
+    check_ports(4'h1, 2, "msa_length");
+  endtask
+
   // About twice each run's length, so a hang ends soon in gate simulation too
   function automatic longint run_limit(string name);
     case (name)
@@ -3448,9 +3923,30 @@ module srg_tb;
       "live_writes": return 120000;
       "restart": return 150000;
       "sticky_reset": return 100000;
+      "stop_stalled", "disable_stalled": return 60000;
+      "lost_groups": return 250000;
+      "msa_layout": return 30000;
+      "msa_length": return 60000;
       default: return 40000;
     endcase
   endfunction
+
+  // These runs go in a process of their own. Verilator inlines every task into the process that calls it,
+  // and one process holding all runs takes the C++ compiler far longer than two.
+  string second_run = "";
+
+  initial forever begin
+    wait (second_run != "");
+    case (second_run)
+      "stop_stalled": run_stop_stalled();
+      "disable_stalled": run_disable_stalled();
+      "lost_groups": run_lost_groups();
+      "msa_layout": run_msa_layout();
+      "msa_length": run_msa_length();
+      default: ;
+    endcase
+    second_run = "";
+  end
 
   // The plusarg may name several runs, separated by commas. They follow each other in one simulation,
   // each from its own reset.
@@ -3509,6 +4005,10 @@ module srg_tb;
         "live_writes": run_live_writes();
         "restart": run_restart();
         "sticky_reset": run_sticky_reset();
+        "stop_stalled", "disable_stalled", "lost_groups", "msa_layout", "msa_length": begin
+          second_run = test_name;
+          wait (second_run == "");
+        end
         default: bench_error($sformatf("no run named %s", test_name));
       endcase
       check_restart_end(test_name);
