@@ -3,6 +3,30 @@ Release notes
 
 Release 1.1 of the SRG block is cut at commit ec140cb, and it is the signed-off release. It passes ``make signoff`` and ``signoff run signoff/srg.toml --release`` on its closing run's block (run N), and every target of the specification that is measured is met. Release 1.0 (below) stays buildable from its own commit.
 
+Faults of release 1.1
+---------------------
+
+These faults of release 1.1 (revision 1) are mended in the sources from commit ad4899e on. A top that uses release 1.1 should know them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Fault
+     - Effect
+     - Bench run that shows it
+   * - A stop and a new start of a stream while its port's ``dnN_ready`` is low
+     - Once the port takes beats again it sends the skid buffer's groups and then the new BE at once, without BS, VB-ID 0x09 and the two zero groups between them, so a sink reads the new frame inside the old one
+     - ``stop_stalled``, ``disable_stalled``
+   * - A frame start after lost groups (a cfg reset, a table change or a lost lock during blanking)
+     - The stream can start on line 1's BE after a VB-ID with bit 0 clear, so the sink shows a frame one line short and the stream stops again
+     - ``lost_groups``
+   * - The MSA layout
+     - Sent and taken as six groups of the block's own layout, not the DisplayPort layout of nine groups, so a sink reads neither the timing nor the MISC bytes, and a standard upstream MSA is dropped
+     - ``msa_layout``, ``msa_length``
+   * - Shift mode constraints
+     - ``srg_shift.sdc`` holds ``scan_en`` at 1, with which OpenSTA passes no clock through the ASAP7 clock gate, so the shift paths of the 15,698 scan flip-flops behind gates are not timed by it
+     - ``scripts/check_shift_clocks.tcl``
+
 Release 1.1
 -----------
 
