@@ -314,7 +314,7 @@ Where requests meet
      - The stream is flushed at once and its port sends the idle pattern from the next beat.
    * - A stop and a new start while ``dnN_ready`` is low
      - Once the groups in the port's skid buffer have left, the port sends BS, VB-ID 0x09 and two zero groups before the new BE.
-   * - A cfg reset, TABLE_LOAD or an ACT load that cuts a stream's groups, or two beats in a row that reach no stream
+   * - A cfg reset that clears a stream's slots, any TABLE_LOAD that is carried out, an ACT load that gives a stream its first slots or takes all of them, or two beats in a row that reach no stream
      - The stream's next frame start waits for a new VB-ID with bit 0 set (:doc:`plan`, Stream unpacker).
    * - A bank read against a bank write on the same bank
      - The write wins, and the read tries again on the next cycle. The reframer sees only a later word.

@@ -256,7 +256,7 @@ The unpacker compacts the slots that its mask selects into a symbol FIFO, which 
 
 The parser takes the groups that leave the FIFO and follows the line pattern above with a small state machine that may change state between the groups of one cycle. Pixel groups go to the packer, MSA groups to the capture registers, and packet groups to a staging register that writes 64-bit words (two groups, the earlier one in bits 31:0) to the packet buffer as soon as each pair is complete. The last word of a packet carries a last flag and the packet's length in groups, and an odd group count leaves the upper half zero. SS followed by a data group starts a packet, and SS SS starts an MSA. A BS, BE or SS inside a packet or MSA aborts it and is then handled as usual. A packet found bad after some of its words were sent is abandoned with ``pkt_drop``.
 
-The parser forgets the line it is in, and the last VB-ID, wherever the stream's groups can have been cut. That happens when the demultiplexer drops two beats in a row (a lost lock that is more than a one-beat framing slip), when a cfg reset clears the active table while the stream has slots, when TABLE_LOAD changes the stream's slots, and when an ACT load gives slots to a stream that had none or takes all of its slots. An ACT load that moves a stream to other slots keeps it whole, because the source moves it at the same MTP, and a load that leaves a stream's slots as they are does not touch it. The groups that are still in the symbol FIFO at such a cut came before it, so the parser handles them first and then starts again from blanking, and a packet or MSA in progress is aborted. A second cut that comes before those groups have left drops them and the groups between the two cuts. A disabled stream is not cut, so its MSA capture goes on.
+The parser forgets the line it is in, and the last VB-ID, wherever the stream's groups can have been cut. That happens when the demultiplexer drops two beats in a row (a lost lock that is more than a one-beat framing slip), when a cfg reset clears the active table while the stream has slots, at every TABLE_LOAD that is carried out, and when an ACT load gives slots to a stream that had none or takes all of its slots. A TABLE_LOAD acts only while every stream is disabled, so it cuts every stream, whatever its slots. An ACT load that moves a stream to other slots keeps it whole, because the source moves it at the same MTP, and an ACT load that leaves a stream's slots as they are does not touch it. The groups that are still in the symbol FIFO at such a cut came before it, so the parser handles them first and then starts again from blanking, and a packet or MSA in progress is aborted. A second cut that comes before those groups have left drops them and the groups between the two cuts. Disabling a stream is not a cut, so a disabled stream's MSA capture goes on.
 
 The packer keeps one bit accumulator per lane. At 8 bpc a word is complete after three groups, at 10 bpc after every 30 bits of each lane. A word is 128 bits of four 32-bit pixel lanes, lane i in bits 32i+31:32i, right aligned, with bits above the pixel zero. The first word of a line carries a line-start flag, and the first word of a frame a frame-start flag as well. BE clears the accumulators, which also drops the 10 bpc padding of the line before. At W = 4 a lane gains one byte a cycle, so a word takes at least three cycles. At W = 8 and W = 12 the packer finishes at most one word a cycle. At W = 16 it can finish two, and the first of them is on write lane 0. BPC10 acts at once, so it should be changed only while the stream is disabled.
 

@@ -158,17 +158,17 @@ module srg #(
 
   // Gaps in each stream's groups. A stream's parser must forget its line state
   // wherever its groups can have been cut: the demultiplexer drops two beats in a
-  // row, its slots are cleared with the table, TABLE_LOAD changes its slots, or an
+  // row, its slots are cleared with the table, a TABLE_LOAD is carried out, or an
   // ACT load gives slots to a stream that had none or takes all of them. A single
   // dropped beat is a framing slip, an extra beat ahead of a header, and an ACT
   // that moves a stream keeps it whole, because the source moves it at the same
-  // MTP. gap_seen marks the first cycle whose beat can carry the stream's groups
-  // from after the cut, and stream_gap is its registered copy, which keeps the
-  // table's wide compares off the paths into the stream stripes.
+  // MTP. A TABLE_LOAD cuts every stream, since every stream is disabled then, and
+  // a compare of the two tables would gather 384 wires in one spot.
+  // gap_seen marks the first cycle whose beat can carry the stream's groups from
+  // after the cut, and stream_gap is its registered copy, which keeps the table's
+  // wide reductions off the paths into the stream stripes.
   logic [3:0][63:1] active_member;
-  logic [3:0][63:1] pending_member;
   logic [3:0]       has_slots;
-  logic [3:0]       slots_differ;
   logic             load_seen;
   logic             command_load;
   logic             beat_seen;
@@ -178,17 +178,15 @@ module srg #(
   logic             table_clear_q;
   logic [3:0]       has_slots_q;
   logic [3:0]       clear_gap;
-  logic [3:0][2:0]  command_gap;
+  logic [2:0]       command_gap;
   logic [3:0]       gap_seen;
 
   for (genvar n = 0; n < 4; n++) begin : g_member
     for (genvar e = 1; e < 64; e++) begin : g_entry
       assign active_member[n][e] = active_table[3*e + 2] & (active_table[3*e +: 2] == 2'(n));
-      assign pending_member[n][e] = pending_table[3*e + 2] & (pending_table[3*e +: 2] == 2'(n));
     end
 
     assign has_slots[n] = active_member[n] != '0;
-    assign slots_differ[n] = active_member[n] != pending_member[n];
   end
 
   // The same command decode as the demultiplexer's, which loads at the next edge.
@@ -223,16 +221,14 @@ module srg #(
       table_clear_q <= cfg_rst_logic;
       has_slots_q <= has_slots;
       clear_gap <= has_slots_q & ~has_slots & {4{table_clear_q}};
-      for (int n = 0; n < 4; n++) begin
-        command_gap[n] <= {command_gap[n][1:0], command_load & slots_differ[n]};
-      end
+      command_gap <= {command_gap[1:0], command_load};
       stream_gap <= gap_seen;
     end
   end
 
   for (genvar n = 0; n < 4; n++) begin : g_gap
     assign gap_seen[n] = (beat_dropped & drop_run) | ((has_slots[n] ^ has_slots_q[n]) & ~table_clear_q)
-                         | clear_gap[n] | command_gap[n][2];
+                         | clear_gap[n] | command_gap[2];
   end
 
   // Stream paths

@@ -3735,9 +3735,10 @@ module srg_tb;
     reload_in_blanking(4'hE);
   endtask
 
-  // The same table loaded again loses no groups. The streams in mask are disabled, the table is loaded again
-  // in the last blanking line, after its VB-ID, and the streams are enabled at once. Each must start at the
-  // frame whose line 0 comes next, since no VB-ID with bit 0 set follows the load before it.
+  // Every TABLE_LOAD cuts every stream, also one whose slots it leaves as they are. The streams in mask are
+  // disabled, the same table is loaded again in the last blanking line, after its VB-ID, and the streams are
+  // enabled at once. The line 0 that comes next follows no VB-ID with bit 0 set after the cut, so each stream
+  // must pass it by and start at the frame after it.
   task automatic reload_in_blanking(bit [3:0] mask);
     int first;
     int last_vbid;
@@ -3769,7 +3770,7 @@ module srg_tb;
         starts[n] = sink[n].starts;
         breaks[n] = sink[n].breaks;
         expected[n] = reference[n].frame_count;
-        sink[n].required_sequence = expected[n];
+        sink[n].required_sequence = expected[n] + 1;
       end
     write_pending_table();
     axi_write(ADDR_CTRL, 32'h1);
@@ -3782,7 +3783,7 @@ module srg_tb;
         bench_error($sformatf("lost_groups: stream %0d left vertical blanking before it was enabled again", n));
     for (int n = 0; n < STREAMS; n++)
       if (mask[n])
-        wait_start(n, starts[n], 3 * frame_cycles(n), "lost_groups: same table");
+        wait_start(n, starts[n], 4 * frame_cycles(n), "lost_groups: same table");
     for (int n = 0; n < STREAMS; n++)
       if (mask[n])
         wait_frames(n, 2);
