@@ -6,7 +6,7 @@ SHELL := /bin/bash
 
 DESIGN := srg
 STREAM_SYMBOLS ?= 4
-THREADS ?= 8
+THREADS ?= 12
 SEED ?= 1
 BUILD_DIR ?= build/$(DESIGN)$(if $(filter-out 4,$(STREAM_SYMBOLS)),_w$(STREAM_SYMBOLS))
 KIT_DIR := build/kit

@@ -60,7 +60,7 @@
   "seconds": 12,
   "plusargs": [
    "+test=workload",
-   "+test=act,msa_layout,msa_length",
+   "+test=act,msa_layout,msa_length,cut_before_vbid",
    "+test=lock",
    "+test=stall,stop_stalled,disable_stalled",
    "+test=mvid",

@@ -3616,7 +3616,7 @@ module srg_tb;
   // programmed again before line 1 arrives. Each stream must start at line 0 of the frame after, and show
   // whole frames from there. With settings_first, the settings are written as soon as the cfg side is out
   // of reset, which leaves room for the table and the enables of several streams within the line.
-  task automatic lose_groups_round(bit [3:0] mask, int round, bit settings_first);
+  task automatic lose_groups_round(bit [3:0] mask, int round, bit settings_first, bit by_act = 1'b0);
     int first;
     int lines [STREAMS];
     int starts [STREAMS];
@@ -3682,7 +3682,10 @@ module srg_tb;
 
     if (settings_first) begin
       write_pending_table();
-      axi_write(ADDR_CTRL, 32'h1);
+      if (by_act)
+        act_sequence(4);
+      else
+        axi_write(ADDR_CTRL, 32'h1);
       use_plan();
       wait_core(16);
       for (int n = 0; n < STREAMS; n++)
@@ -3715,7 +3718,8 @@ module srg_tb;
   endtask
 
   // The reported case four times: stream 0 alone on slots 1 to 8, lines of 48 MTPs, which leaves room for
-  // the writes. Then once more with streams 1 to 3 together, so that the gap of every stream is used.
+  // the writes. Then once more with streams 1 to 3 together, so that the gap of every stream is used, and
+  // once with the table brought back by ACT.
   task automatic run_lost_groups();
     lone_stream(6, 768);
     start_streams(4'h1, 1);
@@ -3733,6 +3737,11 @@ module srg_tb;
     lose_groups_round(4'hE, 4, 1'b1);
     check_ports(4'hE, 2, "lost_groups");
     reload_in_blanking(4'hE);
+
+    // The table cleared by the cfg reset comes back by an ACT load from the source alone, with no
+    // TABLE_LOAD, so only the cut of the table's clear and of the ACT that gives back the slots stand
+    lose_groups_round(4'hE, 5, 1'b1, 1'b1);
+    check_ports(4'hE, 2, "lost_groups");
   endtask
 
   // Every TABLE_LOAD cuts every stream, also one whose slots it leaves as they are. The streams in mask are
@@ -3795,6 +3804,79 @@ module srg_tb;
         expect_status(n, 1'b1, 1'b0, 1'b0, 1'b1, "lost_groups: same table");
       end
     check_ports(mask, 2, "lost_groups: same table");
+  endtask
+
+  // Two ACT cuts of stream 2 around the start of its last blanking line. The source is held just ahead of
+  // that line's BS, one ACT load takes all of the stream's slots while its symbol FIFO still holds a burst of
+  // VCPF, and a second gives them back at the MTP at which the source resumes, so BS and the VB-ID with
+  // vertical blanking are the first groups after the cut. The stream is enabled in between, and must start
+  // at the frame whose line 0 follows, with whole frames from there.
+  task automatic cut_before_vbid_round(int round);
+    int starts;
+    int breaks;
+    int expected;
+    int started;
+    string what;
+    what = $sformatf("cut_before_vbid: round %0d", round);
+    note(what);
+    sink[2].allow_break(1'b1);
+    status_model[2].quiet = 1'b1;
+    axi_write(stream_address(2, SN_CTRL), {30'b0, setting[2].bpc10, 1'b0});
+    pause_request[2] = 1'b1;
+    while (!source_paused[2])
+      @(posedge core_clk);
+    wait_core(48 + 16 * round);
+
+    if (!sink[2].idle())
+      bench_error($sformatf("%s: port 2 is not idle with its stream disabled", what));
+    sink[2].allow_break(1'b0);
+    status_model[2].quiet = 1'b0;
+    starts = sink[2].starts;
+    breaks = sink[2].breaks;
+
+    // all slots taken
+    clear_plan();
+    write_pending_table();
+    act_sequence(4);
+    wait_core(16);
+    check_active_table($sformatf("%s, no slots", what));
+    source_paused[2] = 1'b0;
+    axi_write(stream_address(2, SN_CTRL), {30'b0, setting[2].bpc10, 1'b1});
+    expected = reference[2].frame_count;
+    sink[2].required_sequence = expected;
+
+    // slots given back
+    plan_slots(2, 33, 48);
+    write_pending_table();
+    act_sequence(4);
+    wait_core(16);
+    check_active_table($sformatf("%s, slots back", what));
+    if (reference[2].frame_count != expected)
+      bench_error($sformatf("%s: stream 2 reached frame %0d before its slots came back", what,
+                            reference[2].frame_count));
+
+    wait_start(2, starts, 3 * frame_cycles(2), what);
+    started = sink[2].last_frame_sequence;
+    wait_frames(2, 2);
+    if (sink[2].starts != starts + 1 || sink[2].breaks != breaks)
+      bench_error($sformatf("%s: port 2 started %0d times with %0d breaks", what, sink[2].starts - starts,
+                            sink[2].breaks - breaks));
+    expect_status(2, 1'b1, 1'b0, 1'b0, 1'b1, what);
+    $display("%s: port 2 started at upstream frame %0d, expected %0d", what, started, expected);
+  endtask
+
+  // Stream 2 alone on slots 33 to 48, lines of 128 groups. The first cut moves by an MTP from round to round.
+  task automatic run_cut_before_vbid();
+    default_videos();
+    video[2] = make_video(2, 1'b0, 1'b0, 64, 4, 6, 96, 256);
+    setting[2] = setting_from_video(video[2], video[2].h_active / 4 * 5 / 2, KP_SHIFT, KI_SHIFT);
+    clear_plan();
+    plan_slots(2, 33, 48);
+    plain_ports();
+    start_streams(4'h4, 1);
+    for (int round = 0; round < 3; round++)
+      cut_before_vbid_round(round);
+    check_ports(4'h4, 2, "cut_before_vbid");
   endtask
 
   // The output MSA of the first Mvid window, group by group, with SN_HSTART 0x1C496779, SN_VSTART 0xB3093A00
@@ -3926,6 +4008,7 @@ module srg_tb;
       "sticky_reset": return 100000;
       "stop_stalled", "disable_stalled": return 60000;
       "lost_groups": return 250000;
+      "cut_before_vbid": return 40000;
       "msa_layout": return 30000;
       "msa_length": return 60000;
       default: return 40000;
@@ -3942,6 +4025,7 @@ module srg_tb;
       "stop_stalled": run_stop_stalled();
       "disable_stalled": run_disable_stalled();
       "lost_groups": run_lost_groups();
+      "cut_before_vbid": run_cut_before_vbid();
       "msa_layout": run_msa_layout();
       "msa_length": run_msa_length();
       default: ;
@@ -4006,7 +4090,7 @@ module srg_tb;
         "live_writes": run_live_writes();
         "restart": run_restart();
         "sticky_reset": run_sticky_reset();
-        "stop_stalled", "disable_stalled", "lost_groups", "msa_layout", "msa_length": begin
+        "stop_stalled", "disable_stalled", "lost_groups", "cut_before_vbid", "msa_layout", "msa_length": begin
           second_run = test_name;
           wait (second_run == "");
         end
