@@ -1,7 +1,7 @@
 Runs
 ====
 
-Each row is one run of the flow on the full ``srg`` block, at W = 8 up to run D and at W = 4 from run E, at 8 threads and seed 1. Timing is at SS with the func constraints. Placement and clock-tree figures use the flow's wire estimates, not extracted parasitics. The record behind each row is named in the last column.
+Each row is one run of the flow on the full ``srg`` block, at W = 8 up to run D and at W = 4 from run E, at 8 threads up to run N and 12 from run O, and seed 1. Timing is at SS with the func constraints. Placement and clock-tree figures use the flow's wire estimates, not extracted parasitics. The record behind each row is named in the last column.
 
 .. list-table::
    :header-rows: 1
@@ -294,3 +294,21 @@ Each row is one run of the flow on the full ``srg`` block, at W = 8 up to run D 
      - pass on 10 draws, 357 of 532 windows; 0 router markers
      - 14,507
      - run_n.rst
+   * - revision 2's bench runs: the three faults before and after their mends, the word write probe, shift clocks, surviving mutants
+     - RTL: sign-off's lock, design, bench (16 of 16), coverage and mutants (30 of 30, 20 of 20) pass at 77c843c
+     -
+     -
+     -
+     -
+     -
+     -
+     - revision2_bench.rst
+   * - O: revision 2 at 12 threads, stopped in its first global route to take in 55be7f8, then again to global route
+     - global route's repair (not ended); clock trees setup 0.00 ps, hold +5.00 ps
+     - 0.00 (clock trees)
+     - 0.00 (clock trees)
+     - +5.00 (clock trees)
+     - 0 after 14 extra rounds
+     -
+     - 14,264 (clock trees)
+     - run_o.rst

@@ -12,7 +12,7 @@ The idle mend lets the serializer leave its idle state only once BS, VB-ID and t
 
    * - Run
      - Faulty RTL (4bf6b56)
-     - Mended RTL (b5ef0c1)
+     - Mended RTL (b5ef0c1; 77c843c for the second and third runs)
    * - ``stop_stalled``
      - fails: "BE after a stop without the idle BS and VB-ID 09" (old MSA layout kept)
      - passes: ``... BS 09090909 00000000 00000000 ... BE``
@@ -32,7 +32,11 @@ The idle mend lets the serializer leave its idle state only once BS, VB-ID and t
      - ``SIGNOFF FAIL``, 0 of 12 items
      - ``PASS bench 16 of 16 items passed``
 
-On b5ef0c1 sign-off's lock, design, bench, coverage and mutant checks pass: coverage 100% of 1,372 lines and 99.38% of 487 branches (the three missed branches are ``else`` arms in ``srg_packet_stager.sv``), and mutants 29 of 30 and 20 of 20. The survivor is bit 1 of the unpacker's count of entering groups stuck at 1 on stream 2. The figures line reads ``bench_upstream_beats_per_cycle=1 bench_fifo_wait_max_cycles=11 bench_pin_to_write_max_cycles=19 bench_word_write_max_cycles=8``.
+On b5ef0c1 sign-off's lock, design, bench, coverage and mutant checks passed, with coverage at 100% of 1,372 lines and 99.38% of 487 branches and mutants at 29 of 30 and 20 of 20. The survivor was bit 1 of the unpacker's count of entering groups stuck at 1 on stream 2, which only moves where a cut lands among the groups in the symbol FIFO. The run ``cut_before_vbid`` was written for it: ACT loads cut stream 2 while its FIFO holds a burst, just ahead of the BS and VB-ID of its last blanking line, and the stream must start at the next frame. On the mutant it failed in each of its three rounds (``port 2 resumed with upstream frame 3, expected frame 2``).
+
+Commit 55be7f8 then made every TABLE_LOAD cut every stream, in place of a compare of the pending and active tables (``run_o.rst`` gives the reason), and the ``lost_groups`` run now requires a stream whose same table is loaded again after the last VB-ID to start a frame later. That left bit 230 of the active-table member decode (stream 3) inverted as a survivor, because the TABLE_LOAD after each cfg reset now cut the streams by itself. A last round of ``lost_groups`` brings the table back by an ACT load alone after the cfg reset, and catches it.
+
+On 77c843c sign-off's lock, design, bench (16 of 16), coverage (100% of 1,371 lines, 99.38% of 487 branches, the three misses ``else`` arms in ``srg_packet_stager.sv``) and mutant checks (30 of 30, 20 of 20) pass. The figures line reads ``bench_upstream_beats_per_cycle=1 bench_fifo_wait_max_cycles=11 bench_pin_to_write_max_cycles=19 bench_word_write_max_cycles=8``. The runs took 65 s together, over the 40 s that sign-off advises.
 
 Word write bound
 ----------------

@@ -8,7 +8,7 @@ The routed block of run N (release 1.1: W = 4, RTL dc1d3c8, commit ec140cb) from
 
 ## Status
 
-**The sources are revision 2, and no layout of them is signed off yet.** Revision 2 adds the RESTART status bit, keeps the sticky status bits through a cfg reset and reads 0x53524702 from ID (doc/interface.rst). It also mends three faults of release 1.1: the idle pattern after a stop behind a stalled port, a frame start after lost groups, and the MSA, which is now in the DisplayPort layout (doc/release_notes.rst, Faults of release 1.1). The word write bound is met from the pins, and shift mode times every scan flip-flop. Sign-off's RTL checks pass on these sources (lock, design, bench 16 of 16, coverage and mutants, at commit b5ef0c1). Their layout, run O, has not yet been taken to the end (`runs/run_o.rst`), so none of the layout figures below describes revision 2. `make signoff` on a clean checkout builds it and judges it. `signoff/pending` is empty, because every check run on these sources passes; the checks that need the layout have not been run on them.
+**The sources are revision 2, and no layout of them is signed off yet.** Revision 2 adds the RESTART status bit, keeps the sticky status bits through a cfg reset and reads 0x53524702 from ID (doc/interface.rst). It also mends three faults of release 1.1: the idle pattern after a stop behind a stalled port, a frame start after lost groups, and the MSA, which is now in the DisplayPort layout (doc/release_notes.rst, Faults of release 1.1). The word write bound is met from the pins, and shift mode times every scan flip-flop. Sign-off's RTL checks pass on these sources (lock, design, bench 16 of 16, coverage and mutants 30 of 30 and 20 of 20, at commit 77c843c). Their layout, run O, has not yet been taken to the end (`runs/run_o.rst`), so none of the layout figures below describes revision 2. `make signoff` on a clean checkout builds it and judges it. `signoff/pending` is empty, because every check run on these sources passes; the checks that need the layout have not been run on them.
 
 Revision 2 was first planned as a metal-only ECO of release 1.1 with its spare cells (doc/eco.rst). The mends change more logic than the spares hold, so revision 2 is built by the flow from `rtl/`. The ECO's patches, stages and sign-off configuration stay in the tree, outside the build and CI, and run at commit c6d4eb9.
 
@@ -24,7 +24,7 @@ The table gives release 1.1's layout figures (run N) and revision 2's RTL figure
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Word write bound | the beat that completes a line-buffer word reaches its bank write within 8 cycles without contention | 8 cycles in revision 2, less the wait in the symbol FIFO (10 in release 1.1) | bench `test=workload` (bench_word_write_max_cycles), b5ef0c1 |
+| Word write bound | the beat that completes a line-buffer word reaches its bank write within 8 cycles without contention | 8 cycles in revision 2, less the wait in the symbol FIFO (10 in release 1.1) | bench `test=workload` (bench_word_write_max_cycles), 77c843c |
 | NCO | each 32-bit accumulate and pace decision closes in one cycle | met in release 1.1; its accumulate path is the block's worst setup path, +10.76 ps at SS. Revision 2's run O reads -0.40 ps on it at the clock tree stage, on placement estimates | run N (ec140cb), `make signoff`; run O cts |
 | Upstream throughput | 1.0 beat per cycle | 1.0, with all four streams loaded (16, 16, 16, 15 slots) | bench `test=workload`, RTL dc1d3c8 |
 | Core clock | 1.0 GHz, setup at SS with 5% OCV and 30 ps uncertainty | met, +10.76 ps | run N (ec140cb), `make signoff` |
@@ -33,14 +33,14 @@ The table gives release 1.1's layout figures (run N) and revision 2's RTL figure
 | Slew | 0.32 ns at every pin | met at SS, TT and FF in both modes | run N (ec140cb), `make signoff` |
 | Clock slew | 60 ps at every clock pin at TT | met: sign-off's clocks check passes all 16 items | run N (ec140cb), `make signoff` |
 | Vt mix | SLVT at most 25% of cells | 5.4% of 87,192 cells | run N (ec140cb), `scripts/check_vt_mix.tcl` |
-| Utilization | 50% on a 3:2 rectangle | 49.9% at the floorplan, die 271.674 x 181.440 um (49,292 um2, goal at most 49,293); revision 2 fills the same die to 50.7% | run E floorplan (dc1d3c8); run O floorplan |
+| Utilization | 50% on a 3:2 rectangle | 49.9% at the floorplan, die 271.674 x 181.440 um (49,292 um2, goal at most 49,293); revision 2 fills the same die to 50.5% | run E floorplan (dc1d3c8); run O floorplan (55be7f8) |
 | Port budgets | upstream in 400 ps, downstream out 500 ps, AXI 1.1 ns | constrained; sign-off's sdc and constrained checks pass | run N (ec140cb), `make signoff` |
 | Static IR | at most 3% per rail | VDD 0.64% (4.47 mV), VSS 0.72% (5.07 mV), fed over all M7 straps, at 53.7 mW | run N (ec140cb), `signoff run --release` |
 | Layers | M1 to M7 only | no shape on V7, M8, V8, M9 or V9 in the GDS (1,211 shapes on M7) | run N (ec140cb), `scripts/check_layers.py` |
 | DRC, LVS | the kit's decks | pass: drc on the 107 of 532 windows drawn by default and 9 further draws (seeds 1 to 9), 357 of the 532 windows in all (67.1%), with no judged violation (48,419 markers in 16 rules that stock blocks break too are not judged), sign-off's routing check (7 of 7), and LVS (the kit has no LVS deck; the command traces metal to the cells' pins, 7 of 7) | run N (ec140cb), `make signoff` and drc draws |
-| Cells | about 50,000 (estimate) | 71,558 synthesized at W = 4, 87,192 standard cells routed (without fill, taps and decaps); revision 2 synthesizes to 75,243 | run N (ec140cb); run O synthesis |
-| Coverage | 90% of lines and branches | revision 2: 100% of lines (1,372), 99.4% of branches (484 of 487) | sign-off coverage at b5ef0c1 |
-| Mutants | 26 of 30, 14 of 20 in control | revision 2: 29 of 30, 20 of 20 | sign-off mutants at b5ef0c1 |
+| Cells | about 50,000 (estimate) | 71,558 synthesized at W = 4, 87,192 standard cells routed (without fill, taps and decaps); revision 2 synthesizes to 74,140 | run N (ec140cb); run O synthesis (55be7f8) |
+| Coverage | 90% of lines and branches | revision 2: 100% of lines (1,371), 99.4% of branches (484 of 487) | sign-off coverage at 77c843c |
+| Mutants | 26 of 30, 14 of 20 in control | revision 2: 30 of 30, 20 of 20 | sign-off mutants at 77c843c |
 
 The RTL was frozen a second time at commit dc1d3c8 (doc/plan.rst, RTL freeze), at W = 4, and the die was fixed from that netlist at 271.674 x 181.440 um. The run records are in `runs/`, listed in `runs/index.rst` (run N: `runs/run_n.rst`, run M: `runs/run_m.rst`, run K: `runs/run_k.rst`). The hand-off views and what the top level needs are in `doc/integration.rst`, with run N's figures.
 
@@ -55,12 +55,12 @@ The RTL was frozen a second time at commit dc1d3c8 (doc/plan.rst, RTL freeze), a
 - The loop now holds the integrator alone through vertical blanking (design review R23). It pulls in from a NCO_NOMINAL error only by its integral gain, so in formats with long blanking the error it can pull in from is small (0.52% in the `vblank` formats); the plan gives the rule. Three runs (`vblank`, `lock`, `stall`) were set inside the rule, and at their old settings they fail.
 - No bench run catches the mixed-shift case of R26 by itself, because the `live_writes` run drives the result to a window limit.
 - The surviving-mutant test in the `axi` run relies on the source timing repeating exactly; its evidence that the condition occurs comes from a scratch probe.
-- The design has 19,943 flip-flops against the 14,000 of the plan, so revision 2 synthesizes to 75,243 cells against the estimate of 50,000 (release 1.1: 19,812 and 71,570; doc/plan.rst, Size by unit). About 1,400 of revision 2's extra cells compare the pending and active payload tables to find the streams that a TABLE_LOAD cuts.
+- The design has 19,934 flip-flops against the 14,000 of the plan, so revision 2 synthesizes to 74,140 cells against the estimate of 50,000 (release 1.1: 19,812 and 71,570; doc/plan.rst, Size by unit).
 - The word write figure comes from the reference model's stage counts. The RTL path (8 cycles for a word that waits nowhere) was measured by a probe outside the bench, because sign-off's design check refuses a bench that reaches inside the design. The bound holds with no cycle to spare.
-- One mutant survives in revision 2's draw: bit 1 of the unpacker's count of entering groups stuck at 1 on stream 2, which moves only where a cut lands among the groups in the symbol FIFO.
+- The cut runs cover ACT cuts on stream 2 and cfg-reset cuts on every stream, and no run has a second cut arrive before the groups ahead of the first have left the symbol FIFO.
 - A one-beat framing slip is not taken as a cut, and a second cut before the groups ahead of the first have left the symbol FIFO drops them.
 - The bench's idle check after a stop expects exactly the two groups of the skid buffer before the idle pattern, and its rule that no BE follows a stop without BS and VB-ID 0x09 applies only where a run announces the stop.
-- The bench runs take about 50 s together, above the 40 s that sign-off advises, which slows its gate-level and mutant checks.
+- The bench runs take 60 to 85 s together (sign-off at 77c843c, on a loaded machine), above the 40 s that sign-off advises, which slows its gate-level and mutant checks. The gate-level check has not been run on revision 2.
 - `scripts/check_shift_clocks.tcl` reads OpenSTA's path tags and takes the clock edge of a scan flip-flop from its cell name, so a new timer version can make it fail.
 - The rate loops settle outside their guides, and the guides act only through temporary nets.
 - The timing models are set to the block's own figures at the loads and transitions that the SDC sets, with single setup and hold values; they are safe for hold only when the top reads the early view for min paths, and they cover func mode at SS and FF only (doc/integration.rst, Known weaknesses).
