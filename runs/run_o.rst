@@ -40,6 +40,8 @@ Second attempt
 
 The clock tree stage's worst setup paths are the reset fan-out into stream 1's reframer and the NCO paths of the rate loops (``increment[0]`` to ``accumulator[31]`` at +2.0 ps), as in release 1.1. The symbol FIFO's new bypass does not appear among the worst paths at this stage.
 
+Sign-off's gate-level check on the synthesized netlist of the second attempt (``signoff run signoff/srg.toml --only gatesim``) passed the 12 bench items on it in 552 s at 4 jobs; its item for the final netlist could not run without a routed database.
+
 Congestion probes
 -----------------
 

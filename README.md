@@ -61,7 +61,7 @@ The RTL was frozen a second time at commit dc1d3c8 (doc/plan.rst, RTL freeze), a
 - The cut runs cover ACT cuts on stream 2 and cfg-reset cuts on every stream, and no run has a second cut arrive before the groups ahead of the first have left the symbol FIFO.
 - A one-beat framing slip is not taken as a cut, and a second cut before the groups ahead of the first have left the symbol FIFO drops them.
 - The bench's idle check after a stop expects exactly the two groups of the skid buffer before the idle pattern, and its rule that no BE follows a stop without BS and VB-ID 0x09 applies only where a run announces the stop.
-- The bench runs take 60 to 85 s together (sign-off at 77c843c, on a loaded machine), above the 40 s that sign-off advises, which slows its gate-level and mutant checks. The gate-level check has not been run on revision 2.
+- The bench runs take 60 to 85 s together (sign-off at 77c843c, on a loaded machine), above the 40 s that sign-off advises, which slows its gate-level and mutant checks. Sign-off's gate-level check passed every run on revision 2's synthesized netlist (12 items in 552 s at 4 jobs, run O's synthesis at 55be7f8); the routed netlist has not been simulated.
 - `scripts/check_shift_clocks.tcl` reads OpenSTA's path tags and takes the clock edge of a scan flip-flop from its cell name, so a new timer version can make it fail.
 - The rate loops settle outside their guides, and the guides act only through temporary nets.
 - The timing models are set to the block's own figures at the loads and transitions that the SDC sets, with single setup and hold values; they are safe for hold only when the top reads the early view for min paths, and they cover func mode at SS and FF only (doc/integration.rst, Known weaknesses).
