@@ -37,6 +37,9 @@ Second attempt
    * - global route
      - not ended
      - 0 overflow after 14 extra rounds, 970,089 um of wire; before repair WNS -215.8 ps and hold -105.8 ps, the worst setup paths from ``u_core_reset_sync.rst_logic``
+   * - repair after global route
+     - not ended
+     - setup from -192.9 ps over 1,084 endpoints to +0.025 ps (27 buffers, 70 cells resized); func hold from -92.44 ps over 1,732 endpoints to -15.96 ps at one scan input (``RSZ-0064``, 16 buffers); the shift-mode hold repair that follows ended at +5.00 ps over the 2 endpoints it found (4 buffers); func hold after it was not read
 
 The clock tree stage's worst setup paths are the reset fan-out into stream 1's reframer and the NCO paths of the rate loops (``increment[0]`` to ``accumulator[31]`` at +2.0 ps), as in release 1.1. The symbol FIFO's new bypass does not appear among the worst paths at this stage.
 
@@ -71,4 +74,4 @@ The overflow lies over the first macro column and the channel between its north 
 Not run
 -------
 
-The repair after global route, detailed route, the ECO round, the GDS, ``make signoff``, the own checks on the routed block and the hand-off views. The layout of revision 2 is therefore not signed off, and the README's layout figures are release 1.1's.
+The rest of the global route stage (its incremental route, timing and save), detailed route, the ECO round, the GDS, ``make signoff``, the own checks on the routed block and the hand-off views. The layout of revision 2 is therefore not signed off, and the README's layout figures are release 1.1's.
