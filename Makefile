@@ -25,7 +25,7 @@ export RTL_FILES
 FLOW := flow/lib.tcl flow/srg/setup.tcl
 LOG := $(BUILD_DIR)/logs
 
-.PHONY: all setup synth synth-units floorplan scan global_place repair place cts global_route detail_route eco finish gds \
+.PHONY: all setup synth synth-units floorplan scan global_place repair place cts global_route detail_route eco vt_swap finish gds \
 	signoff own-checks check-layers check-vt-mix check-clock-tree check-reset-x check-scan-shift check-shift-clocks \
 	check-cases images routed-image ci check-floorplan check-floorplan-routed \
 	check-floorplan-case check-spares-case check-port-flops-case drc-draws clean FORCE
@@ -154,10 +154,19 @@ $(BUILD_DIR)/eco.odb: $(BUILD_DIR)/eco.stamp | $(BUILD_DIR)/detail_route.odb
 	$(call run,$(OPENROAD) flow/stages/eco.tcl,eco)
 eco: $(BUILD_DIR)/eco.odb
 
-# Fill, final database, netlist and parasitics
-$(BUILD_DIR)/final.stamp: $(BUILD_DIR)/eco.stamp flow/stages/finish.tcl $(FLOW) FORCE
+# Threshold swap of the logic cells on paths under the setup margin, on the ECO round's extraction;
+# no wire changes (flow/stages/vt_swap.tcl)
+$(BUILD_DIR)/vt_swap.stamp: $(BUILD_DIR)/eco.stamp flow/stages/vt_swap.tcl flow/srg/eco_route.tcl \
+		constraints/func.sdc constraints/shift.sdc $(FLOW) FORCE
 	$(stamp)
-$(BUILD_DIR)/final.odb: $(BUILD_DIR)/final.stamp | $(BUILD_DIR)/eco.odb
+$(BUILD_DIR)/vt_swap.odb: $(BUILD_DIR)/vt_swap.stamp | $(BUILD_DIR)/eco.odb
+	$(call run,$(OPENROAD) flow/stages/vt_swap.tcl,vt_swap)
+vt_swap: $(BUILD_DIR)/vt_swap.odb
+
+# Fill, final database, netlist and parasitics
+$(BUILD_DIR)/final.stamp: $(BUILD_DIR)/vt_swap.stamp flow/stages/finish.tcl $(FLOW) FORCE
+	$(stamp)
+$(BUILD_DIR)/final.odb: $(BUILD_DIR)/final.stamp | $(BUILD_DIR)/vt_swap.odb
 	$(call run,$(OPENROAD) flow/stages/finish.tcl,finish)
 finish: $(BUILD_DIR)/final.odb
 

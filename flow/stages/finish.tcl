@@ -4,7 +4,7 @@ source flow/srg/setup.tcl
 source flow/lib.tcl
 stage_begin finish
 
-load_stage eco
+load_stage vt_swap
 # The trees are built, so the constraints take their port budgets from the measured arrivals. Read
 # without this, they left every output port 240 ps short at global route.
 set ::clock_tree_built 1
