@@ -51,6 +51,15 @@ from = ["core_rst_n", "cfg_rst_n"]
 modes = ["func"]
 reason = "asynchronous reset pins, synchronized by srg_reset_sync"
 
+# Shift mode leaves scan_en free (constraints/shift.sdc), so the synchronizers' first flip-flops take
+# the reset pins at D in that mode too
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "cfg_rst_n"]
+to = ["u_core_reset_sync.rst_meta", "u_cfg_reset_sync.rst_meta"]
+modes = ["shift"]
+reason = "asynchronous reset pins, synchronized by srg_reset_sync; shift mode leaves scan_en free, so the synchronizers' D inputs take them as in func"
+
 # Registers are 32-bit words, so the two low address bits are not decoded, and a group is
 # classified by its lane 0 K flag alone, so the K flags of lanes 1 to 3 are never read
 [[allow]]
