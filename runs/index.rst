@@ -303,12 +303,12 @@ Each row is one run of the flow on the full ``srg`` block, at W = 8 up to run D 
      -
      -
      - revision2_bench.rst
-   * - O: revision 2 at 12 threads, stopped in its first global route to take in 55be7f8, then again to global route
-     - global route's repair (not ended); clock trees setup 0.00 ps, hold +5.00 ps
-     - 0.00 (clock trees)
-     - 0.00 (clock trees)
-     - +5.00 (clock trees)
+   * - O: revision 2 at 12 threads: stages to the clock trees at 55be7f8, then ``make signoff`` from global route, with the threshold swap stage (b5c1c9a) and the shift-mode reset crossing entry (39aed6f)
+     - GDS, ``make signoff``: SIGNOFF FAIL (27 passed; failed: slack); shift hold and core insertion (361.8 ps) missed, in ``signoff/pending``
+     - +16.7 (sign-off)
+     - 0
+     - -12.0 shift, +1.8 func (sign-off)
      - 0 after 14 extra rounds
-     -
-     - 14,264 (clock trees)
+     - pass on the default draw, 107 of 532 windows; 0 router markers
+     - 14,834 (sign-off)
      - run_o.rst
