@@ -19,7 +19,7 @@ First attempt
 
 The first attempt ran on the RTL of ad4899e with the shift constraints of 2ad10d6. Synthesis gave 75,243 cells (19,943 flip-flops), the floorplan filled the fixed die to 50.7%, and the clock tree stage ended at -0.40 ps of setup slack, on stream 2's NCO path from ``accumulator[0]`` to ``pace``. Global route then went into extra rounds for overflow and was stopped in its 25th of 50, after 30 minutes, to take in 55be7f8.
 
-At placement, 2,461 cells without a unit's name stood in a 30 x 34 um box between the registers and the demultiplexer. We took them for the compare of the pending and active tables that found the streams a TABLE_LOAD cuts, and 55be7f8 replaced the compare by a cut of every stream at every TABLE_LOAD. That reading was wrong. Synthesis drops the unit's name from every cell it maps, so the box counted all mapped cells there, and the same box held 1,852 such cells after 55be7f8. The probes below show that the overflow lies elsewhere and was there before the mends. The change stands on its own, since a TABLE_LOAD acts only while every stream is disabled, and it saves about 1,100 cells.
+At placement, 2,461 cells without a unit's name stood in a 30 x 34 um box between the registers and the demultiplexer. They were taken for the compare of the pending and active tables that found the streams a TABLE_LOAD cuts, and 55be7f8 replaced the compare by a cut of every stream at every TABLE_LOAD. That reading was wrong. Synthesis drops the unit's name from every cell it maps, so the box counted all mapped cells there, and the same box held 1,852 such cells after 55be7f8. The probes below show that the overflow lies elsewhere and was there before the mends. The change stands on its own, since a TABLE_LOAD acts only while every stream is disabled, and it saves about 1,100 cells.
 
 Second attempt
 --------------
