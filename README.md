@@ -64,6 +64,7 @@ The RTL was frozen a second time at commit dc1d3c8 (doc/plan.rst, RTL freeze), a
 - The design has 19,934 flip-flops against the 14,000 of the plan, so revision 2 synthesizes to 74,140 cells against the estimate of 50,000 (release 1.1: 19,812 and 71,570; doc/plan.rst, Size by unit).
 - The word write figure comes from the reference model's stage counts. The RTL path (8 cycles for a word that waits nowhere) was measured by a probe outside the bench, because sign-off's design check refuses a bench that reaches inside the design. The bound holds with no cycle to spare.
 - Revision 2's placement overflows global route over the first macro column (1,074 after two rounds, mostly on M6), as revision 2 did before its mends (923); run O's full global route cleared it only in 14 extra rounds (`runs/run_o.rst`).
+- `make -n signoff` is no dry run: the recipe's line holds `$(MAKE) -k own-checks`, so make runs that whole line, the sign-off command with `--record` among it, which rewrites `runs/signoff.csv` from whatever the build holds.
 - The threshold swap stage (`flow/stages/vt_swap.tcl`) mends only setup, by swapping LVT logic cells to SLVT on the ECO round's extraction; it cannot mend hold or the clock tree, and in run O it swapped 13 cells on one path.
 - The cut runs cover ACT cuts on stream 2 and cfg-reset cuts on every stream, and no run has a second cut arrive before the groups ahead of the first have left the symbol FIFO.
 - A one-beat framing slip is not taken as a cut, and a second cut before the groups ahead of the first have left the symbol FIFO drops them.
