@@ -146,7 +146,7 @@ detail_route: $(BUILD_DIR)/detail_route.odb
 # The ECO round on the routed database (hold, slew, capacitance, clock nets and ports), in a
 # session of its own that restarts from detail_route.odb
 $(BUILD_DIR)/eco.stamp: $(BUILD_DIR)/detail_route.stamp flow/stages/eco.tcl flow/srg/eco.tcl \
-		flow/srg/ports.tcl flow/srg/macro_gates.tcl flow/srg/buffers.tcl flow/srg/clock_split.tcl flow/srg/clock_cross.tcl flow/srg/check_routed.tcl flow/srg/slew_split.tcl \
+		flow/srg/ports.tcl flow/srg/macro_gates.tcl flow/srg/buffers.tcl flow/srg/clock_split.tcl flow/srg/clock_cross.tcl flow/srg/clock_merge.tcl flow/srg/check_routed.tcl flow/srg/slew_split.tcl \
 		flow/srg/eco_route.tcl \
 		constraints/func.sdc constraints/shift.sdc $(FLOW) FORCE
 	$(stamp)

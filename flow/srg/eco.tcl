@@ -42,7 +42,7 @@ proc latest_core_sink {} {
         }
         $paths finish
     }
-    read_constraints func
+    read_mode_constraints func
     return $latest
 }
 
@@ -129,6 +129,7 @@ source flow/srg/clock_split.tcl
 source flow/srg/check_routed.tcl
 source flow/srg/slew_split.tcl
 source flow/srg/clock_cross.tcl
+source flow/srg/clock_merge.tcl
 set moved_gates [macro_gates_to_pins]
 puts "flow: eco $moved_gates macro clock gates beside their pins"
 
@@ -203,6 +204,42 @@ if {[llength $crossed]} {
     }
 }
 
+# Split buffers ahead of the latest core_clk registers (flow/srg/clock_merge.tcl), after the
+# crossings: run O's round left 20 registers over the 350 ps limit of scripts/check_clock_tree.tcl,
+# every one behind a split of the global route stage. Splits go ahead of each register later than
+# 5 ps short of that limit. Their nets are estimated as the crossed ones are, and those crossed
+# nets again, since the SPEF read below leaves the nets that it does not name without a wire.
+# A split's output net is destroyed, so the changed nets so far are held by name meanwhile.
+set insertion_limit 350.0
+set eco_net_names [lmap net $eco_nets {$net getName}]
+set crossed_names [lmap net $crossed {$net getName}]
+set merged [merge_late_clock_splits core_clk [expr {$insertion_limit - 5.0}]]
+set eco_nets {}
+foreach name $eco_net_names {
+    set net [$block findNet $name]
+    if {$net ne "NULL"} {
+        lappend eco_nets $net
+    }
+}
+if {[llength $merged]} {
+    foreach net $merged {
+        if {![string match *_eco [$net getName]]} {
+            $net rename "[$net getName]_eco"
+        }
+    }
+    lappend eco_nets {*}$merged
+    estimate_parasitics -placement
+    foreach corner {ss ff} {
+        read_spef -corner $corner $build_dir/eco_before.spef
+    }
+    foreach name [concat $crossed_names [lmap net $merged {$net getName}]] {
+        set net [$block findNet $name]
+        if {$net ne "NULL"} {
+            est::estimate_parasitic_net [get_nets [string map {\\ {}} $name]]
+        }
+    }
+}
+
 # A clock net with a pin over the limit and more than one load is split once, on the routed
 # parasitics (flow/srg/clock_split.tcl); the global route stage has split those that its own
 # parasitics found slow.
@@ -227,9 +264,9 @@ split_slow_signal_nets BUFx4_ASAP7_75t_L eco_slew_split
 repair_timing -setup -setup_margin 5 -repair_tns 100 -max_buffer_percent 5
 set hold_margin 12
 repair_timing -hold -hold_margin $hold_margin -setup_margin 0 -max_buffer_percent 5
-read_constraints shift
+read_mode_constraints shift
 repair_timing -hold -hold_margin $hold_margin -setup_margin 0 -max_buffer_percent 5
-read_constraints func
+read_mode_constraints func
 
 # Only new and resized cells move
 lassign [eco_lock_unchanged $before_insts] changed locked

@@ -1,5 +1,20 @@
 # Procedures of the ECO round on the routed database (flow/srg/eco.tcl)
 
+# The constraints of one mode, read on top of those of the last
+# read_sdc adds to what the last read set, and the case analysis that func.sdc puts on scan_en is
+# the one setting that shift.sdc does not set again. Read on top of func, shift mode kept scan_en at
+# 0, and the round timed no path from scan_en: run O's round read no shift hold miss where its
+# sign-off found 22 at FF (scan_en to SE pins, worst -12.0 ps). The case analysis is taken off before
+# each read, func.sdc sets it again, and a read of another mode that leaves scan_en constant fails.
+proc read_mode_constraints {mode} {
+    unset_case_analysis [get_ports scan_en]
+    read_constraints $mode
+    set held [sta::pin_sim_logic_value [sta::get_port_pin [get_ports scan_en]]]
+    if {$mode ne "func" && $held ne "X"} {
+        fail "scan_en holds $held after the $mode constraints were read"
+    }
+}
+
 # Detailed route of a round's changes
 # The router can stop with DRT-1231 (a pin without an access point) on a net that the round did not
 # touch. That pin is connected again, so that both routers take its net up, and the route runs
@@ -125,9 +140,9 @@ proc eco_violations {} {
     dict set counts hold_func [llength [find_timing_paths -path_delay min -slack_max 0 -group_path_count 1000]]
     dict set counts slew [sta::max_slew_violation_count]
     dict set counts capacitance [sta::max_capacitance_violation_count]
-    read_constraints shift
+    read_mode_constraints shift
     dict set counts hold_shift [llength [find_timing_paths -path_delay min -slack_max 0 -group_path_count 1000]]
-    read_constraints func
+    read_mode_constraints func
     return $counts
 }
 
@@ -137,7 +152,7 @@ proc hold_profile {limits} {
     set profile {}
     set missed {}
     foreach mode {func shift} {
-        read_constraints $mode
+        read_mode_constraints $mode
         set slacks {}
         foreach path [find_timing_paths -path_delay min -slack_max [lindex $limits end] -group_path_count 100000] {
             set slack [expr {[$path slack] * 1e12}]
@@ -150,7 +165,7 @@ proc hold_profile {limits} {
             lappend profile "$mode<$limit [llength [lmap slack $slacks {expr {$slack < $limit ? 1 : [continue]}}]]"
         }
     }
-    read_constraints func
+    read_mode_constraints func
     return [list [join $profile {, }] $missed]
 }
 

@@ -16,7 +16,7 @@ stage_begin vt_swap
 
 load_stage eco {ss ff}
 set ::clock_tree_built 1
-read_constraints func
+read_mode_constraints func
 set_parasitic_model
 set_propagated_clock [all_clocks]
 read_routed_parasitics $build_dir/eco_after.spef
@@ -46,10 +46,10 @@ proc worst_slack {kind} {
 proc hold_by_mode {} {
     set slacks {}
     foreach mode {func shift} {
-        read_constraints $mode
+        read_mode_constraints $mode
         lappend slacks $mode [worst_slack min]
     }
-    read_constraints func
+    read_mode_constraints func
     return $slacks
 }
 
