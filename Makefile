@@ -212,6 +212,7 @@ check-cases: $(KIT_DIR)/kit.done
 	$(OPENROAD) tests/cases/clock_tree_unclocked.tcl > /dev/null
 	ODB=build/checks/cases/clock_tree_unclocked.odb SDC=tests/cases/clock_tree_late.sdc \
 		sh tests/cases/expect_fail.sh check_clock_tree 'sinks without a propagated clock, first u_free/CLK' $(OPENROAD) scripts/check_clock_tree.tcl
+	sh tests/cases/expect_fail.sh read_mode_constraints 'scan_en holds 1 after the shift constraints were read' $(OPENROAD) tests/cases/read_mode_held.tcl
 	sh tests/cases/expect_fail.sh check_reset_x 'unknown samples' sh scripts/check_reset_x.sh tests/cases/reset_x_unreset.v
 	NETLIST=tests/cases/scan_shift_se_low.v sh tests/cases/expect_fail.sh check_scan_shift '1 of 8 chains lost the pattern' $(OPENROAD) scripts/check_scan_shift.tcl
 	NETLIST=tests/cases/shift_clocks_gated.v TOP=shift_clocks_gated SDC=tests/cases/shift_clocks_scan_en_held.sdc \
