@@ -312,3 +312,12 @@ Each row is one run of the flow on the full ``srg`` block, at W = 8 up to run D 
      - pass on the default draw, 107 of 532 windows; 0 router markers
      - 14,834 (sign-off)
      - run_o.rst
+   * - P: revision 2, run O's stages to detailed route reused, then ``make signoff`` from the ECO round at 9aa93ab (shift mode read with scan_en free, global route splits taken out ahead of the latest core registers)
+     - GDS, ``make signoff``: SIGNOFF FAIL (27 passed; failed: clocks); 6 clock pins at 60.9 ps at TT against 60, in ``signoff/pending``; every own check passes, core_clk's latest register 340.7 ps
+     - +13.5 (sign-off)
+     - 0
+     - +1.3 in both modes (sign-off)
+     - 0 (run O's global route)
+     - pass on the default draw, 107 of 532 windows; 0 router markers
+     - 14,841 (sign-off)
+     - run_p.rst

@@ -151,3 +151,5 @@ Not run
 -------
 
 The hand-off views (``make handoff``), the release run (``signoff run --release``) and further drc draws were not run on run O's block, so ``doc/integration.rst`` keeps run N's figures.
+
+Run P (``runs/run_p.rst``) runs the ECO round again on run O's routed database, with both misses mended.
