@@ -221,7 +221,17 @@ foreach name $eco_net_names {
         lappend eco_nets $net
     }
 }
+# A merged net whose driver stands across a macro from its loads gets that driver beside them again
 if {[llength $merged]} {
+    set placed [place_merged_drivers $merged eco_merge_copy]
+    if {[llength $placed]} {
+        detailed_placement
+    }
+    set names [dict create]
+    foreach net [concat $merged $placed] {
+        dict set names [$net getName] $net
+    }
+    set merged [dict values $names]
     foreach net $merged {
         if {![string match *_eco [$net getName]]} {
             $net rename "[$net getName]_eco"
@@ -324,6 +334,24 @@ extract_routed eco_after
 set after [eco_violations]
 report_hold_profile after
 set latest_after [latest_core_sink]
+# Clock slew on the extraction, against sign-off's 60 ps limit (read here at SS, the slower corner);
+# a report only, since the block is routed by now
+if {[catch {
+    set over 0
+    set worst 0.0
+    set slews [clock_load_slews [dict merge [clock_tree_nets core_clk] [clock_tree_nets cfg_clk]]]
+    dict for {name entry} $slews {
+        foreach item [lindex $entry 1] {
+            set worst [expr {max($worst, [lindex $item 1])}]
+            if {[lindex $item 1] > $clock_slew_limit} {
+                incr over
+            }
+        }
+    }
+    puts [format "flow: eco after: %d clock loads over %.0f ps at SS, worst %.1f ps" $over $clock_slew_limit $worst]
+} message]} {
+    puts "flow: eco after: clock slews not read: $message"
+}
 puts "flow: eco after: [join [lmap {key value} $after {string cat $key " " $value}] {, }];\
  unbuffered inputs [llength [unbuffered_inputs]]; latest core_clk sink [format %.1f $latest_after] ps"
 if {$latest_after > max($insertion_aim, $latest_before) + 0.5} {
