@@ -321,3 +321,12 @@ Each row is one run of the flow on the full ``srg`` block, at W = 8 up to run D 
      - pass on the default draw, 107 of 532 windows; 0 router markers
      - 14,841 (sign-off)
      - run_p.rst
+   * - Q: revision 2, run O's stages to detailed route reused, then ``make signoff`` from the ECO round at 90f6f6c (merged clock nets get their driver beside loads across a macro)
+     - GDS, ``make signoff``: SIGNOFF PASS (28 passed); clock slew 47.1 ps at TT; every own check passes, core_clk's latest register 341.6 ps; release 1.2
+     - +19.0 (sign-off)
+     - 0
+     - +0.93 in both modes (sign-off)
+     - 0 (run O's global route)
+     - pass on the default draw and seeds 1 and 2, 235 of 532 windows; 0 router markers
+     - 14,833 (sign-off)
+     - run_q.rst

@@ -13,7 +13,7 @@ Verdict
    SIGNOFF FAIL srg (not signed off): 27 passed; failed: clocks; not applicable: frozen, antenna, rebuilt, levels, faults, record
    make: srg: SIGNOFF FAIL srg (not signed off): 27 passed; failed: clocks; not applicable: frozen, antenna, rebuilt, levels, faults, record; own checks passed
 
-Both of run O's misses are mended: hold passes in both modes at every corner (worst +1.3 ps at FF), and the own clock tree check passes with core_clk's latest register at 340.7 ps. The clock slew limit of 60 ps at TT misses by 0.87 ps at 6 clock pins of stream 2's pixel packer, which the ECO round's new split removal left on a wire round a macro column. That miss stands in ``signoff/pending``. Every own check passes.
+Both of run O's misses are mended: hold passes in both modes at every corner (worst +1.3 ps at FF), and the own clock tree check passes with core_clk's latest register at 340.7 ps. The clock slew limit of 60 ps at TT misses by 0.87 ps at 6 clock pins of stream 2's pixel packer, which the ECO round's new split removal left on a wire round a macro column. That miss stood in ``signoff/pending`` until run Q (``runs/run_q.rst``), whose ECO round mends it. Every own check passes.
 
 What changed from run O
 -----------------------
@@ -69,7 +69,7 @@ Its other lines: lock 2 of 2, size 2, placement 4, structure 7, design 14, grid 
 
 Sign-off's worst paths, from its reports: func setup +13.5 ps at SS (stream 1's serializer, ``step[0]`` to ``stage[0]``), then the NCO paths (stream 2's ``increment[2]`` to ``pace`` +24.7 ps, stream 0's ``increment[0]`` to ``accumulator[31]`` +27.2 ps); hold +1.3 ps at FF in both modes (``u_regs.write_data[4]`` to ``g_stream[0].u_reframer.restart_clear_q``); shift setup +3.76 ns at SS.
 
-The clock slew miss. The six pins (``word_one_q[117]``, ``[118]``, ``[120]``, ``[121]``, ``[123]`` and ``[125]``, 60.15 to 60.87 ps at TT, with ``[112]`` and ``[113]`` at 58.3 and 59.2 ps) hang on ``clknet_4_15_0`` of the packer's ``word_one`` gate. A probe on the final database with sign-off's TT parasitics reads its BUFx16f at x = 77.8 um, on the west side of stream 2's bank 0, its output at 11.9 ps, and nine of its ten loads at x = 103 to 109 um on the east side, behind 11.6 fF of wire; the tenth is the tree builder's dummy load beside the driver. Before the round, the global route stage's split ``grt_clock_split_0_2215771`` drove five of these registers from x = 107.9 um. The round took that split out for the insertion limit, and its split of slow clock nets, which reads the changed nets on placement estimates, read this net's pins under 60 ps (27 to 31 ps at SS in the trial on run O's final database), so it did not split the net again; routed, the wire goes round the macro column. The mend keeps a driver beside such loads: for a split whose loads lie across a macro column from the net that feeds it, the split's input goes to that net's driver's input instead (the copy of ``flow/srg/clock_cross.tcl``), which takes out the stage and keeps the short wire. That is one more ECO round with its full route (99 minutes in this run), which this run did not make.
+The clock slew miss. The six pins (``word_one_q[117]``, ``[118]``, ``[120]``, ``[121]``, ``[123]`` and ``[125]``, 60.15 to 60.87 ps at TT, with ``[112]`` and ``[113]`` at 58.3 and 59.2 ps) hang on ``clknet_4_15_0`` of the packer's ``word_one`` gate. A probe on the final database with sign-off's TT parasitics reads its BUFx16f at x = 77.8 um, on the west side of stream 2's bank 0, its output at 11.9 ps, and nine of its ten loads at x = 103 to 109 um on the east side, behind 11.6 fF of wire; the tenth is the tree builder's dummy load beside the driver. Before the round, the global route stage's split ``grt_clock_split_0_2215771`` drove five of these registers from x = 107.9 um. The round took that split out for the insertion limit, and its split of slow clock nets, which reads the changed nets on placement estimates, read this net's pins under 60 ps (27 to 31 ps at SS in the trial on run O's final database), so it did not split the net again; routed, the wire goes round the macro column. The mend keeps a driver beside such loads: for a split whose loads lie across a macro column from the net that feeds it, the split's input goes to that net's driver's input instead (the copy of ``flow/srg/clock_cross.tcl``), which takes out the stage and keeps the short wire. That is one more ECO round with its full route (99 minutes in this run), which this run did not make. Run Q's round moves or copies the driver of such a net to its loads instead (``runs/run_q.rst``).
 
 Own checks
 ----------
