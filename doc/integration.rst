@@ -3,7 +3,7 @@ SRG integration notes
 
 This page tells the chip's top level what it needs to place, connect, feed and time the ``srg`` block. What the block does, its clocking scheme and its reset phases are in :doc:`plan`, the ports and registers in :doc:`interface`, and the floorplan and grid in :doc:`floorplan`. This page does not repeat them.
 
-The figures on this page are run N's (``runs/run_n.rst``), the closing run of release 1.1, whose block passes sign-off with every measured target met. They come from ``make handoff`` and ``make signoff`` on its ``build/srg/final.odb`` and ``final.gds`` (commit ec140cb). Each figure names the command that gives it.
+The figures on this page are run Q's (``runs/run_q.rst``), the closing run of release 1.2 (revision 2), whose block passes sign-off with every measured target met. They come from ``make handoff`` and ``make signoff`` on its ``build/srg/final.odb`` and ``final.gds``. The block was built from the ECO round on at commit 90f6f6c and signed off at c7f9f94, which changes none of the flow's or the hand-off's inputs. Each figure names the command that gives it.
 
 Hand-off views
 --------------
@@ -73,22 +73,22 @@ The port budgets count from each clock's mean arrival at the block's registers. 
      - Earliest and latest register
    * - ``core_clk``
      - SS
-     - 272.0 ps
-     - 219.3 and 351.4 ps
+     - 277.3 ps
+     - 223.8 and 347.4 ps
    * - ``core_clk``
      - FF
-     - 195.3 ps
-     - 159.5 and 248.4 ps
+     - 199.0 ps
+     - 160.1 and 251.5 ps
    * - ``cfg_clk``
      - SS
-     - 280.5 ps
-     - 178.5 and 366.3 ps
+     - 282.3 ps
+     - 195.5 and 359.0 ps
    * - ``cfg_clk``
      - FF
-     - 192.1 ps
-     - 120.9 and 259.6 ps
+     - 192.9 ps
+     - 133.9 and 248.5 ps
 
-The figures are run N's, from ``make handoff`` on its routed block. ``make handoff`` gives each of these with the SDC's derates, in ``build/srg/handoff/compare/clock_latency_CORNER.txt`` (earliest and latest) and the ``flow: handoff`` line of ``build/srg/logs/handoff_ports_CORNER.log`` (mean). ``make check-clock-tree`` gives the same at SS without derates, with the clock gates and macros counted apart. The specification bounds the latest register at 350 ps for core_clk and 420 ps for cfg_clk at SS. ``make check-clock-tree`` reads run N's at 345.2 and 356.2 ps without the derates, which the 351.4 and 366.3 ps above include.
+The figures are run Q's, from ``make handoff`` on its routed block. ``make handoff`` gives each of these with the SDC's derates, in ``build/srg/handoff/compare/clock_latency_CORNER.txt`` (earliest and latest) and the ``flow: handoff`` line of ``build/srg/logs/handoff_ports_CORNER.log`` (mean). ``make check-clock-tree`` gives the same at SS without derates, with the clock gates and macros counted apart. The specification bounds the latest register at 350 ps for core_clk and 420 ps for cfg_clk at SS. ``make check-clock-tree`` reads run Q's at 341.6 and 349.3 ps without the derates, which the 347.4 and 359.0 ps above include.
 
 Port budgets
 ------------
@@ -172,16 +172,20 @@ In shift mode (``srg_shift.sdc``) both clocks run at 100 MHz, in phase at the bl
      - Clock
      - Length (flip-flops)
      - Inverts from scan_in to scan_out
-   * - 0 to 6
+   * - 0, 1, 3 and 5
      - core_clk
-     - 2,683 each
+     - 2,700 each
+     - no
+   * - 2, 4 and 6
+     - core_clk
+     - 2,701 each
      - yes
    * - 7
      - cfg_clk
      - 1,025
      - yes
 
-The lengths are those of run N's routed netlist (``make check-scan-shift`` in ``make signoff``, 64 bits through each chain with none wrong). ``make check-scan-shift`` traces each chain of the routed netlist from its ``scan_in`` pin and prints its length and whether it inverts, then shifts a pattern through all eight chains in simulation. The kit's scan flip-flops have only an inverted output, so whether a chain inverts depends on the number of its stages.
+The lengths are those of run Q's routed netlist (``make check-scan-shift`` in ``make signoff``, 64 bits through each chain with none wrong). ``make check-scan-shift`` traces each chain of the routed netlist from its ``scan_in`` pin and prints its length and whether it inverts, then shifts a pattern through all eight chains in simulation. The kit's scan flip-flops have only an inverted output, so whether a chain inverts depends on the number of its stages.
 
 Power
 -----
@@ -195,19 +199,19 @@ The block's supply pins are its M7 straps, VDD and VSS, each 0.544 um wide and r
      - Value
      - Command
    * - Power on the workload, at TT
-     - 53.7 mW
+     - 55.2 mW
      - ``signoff run signoff/srg.toml --only power,ir --out build/signoff/handoff``, figure ``power_mw``
    * - Current per rail, VDD and VSS
-     - 76.7 mA
+     - 78.8 mA
      - ``power_mw`` divided by the typical supply of 0.7 V
    * - Block's static drop, VDD and VSS
-     - 4.47 mV (0.64%) and 5.07 mV (0.72%)
+     - 4.9 mV (0.70%) and 5.56 mV (0.79%)
      - the ir check's items ``drop/VDD`` and ``drop/VSS``
    * - Drop left to the top of the 3% (21 mV)
-     - 15.9 mV
+     - 15.4 mV
      - 21 mV less the block's larger drop
 
-The power is from run N's ``make signoff`` (its power check, with the same settings as the command given). The drops are from ``signoff run signoff/srg.toml --release`` on the same block, since the sign-off folder of ``make signoff`` was emptied by that run before its drop figures were copied. Both drops are highest at ``clkbuf_leaf_136_core_clk_regs`` (189.5, 122.3 um). The grid was sized for the block to take 1% (7 mV) and leave 2% (14 mV) to the top (``doc/floorplan.rst``, Drop budget). Sign-off feeds each rail over the whole length of every M7 strap, and counts the macros' power only as their Liberty views and ``power.macro_mw`` in ``signoff/srg.limits.toml`` state it, so the power and the drop are estimates for the macros' part.
+The power and both drops are from run Q's ``make signoff``, whose power and ir checks ran with the same settings as the command given, and are read from its own report (``build/signoff/srg/report.json``). The VDD drop is highest at ``delaybuf_8_core_clk`` (165.0, 160.1 um) and the VSS drop at ``clkload54`` (189.1, 74.0 um). The grid was sized for the block to take 1% (7 mV) and leave 2% (14 mV) to the top (``doc/floorplan.rst``, Drop budget). Sign-off feeds each rail over the whole length of every M7 strap, and counts the macros' power only as their Liberty views and ``power.macro_mw`` in ``signoff/srg.limits.toml`` state it, so the power and the drop are estimates for the macros' part.
 
 Timing models
 -------------
@@ -226,7 +230,7 @@ The top reads the late view for max paths and the early view for min paths. In O
    read_liberty -corner ff -max srg_ff.lib
    read_liberty -corner ff -min srg_ff_early.lib
 
-A top that reads only the late view takes the latest clock-to-output for hold as well, which is optimistic by up to 82.7 ps at SS (``scan_out[4]``). The models already hold the block's derates, so a top that derates every cell counts them twice at the block's arcs, which is pessimistic but safe. The top must still add its own clock tree to the block's clock pins, propagated (with ideal clocks ``sta`` moves every arc of the model by the model's clock tree path), its own clock uncertainty (the models hold none), and its own derates on its own cells and wires. It should also time the block's inputs with the slews that its drivers really give, where they are slower than the SDC's drivers.
+A top that reads only the late view takes the latest clock-to-output for hold as well, which is optimistic by up to 84.9 ps at SS (``scan_out[2]``). The models already hold the block's derates, so a top that derates every cell counts them twice at the block's arcs, which is pessimistic but safe. The top must still add its own clock tree to the block's clock pins, propagated (with ideal clocks ``sta`` moves every arc of the model by the model's clock tree path), its own clock uncertainty (the models hold none), and its own derates on its own cells and wires. It should also time the block's inputs with the slews that its drivers really give, where they are slower than the SDC's drivers.
 
 Liberty read-back
 -----------------
@@ -235,7 +239,7 @@ Liberty read-back
 
 The read-back fails when any model figure is better than the block's by more than 0.01 ps: a later latest arrival, an earlier earliest arrival, an earlier latest clock-to-output or a later earliest clock-to-output. The views are set to the block's figures, so the difference left is rounding alone, of the Liberty values to 1e-5 ps and of the timer's single-precision times, and 0.01 ps is some fifty times the largest seen. It also fails when a file is missing, when the block has a path that the model lacks, when the ports differ between block and top, or when nothing was compared. ``make check-models-case`` shows it failing on SS views whose ``dn2_ready`` hold constraint is 5 ps lower. That case needs the hand-off models, so it is not part of ``make check-cases``, which CI runs without a routed block.
 
-On run N's routed block both corners pass. Over 1,604 compared figures at each corner, the worst model-minus-block hold difference is 0.0000 ps at SS and at FF (the early views never let data arrive earlier than the block). A model's setup figure is better than the block's by at most 0.0002 ps, its maximum clock-to-output by at most 0.0001 ps, and its minimum clock-to-output by at most 0.0001 ps at SS and 0.0000 ps at FF. The other 88 figures have no path in either. These are ``scan_en``, twelve bits of ``up_k`` and the two low bits of ``s_axi_araddr`` and ``s_axi_awaddr`` in func mode, the tied outputs ``s_axi_bresp`` and ``s_axi_rresp``, and the resets, which have no hold check. No compared path passes a macro. The block's figures, which are the models' too, are at their tightest on each interface as below (ps, from the clock edge at the block's pin, the capturing edge one period later).
+On run Q's routed block both corners pass. Over 1,604 compared figures at each corner, the worst model-minus-block hold difference is 0.0000 ps at SS and at FF (the early views never let data arrive earlier than the block). A model's setup figure is better than the block's by at most 0.0002 ps, its maximum clock-to-output by at most 0.0001 ps, and its minimum clock-to-output by at most 0.0001 ps at SS and 0.0000 ps at FF. The other 88 figures have no path in either. These are ``scan_en``, twelve bits of ``up_k`` and the two low bits of ``s_axi_araddr`` and ``s_axi_awaddr`` in func mode, the tied outputs ``s_axi_bresp`` and ``s_axi_rresp``, and the resets, which have no hold check. No compared path passes a macro. The block's figures, which are the models' too, are at their tightest on each interface as below (ps, from the clock edge at the block's pin, the capturing edge one period later).
 
 .. list-table::
    :header-rows: 1
@@ -248,107 +252,107 @@ On run N's routed block both corners pass. Over 1,604 compared figures at each c
      - Clock to output, min
    * - upstream (``up_*``)
      - SS
-     - 1,043.2
-     - 191.4
-     - 483.6
-     - 417.9
+     - 1,035.0
+     - 180.4
+     - 401.0
+     - 341.3
    * - upstream (``up_*``)
      - FF
-     - 1,056.6
-     - 164.2
-     - 304.5
-     - 263.9
+     - 1,052.2
+     - 157.9
+     - 265.0
+     - 227.0
    * - downstream 0
      - SS
-     - 838.1
-     - 164.2
-     - 503.9
-     - 341.8
+     - 858.2
+     - 161.5
+     - 475.3
+     - 343.5
    * - downstream 0
      - FF
-     - 936.1
-     - 152.8
-     - 322.1
-     - 227.6
+     - 955.6
+     - 149.5
+     - 304.2
+     - 227.7
    * - downstream 1
      - SS
-     - 882.8
-     - 191.3
-     - 423.0
-     - 338.8
+     - 854.2
+     - 185.6
+     - 497.5
+     - 358.3
    * - downstream 1
      - FF
-     - 960.0
-     - 160.5
-     - 277.3
-     - 225.2
+     - 948.5
+     - 157.5
+     - 315.4
+     - 237.1
    * - downstream 2
      - SS
-     - 886.1
-     - 186.6
+     - 890.0
+     - 172.9
+     - 507.0
+     - 343.7
+   * - downstream 2
+     - FF
+     - 970.5
+     - 147.2
+     - 318.0
+     - 226.9
+   * - downstream 3
+     - SS
+     - 881.0
+     - 164.3
+     - 480.3
+     - 342.0
+   * - downstream 3
+     - FF
+     - 960.5
+     - 145.7
+     - 303.4
+     - 224.0
+   * - AXI (``s_axi_*``)
+     - SS
+     - 2,039.6
+     - 210.2
      - 450.7
-     - 336.7
-   * - downstream 2
-     - FF
-     - 952.8
-     - 162.1
-     - 288.1
-     - 221.5
-   * - downstream 3
-     - SS
-     - 913.5
-     - 174.2
-     - 499.8
-     - 342.5
-   * - downstream 3
-     - FF
-     - 969.7
-     - 153.4
-     - 316.2
-     - 226.8
-   * - AXI (``s_axi_*``)
-     - SS
-     - 1,955.8
-     - 144.5
-     - 425.4
-     - 350.3
+     - 330.1
    * - AXI (``s_axi_*``)
      - FF
-     - 1,989.1
-     - 114.4
-     - 259.7
-     - 215.7
+     - 2,036.9
+     - 156.3
+     - 275.7
+     - 207.1
    * - scan
      - SS
-     - 1,013.3
-     - 215.3
-     - 616.5
-     - 435.0
+     - 785.0
+     - 218.7
+     - 647.6
+     - 444.3
    * - scan
      - FF
-     - 1,007.3
-     - 157.2
-     - 399.0
-     - 278.3
+     - 912.4
+     - 167.2
+     - 427.6
+     - 279.9
    * - resets
      - SS
-     - 936.8
+     - 948.3
      -
      -
      -
    * - resets
      - FF
-     - 967.8
+     - 975.1
      -
      -
      -
 
-Every port's figures, with the block's and the model's value for each transition and how much better the model is, are in ``doc/integration_readback_ss.csv`` and ``doc/integration_readback_ff.csv``. ``make integration-readback`` generates both files from the read-back (``flow/stages/handoff_compare.tcl``). The figures are run N's, from ``make handoff`` on its routed block with the hand-off scripts of this page. A top whose input drivers or output loads differ from the SDC's should time the block's ports against the flat netlist and parasitics as well.
+Every port's figures, with the block's and the model's value for each transition and how much better the model is, are in ``doc/integration_readback_ss.csv`` and ``doc/integration_readback_ff.csv``. ``make integration-readback`` generates both files from the read-back (``flow/stages/handoff_compare.tcl``). The figures are run Q's, from ``make handoff`` on its routed block with the hand-off scripts of this page. A top whose input drivers or output loads differ from the SDC's should time the block's ports against the flat netlist and parasitics as well.
 
 What was run and what was not
 -----------------------------
 
-``make handoff`` ran on run N's routed block at commit ec140cb, with the timing models and read-back of this page, and wrote every view, the GDS copy included. Its layer check passed (``PASS check_layers: 0 shapes on V7/M8/V8/M9/V9, 1211 on M7; abstract srg: 425 signal pins, supply pins VDD VSS on M7, obstructions on M1 M2 M3 M4 M5 M6 M7 SLVTN LVTP LVTN SLVTP``), and so did the pin check and both corners of the read-back, whose figures are above. The early views (``HANDOFF_STAGE=place`` and ``cts``) ran on earlier databases; none of their figures stands on this page.
+``make handoff`` ran on run Q's routed block, with the timing models and read-back of this page, and wrote every view, the GDS copy included. Its inputs are those of commit 90f6f6c, which c7f9f94 leaves unchanged. Its layer check passed (``PASS check_layers: 0 shapes on V7/M8/V8/M9/V9, 1495 on M7; abstract srg: 425 signal pins, supply pins VDD VSS on M7, obstructions on M1 M2 M3 M4 M5 M6 M7 SLVTN SLVTP LVTN LVTP``), and so did the pin check and both corners of the read-back, whose figures are above. The early views (``HANDOFF_STAGE=place`` and ``cts``) ran on earlier databases; none of their figures stands on this page.
 
 Not run: a top-level flow on these views, so no router has read the abstract's pins inside its obstructions, and no top has read the written SDC files; a flat timing of a top with the block's netlist and parasitics; a timing model in shift mode or at TT; a timer other than OpenSTA on the timing models; a read-back at loads or input slews other than the SDC's.
 
@@ -358,7 +362,7 @@ Known weaknesses
 * Both macros have a typical view only. The block's SS and FF timing, and so the timing models, take the macros at typical with a 10% derate, and their power at typical.
 * The timing models cover func mode only, at SS and FF. Shift mode is timed only inside the block.
 * The setup and hold arcs of the timing models are single values, and their clock-to-output tables equal the block's figures at the SDC's loads only. A top whose drivers are slower than the SDC's, or whose loads are far from 4 fF and 10 fF, should also time the block's ports against the flat netlist and parasitics.
-* The timing models are safe for hold only when the top reads the early view for min paths. The late view alone is optimistic by up to 82.7 ps at SS at the outputs.
+* The timing models are safe for hold only when the top reads the early view for min paths. The late view alone is optimistic by up to 84.9 ps at SS at the outputs.
 * The abstract carries no antenna figures, so the top's antenna check cannot see the gate area behind the block's pins.
 * The abstract's obstructions cover the whole die on M1 to M7, so the top routes nothing over the block below M8.
 * ``srg_func.sdc`` and ``srg_shift.sdc`` name a register clock pin inside the block as each clock's reference, chosen on the routed block: a new route of the block can pick another register.

@@ -1,7 +1,58 @@
 Release notes
 =============
 
-Release 1.1 of the SRG block is cut at commit ec140cb, and it is the signed-off release. It passes ``make signoff`` and ``signoff run signoff/srg.toml --release`` on its closing run's block (run N), and every target of the specification that is measured is met. Release 1.0 (below) stays buildable from its own commit.
+Release 1.2 of the SRG block is revision 2, cut at commit c7f9f94, and it is the signed-off release. It passes ``make signoff`` and ``signoff run signoff/srg.toml --release`` on its closing run's block (run Q), and every target of the specification that is measured is met. Releases 1.1 and 1.0 are described below, each with its own commit.
+
+Release 1.2
+-----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - Release commit
+     - c7f9f94 (flow, constraints and RTL as built and signed off; the ECO round onward ran at 90f6f6c, whose stage inputs are the same, and later commits add records and documents only)
+   * - RTL
+     - revision 2 (``rtl/``), ``STREAM_SYMBOLS`` = 4, ID 0x53524702
+   * - Outline
+     - 271.674 x 181.440 um (49,292 um2), M1 to M7, unchanged from release 1.1
+   * - Cells
+     - 74,140 after synthesis and scan, 89,648 standard cells routed (without fill, taps and decaps), 836 of them in 76 spare clusters, 12 macros
+   * - Closing run
+     - run Q (``runs/run_q.rst``): ``make signoff`` at 12 threads and seed 1 in one build folder, the stages to detailed route those of run O (commit 39aed6f, reused by their content stamps), the ECO round onward at 90f6f6c
+   * - ``make signoff`` verdict
+     - ``SIGNOFF PASS srg: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record``
+   * - ``signoff run signoff/srg.toml --release`` verdict
+     - ``SIGNOFF PASS srg: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults``
+
+Setup passes by +19.0 ps at SS and hold by +0.93 ps at FF in both modes, at 55.163 mW and 14,832.5 um2 of cells. Every own check passes: layers, Vt mix (SLVT 5.4%), clock insertion (core_clk's latest register 341.6 ps against 350, cfg_clk's 349.3 ps against 420, means 3.8 ps apart), the four-state reset, scan shift through the eight chains of the routed netlist, the shift clock check (all 19,928 scan flip-flops clocked in shift mode), and the routed floorplan with its port registers and spares.
+
+Changes since 1.1:
+
+- The three faults of release 1.1 below are mended, each with bench runs that fail on release 1.1's RTL and pass on revision 2's (``runs/revision2_bench.rst``).
+- Revision 2 adds the RESTART status bit, keeps the sticky status bits through a cfg reset and reads 0x53524702 from ID (``doc/interface.rst``).
+- ``constraints/shift.sdc`` leaves scan_en free, so shift timing reaches every scan flip-flop, including those behind clock gates, and ``scripts/check_shift_clocks.tcl`` checks it.
+- The word write bound is counted from the edge that takes the completing beat at the pins (8 cycles, less the wait in the symbol FIFO), and the bench prints it.
+- The ECO round reads each mode with scan_en free, takes the global route stage's clock splits out ahead of the latest core_clk registers, and places the driver of a merged clock net beside loads across a macro (``runs/run_p.rst``, ``runs/run_q.rst``).
+
+``make handoff`` built every view of the table under Views of 1.1 from run Q's routed block, in about 30 minutes, beside the sign-off run. Its layer check passed (``PASS check_layers: 0 shapes on V7/M8/V8/M9/V9, 1495 on M7; abstract srg: 425 signal pins, supply pins VDD VSS on M7, obstructions on M1 M2 M3 M4 M5 M6 M7 SLVTN SLVTP LVTN LVTP``), and so did the pin check and the read-back of both corners (1,604 figures each, no model figure better than the block's by more than 0.0002 ps). None of the views is committed.
+
+What was run for 1.2:
+
+- ``make signoff`` (run Q) as above, from the ECO round on, with every check of the sign-off command and the own checks.
+- ``make handoff`` on run Q's routed block.
+- ``signoff run signoff/srg.toml -j 8 --release`` on the same build, with the locked limits in the checkout.
+- Sign-off's drc with seeds 1 and 2 on run Q's GDS, beside the release run. Both passed with no judged violation, and with the default draw they covered 235 of the 532 windows (44.2%, ``runs/run_q_drc_draws.txt``).
+- ``make ci`` through ``.ci/run`` on a clean clone with an empty HOME (README, Commands).
+
+What was not run for 1.2:
+
+- A build from an empty folder at the release commit. The stages to detailed route are run O's, whose inputs are the same.
+- The drc deck on the windows that no draw reached.
+- A top level built on the views, a timing model in shift mode or at TT.
+
+The thin margins are hold (+0.93 ps at FF), setup (+19.0 ps at SS) and the core tree's latest register (341.6 ps against 350; the 330 ps aim of the design review is not met).
 
 Faults of release 1.1
 ---------------------
@@ -30,6 +81,8 @@ These faults of release 1.1 (revision 1) are mended in the sources from commit a
 Release 1.1
 -----------
 
+Release 1.1 of the SRG block is cut at commit ec140cb. It passes ``make signoff`` and ``signoff run signoff/srg.toml --release`` on its closing run's block (run N).
+
 .. list-table::
    :header-rows: 1
 
@@ -55,7 +108,7 @@ Setup passes by +10.76 ps and hold by +0.363 ps at their worst corners, at 53.70
 Changes since 1.0, each with its finding in ``doc/design_review.rst``:
 
 - R27: the flow, the GDS stream and sign-off read the kit's two SRAM abstracts as shipped, with no edited copy. Pin access, the route and sign-off's macros, routing, lvs and drc checks pass on them in runs L, M and N (``runs/stock_abstracts.rst``).
-- R28: the hand-off has a late and an early Liberty view per corner, each written in a session of its own and set to the block's own figures at all 423 ports, and a read-back that fails on any model figure better than the block's by over 0.01 ps. On run N's block the worst model-minus-block hold difference is 0.0000 ps at SS and at FF, and no figure is better than the block's by more than 0.0002 ps (``runs/timing_models.rst``, ``doc/integration.rst``).
+- R28: the hand-off has a late and an early Liberty view per corner, each written in a session of its own and set to the block's own figures at all 423 ports, and a read-back that fails on any model figure better than the block's by over 0.01 ps. On run N's block the worst model-minus-block hold difference is 0.0000 ps at SS and at FF, and no figure is better than the block's by more than 0.0002 ps (``runs/timing_models.rst``).
 - R29: sign-off's drc ran on run N's GDS with further seeds, each in a folder of its own. The default draw and seeds 1 to 9 each passed with no judged violation, and together they covered 357 of the 532 windows (67.1%) (``runs/run_n.rst``, Drc draws).
 - R30: 76 spare cell clusters, 836 cells and 109.7 um2, placed at global placement before the tree and held by the floorplan check (``doc/floorplan.rst``, Spare cells). The clock split at global route now reads its slews after a full delay calculation, without which the spares' run L missed the insertion limit (``runs/run_l.rst``).
 - R31: the README's routed picture shows the units, the macros with their names, the straps, the channels and the spares, drawn from run N's GDS.
