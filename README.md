@@ -99,6 +99,6 @@ The test command, which CI runs through `.ci/run`:
 
     make ci
 
-It runs `signoff run signoff/srg.toml --only lock,design,bench,coverage,mutants`, the flow through global placement, `signoff run --early` on the placed database, the floorplan, port-register and scan check with its failing cases, every own check on the input it must fail on, the four-state reset simulation of the synthesized netlist, the scan shift simulation through all eight chains of the placed netlist, and the shift clock check on it. The sign-off command's RTL checks run beside the flow. `.ci/run` took about 27 minutes (1,605 s) at 8 threads on a clean clone with an empty HOME, at commit 32e578c, with no flow run beside it.
+It runs `signoff run signoff/srg.toml --only lock,design,bench,coverage,mutants`, the flow through global placement, `signoff run --early` on the placed database, the floorplan, port-register and scan check with its failing cases, every own check on the input it must fail on, the four-state reset simulation of the synthesized netlist, the scan shift simulation through all eight chains of the placed netlist, and the shift clock check on it. The sign-off command's RTL checks run beside the flow. `.ci/run` took about 27 minutes (1,603 s) at 8 threads on a clean clone with an empty HOME, at commit 98f72c9, with no flow run beside it.
 
 Stage targets, each saving a database under `build/srg/`: `make synth`, `floorplan`, `scan`, `global_place`, `repair`, `place`, `cts`, `global_route`, `detail_route`, `eco` (the ECO round on the saved `detail_route.odb`, which saves `eco.odb`), `vt_swap` (the threshold swap on the ECO round's extraction, which saves `vt_swap.odb`), `finish` and `gds`. `make signoff` builds everything to the GDS and runs the sign-off command and the own checks (`make own-checks`). `make handoff` builds the hand-off views (GDS, netlists, LEF abstract, Liberty at SS and FF, SPEF, SDC by mode) from the routed database into `build/srg/handoff/`. `make synth-units` counts cells and flip-flops by unit, `make STREAM_SYMBOLS=8 synth` builds another width in its own folder, and `make images` and `make routed-image` redraw the pictures. The flow runs at 12 threads and seed 1 unless THREADS or SEED is given; release 1.1 was built at 8. A stage reruns when the content of its inputs changes, not their dates. Point `build/` at a folder under `/var/cache` before the first run.
